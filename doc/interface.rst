@@ -10,35 +10,35 @@ component is an 18-bit two's complement value in 1/16 sample.
 Ports of ``msd_top``
 --------------------
 
-=============  =========  =====  ============================================
-port           direction  width  use
-=============  =========  =====  ============================================
-``clk``        in         1      core clock, 1.0 GHz
-``rst_n``      in         1      core reset, active low, asynchronous
-``reg_clk``    in         1      register port clock, 200 MHz, asynchronous
-``reg_rst_n``  in         1      register port reset, active low
-``ref_valid``  in         1      reference load beat valid
-``ref_ready``  out        1      reference load beat accepted
-``ref_data``   in         128    reference load beat
-``src_valid``  in         1      source load beat valid
-``src_ready``  out        1      source load beat accepted
-``src_data``   in         128    source load beat
-``cand_valid`` in         1      candidate beat valid
-``cand_ready`` out        1      candidate beat accepted
-``cand_data``  in         128    candidate beat
-``dec_valid``  out        1      decision valid
-``dec_ready``  in         1      decision accepted
-``dec_data``   out        64     decision word
-``reg_req``    in         1      register request
-``reg_we``     in         1      register write
-``reg_addr``   in         16     register byte address
-``reg_wdata``  in         32     register write data
-``reg_ack``    out        1      register acknowledge
-``reg_rdata``  out        32     register read data
-``scan_en``    in         1      scan shift enable
-``scan_in``    in         8      scan chain inputs
-``scan_out``   out        8      scan chain outputs
-=============  =========  =====  ============================================
+==============  =========  =====  ============================================
+port            direction  width  use
+==============  =========  =====  ============================================
+``clk``         in         1      core clock, 1.0 GHz
+``rst_n``       in         1      core reset, active low, asynchronous
+``reg_clk``     in         1      register port clock, 200 MHz, asynchronous
+``reg_rst_n``   in         1      register port reset, active low
+``ref_valid``   in         1      reference load beat valid
+``ref_ready``   out        1      reference load beat accepted
+``ref_data``    in         128    reference load beat
+``src_valid``   in         1      source load beat valid
+``src_ready``   out        1      source load beat accepted
+``src_data``    in         128    source load beat
+``cand_valid``  in         1      candidate beat valid
+``cand_ready``  out        1      candidate beat accepted
+``cand_data``   in         128    candidate beat
+``dec_valid``   out        1      decision valid
+``dec_ready``   in         1      decision accepted
+``dec_data``    out        64     decision word
+``reg_req``     in         1      register request
+``reg_we``      in         1      register write
+``reg_addr``    in         16     register byte address
+``reg_wdata``   in         32     register write data
+``reg_ack``     out        1      register acknowledge
+``reg_rdata``   out        32     register read data
+``scan_en``     in         1      scan shift enable
+``scan_in``     in         8      scan chain inputs
+``scan_out``    out        8      scan chain outputs
+==============  =========  =====  ============================================
 
 A beat moves on a rising ``clk`` edge at which valid and ready are both high.
 Valid must not depend on ready. Every handshake output (``ref_ready``,

@@ -1,0 +1,48 @@
+# msd_tile, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan enable held low. The flow reads this file with MSD_SCAN_FREE set and
+# leaves scan_en free, so that shift paths get hold repair as well.
+if {![info exists ::env(MSD_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port electrical
+set inputs [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_load 5 [all_outputs]
+
+# Tile budgets
+# Every tile input is launched by a top register (command bus, lane tap,
+# start and abort broadcast, reset copy) and reaches the tile after about
+# 45 ps of clock to Q, up to 600 um of repeated row wiring (about 420 ps)
+# and the tap's lane select (about 60 ps). We round that to 600 ps outside,
+# which leaves the tile 370 ps after uncertainty from pin to register.
+# Every output is a flip-flop whose fan-out at the top (cost capture,
+# fetch scheduler, gate enable register) lies as far away, so outputs get
+# the same 600 ps. The shortest top path (clock to Q at FF plus the tap)
+# is above 20 ps, which is the hold side.
+set outside [at_mean_arrival clk]
+set data_inputs [remove_from_collection $inputs [get_ports {clk scan_en scan_in*}]]
+set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -min 20 $data_inputs
+set data_outputs [remove_from_collection [all_outputs] [get_ports scan_out*]]
+set_output_delay {*}$outside -max 600 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# Scan ports
+# Scan enable and the chain ends are driven by the top's own scan pins and
+# registers, so they get the same budget as functional ports.
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,82 @@
+# msd_top, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM derate
+# The kit's fakeram_256x128 has a typical view only, so its arcs get 10%
+# in place of the 5% on other cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Scan enable held low. The flow reads this file with MSD_SCAN_FREE set and
+# leaves scan_en free, so that shift paths get hold repair as well.
+if {![info exists ::env(MSD_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Reference and source load ports (north)
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 400 [get_ports {ref_valid ref_data* src_valid src_data*}]
+set_input_delay {*}$core -min 0 [get_ports {ref_valid ref_data* src_valid src_data*}]
+set_output_delay {*}$core -max 400 [get_ports {ref_ready src_ready}]
+set_output_delay {*}$core -min 0 [get_ports {ref_ready src_ready}]
+
+# Candidate port (south)
+set_input_delay {*}$core -max 450 [get_ports {cand_valid cand_data*}]
+set_input_delay {*}$core -min 0 [get_ports {cand_valid cand_data*}]
+set_output_delay {*}$core -max 450 [get_ports cand_ready]
+set_output_delay {*}$core -min 0 [get_ports cand_ready]
+
+# Decision port (south)
+set_input_delay {*}$core -max 500 [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports dec_ready]
+set_output_delay {*}$core -max 500 [get_ports {dec_valid dec_data*}]
+set_output_delay {*}$core -min 0 [get_ports {dec_valid dec_data*}]
+
+# Register port (west)
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 2000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan ports (west)
+# The chains are read only in shift mode. In this mode the scan inputs are
+# deselected by scan_en and the outputs carry a functional flop that
+# nothing reads, so they are cut here and timed in the shift mode file.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# Asynchronous resets
+# Both reset pins are asynchronous and reach only the reset synchronisers.
+# The bound of one core period keeps assertion inside a cycle everywhere,
+# and the hold side is cut because release is synchronised.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Core to register clock crossing
+# The request and acknowledge cross through two-flop synchronisers and the
+# address, data and read data are held stable for the whole four-phase
+# handshake. The bound of one core period keeps the bits of a held word
+# within a cycle of each other at the capturing synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,0 +1,59 @@
+# msd_top, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM derate
+# The kit's fakeram_256x128 has a typical view only, so its arcs get 10%
+# in place of the 5% on other cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Scan enable held high: every flop shifts and every gate passes the clock
+# through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Core ports and scan chains
+set core [at_mean_arrival clk]
+set core_in [get_ports {ref_valid ref_data* src_valid src_data* cand_valid cand_data* dec_ready scan_in*}]
+set core_out [get_ports {ref_ready src_ready cand_ready dec_valid dec_data* scan_out*}]
+set_input_delay {*}$core -max 2000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 2000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# Register port
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 2000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Asynchronous resets
+# Both reset pins are asynchronous and reach only the reset synchronisers.
+# The hold side is cut because release is synchronised.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Core to register clock crossing
+# The two shift clocks come from separate tester channels, so the
+# handshake synchronisers are still the only path between them and the
+# held words get the same bound as in functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

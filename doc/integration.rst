@@ -1,0 +1,90 @@
+Lobaye-MSD integration notes
+============================
+
+``msd_top`` is delivered as a hard macro for one encoder pipeline. It sits
+between the CTU and reference cache on its north edge and mode decision on
+its south edge. Ports, beat formats and registers are specified in
+``doc/interface.rst``, and the design in ``doc/plan.rst``.
+
+Clocks and resets
+-----------------
+
+=============  ==========================================================
+pin            what the chip provides
+=============  ==========================================================
+``clk``        1.0 GHz in function, 100 MHz in scan shift
+``reg_clk``    200 MHz in function, asynchronous to ``clk``, 100 MHz in
+               scan shift
+``rst_n``      core reset, active low, may be asynchronous
+``reg_rst_n``  register port reset, active low, may be asynchronous
+``scan_en``    high in scan shift only
+=============  ==========================================================
+
+Both clocks must run while either reset is asserted. Hold ``rst_n`` low for
+at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
+cycles. Each reset works alone. Each pin is synchronised inside the block for
+assertion and release, so the ports close at the second edge of their clock
+after the pin falls, and reopen at most 8 cycles of their clock after it
+rises. A transfer that has not completed when a port closes is lost, and the
+sender must offer it again after the reset. ``reg_rst_n`` closes only the
+register port, and the register contents are reset by ``rst_n`` alone.
+
+A typical sequence at power-up is:
+
+1. Start both clocks, with both resets low.
+2. Release ``reg_rst_n`` and ``rst_n`` once the minimum widths have passed,
+   in either order.
+3. Wait for the ports to open, then write ``CTRL`` and the ``THRESHOLD``
+   table if the reset values do not suit.
+4. Load the windows and the first source CU, and send candidates.
+
+Port timing
+-----------
+
+Budgets are the external delay on every signal of a port, inputs and outputs
+alike, from the mean clock arrival at the block's port registers. They assume
+a ``BUFx2_ASAP7_75t_L`` driving each input and a 5 fF load on each output.
+
+===================  ======  ===========  ==========
+port                 side    clock        budget
+===================  ======  ===========  ==========
+``ref_*``            north   ``clk``      400 ps
+``src_*``            north   ``clk``      400 ps
+``cand_*``           south   ``clk``      450 ps
+``dec_*``            south   ``clk``      500 ps
+``reg_*``            west    ``reg_clk``  2.0 ns
+clocks and resets    west
+``scan_*``           west    shift mode   2.0 ns
+===================  ======  ===========  ==========
+
+Supply
+------
+
+The block's supply mesh is on M8 and M9 and takes its feed from the chip's
+bumps on M9. Signals in the block use M1 to M7. The static IR drop limit of
+3% per rail is shared as 1.0% inside each tile and 2.0% in the top, counting
+3 mW for each of the 14 SRAMs. The limit is counted from the M9 feeds down, so
+the drop in the chip's bumps and package comes on top of it.
+
+SRAM views
+----------
+
+The kit's Liberty for ``fakeram_256x128`` is typical only. Timing and power
+figures that touch an SRAM use it derated by 10% and are estimates. The
+hand-off states this beside every such figure.
+
+Hand-off views
+--------------
+
+The following views are planned, built by ``make`` from a clean checkout:
+
+============  ============================================================
+view          contents
+============  ============================================================
+GDS           layout of ``msd_top`` with the twelve tiles
+LEF           abstract with pins and blockages
+Liberty       timing models at SS, TT and FF
+netlist       final Verilog netlist
+SPEF          extracted parasitics per corner
+SDC           constraints for ``func`` and ``shift``
+============  ============================================================

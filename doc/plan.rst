@@ -1,0 +1,430 @@
+Lobaye-MSD specification
+========================
+
+Lobaye-MSD evaluates the affine and subblock-temporal merge candidates of one
+VVC coding unit (CU) at a time and stops a candidate early once it can no
+longer win. The top (``msd_top``) derives a motion vector for every 4x4 luma
+subblock, dispatches the subblocks to twelve identical tiles (``msd_tile``,
+instances ``u_tile_0`` to ``u_tile_11``) and keeps each candidate's running
+SAD cost. A tile interpolates its reference patch bit-exactly to the decoder
+before PROF, averages the two passes of a bi-predicted candidate, and returns
+a 4x4 SAD. The block is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. The
+tile is hardened once and placed twelve times in the top, next to 14
+``fakeram_256x128`` macros.
+
+Ports, beat formats, registers, tile ports and the wrappers are specified in
+``doc/interface.rst``, and this page does not repeat them.
+
+Design and data flow
+--------------------
+
+A CU arrives as zero or more reference window loads, one source load and a
+candidate list. The loaders write the windows into twelve reference banks and
+the source CU into two source banks. The candidate intake parses the CU
+header and the candidate records, and vector derivation turns each candidate
+into one patch descriptor per subblock (list, integer origin, phases, filter
+length). Dispatch maps subblocks to tiles, reads the source block and sends
+the command on a shared command bus with one valid per tile.
+
+Each tile asks for the reference rows of its next patch. The reference fetch
+reads them from the banks and launches them on the trunk, a bus with one lane
+per bank that runs the length of the tile row. A lane tap in front of each
+tile picks the two lanes that its patch spans. The tile filters the patch,
+computes the SAD against the source block and returns it with the
+candidate's tag. The cost unit adds the SADs into the candidate's running
+cost, aborts candidates that can no longer win, retires finished ones and
+writes the decision into a four-entry queue in front of the ``dec_*`` port.
+
+=====================  ======================================================
+top unit               function
+=====================  ======================================================
+candidate intake       ``cand_*`` port, CU header and candidate records,
+                       FIFO of subblock-temporal vectors, drains the rest of
+                       an aborted or skipped CU
+vector derivation      affine subblock vectors (H.266 clause 8.5.5.9) with the
+                       fallback to the CU-centre vector, subblock-temporal
+                       vectors by 8x8 lookup, window range check, patch
+                       descriptor
+dispatch               tile mapping, tags and start broadcast, source bank
+                       read, command bus, tile occupancy
+reference fetch        per-bank row schedulers, bank reads, lane launch
+                       registers
+lane taps (12)         lane selection for each tile
+cost                   SAD capture, per-tag sum, accumulate-and-compare,
+                       abort, retirement, skip, best and threshold
+decision output        ``dec_*`` port and decision queue
+loaders                ``ref_*`` and ``src_*`` ports into the banks
+register block         registers in the ``clk`` domain, four-phase handshake
+                       to the ``reg_clk`` port logic
+tile clock gates       one ``msd_cgate`` per tile on its ``clk`` pin
+=====================  ======================================================
+
+=====================  ======================================================
+tile unit              function
+=====================  ======================================================
+control                command intake, pass sequencing, aborted flag per tag,
+                       ``busy`` and ``tag_busy``, gating enables
+patch store            captures rows from the two lanes, double buffered
+horizontal filter      ``HFILT_LANES`` filters, eight or six taps, 16 phases
+vertical filter        over the horizontal intermediates of four columns
+weighted prediction    uni rounding, or pass-1 store and the bi average
+SAD                    4x4 SAD against the source block, with its tag
+=====================  ======================================================
+
+Evaluation
+----------
+
+List order and tile mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are evaluated in list order and the subblocks of a candidate in
+raster order. In a CU with fewer than twelve subblocks, subblock n of every
+candidate goes to tile n, so an 8x8 CU only ever uses tiles 0 to 3 and the
+other eight tiles stay idle and gated. In a CU of twelve subblocks or more,
+each candidate starts at the tile after the one that took the previous
+candidate's last subblock. For example, in a 64x64 CU (256 subblocks)
+candidate 0 ends on tile 3 and candidate 1 starts on tile 4. With a fixed
+start at tile 0, tiles 0 to 3 would take 110 of the 1,280 subblocks of five
+candidates and the others 105, which caps the rate at 0.776 a cycle. With the
+rotating start no tile takes more than 107. Each tile works through its own
+subblocks in order.
+
+Tags
+~~~~
+
+Candidate k+1 starts dispatching as soon as every subblock of candidate k has
+been dispatched, so several candidates can be in flight in a small CU. Every
+candidate carries one of four two-bit tags, and the cost unit holds a running
+cost, a returned-subblock count and an abort flag for each tag. Dispatch
+waits until the next candidate's tag is free.
+
+Before the first command of a candidate, dispatch broadcasts ``start_valid``
+with its tag, which clears the tile's aborted flag for that tag. A tag is
+free when its previous candidate has retired or been aborted, no tile shows
+it in ``tag_busy``, and at least four cycles have passed since its abort.
+Every tile's clock gate is held open for the two cycles after each start,
+abort or flush, so that a tile with nothing to do still registers them.
+
+Abort and skip
+~~~~~~~~~~~~~~
+
+A candidate is aborted when its running cost exceeds the cost of the best
+retired candidate. Whenever the best changes, every cost in flight is
+compared with the new best in the same cycle, so an abort never waits for the
+candidate's next SAD. An aborted candidate dispatches no more subblocks. Each
+tile drops its commands and SADs of that tag, including commands that reach
+it after the abort, and keeps the aborted flag until the tag's next start.
+SADs of an aborted tag that are already on their way are discarded by the
+cost unit, which takes a SAD only from a tile with work outstanding for that
+tag. With abort disabled (``CTRL[1]`` low) every candidate is evaluated in
+full.
+
+A candidate retires when all its subblocks have returned and every earlier
+candidate has retired or been aborted. On retirement the best is updated when
+the candidate's cost is lower. With skip enabled (``CTRL[0]``), a candidate
+that retires with a cost under the zero-residual threshold ends the CU as
+skip, and everything still in flight is flushed (``abort_flush``). The
+threshold is ``THRESHOLD[QP] * (w*h/16)``, sampled when the CU's evaluation
+starts.
+
+In-order retirement
+~~~~~~~~~~~~~~~~~~~
+
+The decision must equal that of full evaluation in list order, which is what
+the reference model computes. Retiring in list order gives this, because SADs
+are never negative and a running cost only grows:
+
+* An aborted candidate ``a`` was compared with a retired candidate ``b``
+  whose cost it exceeded. Since ``b`` retired, every candidate before ``b``
+  had already retired or been aborted, so ``a`` comes after ``b``. The full
+  cost of ``a`` is greater than the cost of ``b``, so ``a`` is neither the
+  lowest-cost candidate nor the earlier one of a tie.
+* If ``b`` were under the threshold, the CU would have ended at ``b``. So
+  the cost of ``b``, and therefore the full cost of ``a``, is not under the
+  threshold, and ``a`` cannot be the skip candidate.
+* Candidates retire in list order, so the first to retire under the threshold
+  is the first in list order under it.
+
+Out-of-order retirement breaks this. With candidates 0 (cost 500) and 1 (cost
+300) and a threshold of 800, a candidate 1 that finished first would become
+the best, candidate 0 would be aborted once its cost passed 300, and the CU
+would end as skip with candidate 1, while full evaluation ends it with
+candidate 0.
+
+Out of range and no candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A subblock whose patch reaches outside the loaded window makes its candidate
+out of range. The candidate is aborted, never becomes the best, and counts as
+aborted for retirement of later candidates. Whether such a subblock is reached
+at all depends on early termination, so the decision does not report it, and
+``RANGE_COUNT`` counts only the candidates found out of range. A CU in which
+no candidate retires ends with a decision that has the "no candidate" bit
+set. This happens only when every candidate is out of range, because an
+abort by cost needs a retired candidate.
+
+Memories
+--------
+
+All 14 macros are ``fakeram_256x128`` (256 words of 128 bits, one read-write
+port), reached only through ``msd_sram``.
+
+=================  ===================================  ===================
+banks              word                                 address
+=================  ===================================  ===================
+reference 0 to 11  columns 12b to 12b+11 of one window  {list, row}
+                   row, 10 bits each, in [119:0]
+source 0           rows 0 and 1 of a 4x4 block, [79:0]  block index, raster
+source 1           rows 2 and 3 of a 4x4 block, [79:0]  block index, raster
+=================  ===================================  ===================
+
+Reading one address in all twelve reference banks gives one 144-sample row
+of one list, and both source banks together give one 4x4 source block. A
+patch is 11 x 11 samples for the eight-tap filter and 9 x 9 for the six-tap
+one, so each patch row lies in one bank or in two adjacent ones. Every bank
+has its own address in every cycle.
+
+Trunk, lane taps and fetch
+--------------------------
+
+The trunk has one lane per reference bank. A lane is {valid, list,
+row[6:0], 12 samples}, 129 bits, so the trunk is 1,548 bits wide. Each bank
+read is placed on its lane once, from a launch register in the SRAM pin
+channel, and is taken by every tile whose patch needs that row. The path from
+the launch register through the trunk and the tap into the tile's lane
+register is one cycle.
+
+Lane valid comes from an ungated register that clears in every cycle without
+a read. Only the list, row and data registers are gated, because a held lane
+must never look like a fresh row. All lane valids also clear on the first
+header beat of a reference load.
+
+A tile states its capture patch on its ``fetch_*`` outputs (list, first
+bank, whether it spans the next bank, top row, height) and toggles
+``fetch_seq`` for each new patch. It prefetches the next patch while it
+filters the current one, so the fetch works one patch ahead. The tap drives
+lane a from the lane of ``fetch_bank`` and lane b from ``fetch_bank+1``, 258
+bits in all, and holds both at 0 while ``fetch_valid`` is low, so the lane
+registers of an idle tile never toggle.
+
+Each bank has its own row scheduler. It collects the pending requests of the
+tiles whose patches span that bank and issues their rows in order, one read a
+cycle, taking the tiles in turn. A tile captures every lane row whose list
+and row match a missing row of its capture patch, so a row read for one tile
+is multicast to every other tile that needs it, and the scheduler may skip a
+row that the lane already carried for a tile.
+
+Multicast is what makes the rate possible. A patch spans two banks unless it
+starts in the first two columns of a bank, so it needs up to 22 bank reads.
+At 3 lanes the twelve tiles could ask for 264 reads every 15 cycles against
+180 bank cycles, which neighbouring subblocks of one candidate cover by
+sharing rows. The 0.8 subblocks a cycle below hold only when no bank is
+contended.
+
+Abort latency
+-------------
+
+The accumulate-and-compare that updates a cost and raises its abort is one
+cycle, because the next dispatch depends on it. The latency is counted from
+the cycle in which a tile registers a SAD.
+
+=====  ============================================================
+cycle  register
+=====  ============================================================
+0      SAD at the tile's output
+1      SAD captured at the cost unit
+2      per-tag sum of the SADs of that cycle
+3      new cost and abort flag
+4      abort in every holding tile's input register
+5      the tile's gating enables updated from that register
+=====  ============================================================
+
+The specification's limit is 7 cycles, which leaves two stages for repeater
+registers on the long wires if placement needs them. Gating enables are
+always driven from a register next to the gate, because the clock arrives
+early at a gate.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==============  =============  ================================
+clock          ``func``        ``shift``      domain
+=============  ==============  =============  ================================
+``clk``        1.0 GHz         100 MHz        everything but the register port
+``reg_clk``    200 MHz, async  100 MHz        register port logic
+=============  ==============  =============  ================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes,
+with 5% OCV. Hold is signed off at FF as well as at SS. The register block
+lives in the ``clk`` domain and meets the ``reg_clk`` port logic through a
+four-phase handshake over ``msd_sync`` synchronisers, so the two clocks have
+no timed path between them.
+
+Each domain is reset alone by its own pin (``rst_n`` or ``reg_rst_n``). The
+pin is synchronised to its clock for both assertion and release, and a second
+synchroniser carries ``rst_n`` into the ``reg_clk`` domain. When a reset pin
+falls, the handshake outputs of the ports it closes go low at the second edge
+of the port's clock, and the logic behind those ports is reset one edge
+later. The handshake outputs come from flip-flops, so a neighbour that is not
+in reset never samples a changing output, and no port accepts a transfer
+while the logic behind it is in reset. The full rules, including what is
+lost and when a port opens again, are in ``doc/interface.rst``.
+
+The tiles get a registered copy of the core reset, which is an ordinary
+synchronous input inside the tile. Every clock gate is open while its domain
+is in reset, at both levels, so that gated registers take their reset. The
+core reset must be held for at least 16 ``clk`` cycles, so that every tile
+sees it on several clocked edges. The RTL has no asynchronous reset, because
+ASAP7's scan flops have none.
+
+Each tile's clock pin is gated in the top by an enable that is high while
+the tile has commands outstanding, while its ``busy`` output is high, during
+the two cycles after a start, abort or flush, and during reset. Inside the
+tile, unit gates stop the filters and the patch store when they have no
+work, and the bus launch register of each lane has its own gate. At least 92%
+of all flops sit behind a gate. An idle tile's tap holds its lanes at 0 and
+its gated input registers hold the filter inputs still. This is what the
+partial-load limit (8x8 CUs on tiles 0 to 3, at most 50% of full load) rests
+on.
+
+In ``shift`` mode ``scan_en`` is high, every ``msd_cgate`` passes the clock
+through its test enable, and both clocks run at 100 MHz. Scan replaces every
+flop but the synchronisers' first stages. Each tile has four chains, and the
+top stitches its own flops and the tile chains into eight chains on the west
+edge.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Reference and source enter on the north
+edge, candidates and decisions leave on the south edge, and the register port
+and clocks are on the west edge. The two neighbours on the long edges fix an
+outline of about 6:1.
+
+* The 14 SRAMs stand along the north edge in the middle, as seven facing
+  pairs (MY and R0) with a 12 um pin channel in each pair: reference banks 0
+  to 5, the two source banks, then reference banks 6 to 11. A macro is
+  16.72 x 84 um, so the block is about 318 um wide. The pin channels hold the
+  lane launch registers and the hold buffers that the SRAM inputs need.
+* Reference fetch and the loaders sit beside the SRAM block, close to the
+  north pins. West and east of it the band is logic area.
+* The tile row runs along the south side, about 12 um above the south edge,
+  with channels of 8 um (at most 10 um) that carry only routing and supply
+  straps. The strip below the row holds the ``cand_*`` and ``dec_*`` port
+  registers near the middle of the south edge.
+* Between the SRAM band and the tile row a central strip holds the trunk,
+  the twelve taps above their tiles, and dispatch and cost near the middle,
+  between tiles 5 and 6, so that SAD and abort wires are shortest.
+* The west end of the band holds the register block, its synchronisers, the
+  reset synchronisers and the clock entry.
+
+Tiles route on M1 to M5 and have their supply pins on M5. The top routes
+signals on M1 to M7 and uses M8 and M9 for its supply mesh.
+
+Sizes and margins
+-----------------
+
+The sizes below are estimates until they are replaced by figures from
+synthesis and layout.
+
+Tile area (estimate). A tile of about 25,000 cells, with about 4,000 scan
+flops, has about 3,500 um2 of cells. At 60% placed utilization its core is
+about 5,800 um2, for example 89 x 65 um (5,785 um2). Clock tree, hold buffers
+and repair add 8 to 24% of cell area in this kit, which brings the routed
+tile to between 65% and 75%. The tile must route at that figure.
+
+Strip height (estimate). About 2,000 wires run east and west under the SRAM
+block: the trunk (1,548), the command bus, the SAD returns, and the start,
+abort and enable wires. M4 and M6 are the horizontal layers below M7, with
+pitches of 48 nm and 64 nm. Upright SRAMs block M1 to M4, so a vertical cut
+through the SRAM block offers:
+
+=====================  ===========  =======  ======
+region                 layers       height   tracks
+=====================  ===========  =======  ======
+over the SRAMs         M6           84 um    1,312
+central strip          M4 and M6    30 um    1,094
+over the tiles         M6           65 um    1,016
+total                                        3,422
+=====================  ===========  =======  ======
+
+At 60% track use that carries about 2,050 wires. An 18 um strip would give
+2,984 tracks and about 1,790 wires, too few, so the strip is at least 30 um.
+
+Outline (estimate). Twelve tiles of 89 um and eleven channels of 8 um make a
+row of 1,156 um, and with margins at both ends the die is about 1,170 um
+wide. Its height is the 12 um south strip, the 65 um tile, the 30 um central
+strip, the 84 um SRAM band and a few microns at the north edge, about 195 um,
+which gives 6:1. The first global route of the top must confirm the strip
+before the outline is frozen. Laying the SRAMs down (R90) in two rows would
+free about 40 um of height, but would turn their M4 pins to a horizontal
+edge, so it is tried only after a pin-access trial.
+
+Top cell count (estimate). The planned 18,000 cells of the top leave out the
+taps (about 9,300 cells), the lane launch registers (1,548 flops), the trunk
+repeaters and the SRAM input hold buffers, so we expect about 27,000
+synthesized and 45,000 placed cells in the top.
+
+IR drop. The specification allows 3% static drop per rail. Because the drops
+of the two levels add, it is shared as 1.0% (6.3 mV) inside the tile and 2.0%
+(12.6 mV) in the top, against bump feeds on M9, counting 3 mW for each SRAM.
+The 14 SRAMs alone draw 42 mW, about 67 mA at 0.63 V.
+
+Port budgets. A budget is the external delay on every signal of the port,
+inputs and outputs alike, counted from the mean clock arrival at the port
+registers. What is left inside is the period less the budget and the 30 ps
+setup uncertainty. Every port is registered close to its pin.
+
+=================  ========  ======  =============
+port               budget    period  left inside
+=================  ========  ======  =============
+``ref_*``          400 ps    1.0 ns  570 ps
+``src_*``          400 ps    1.0 ns  570 ps
+``cand_*``         450 ps    1.0 ns  520 ps
+``dec_*``          500 ps    1.0 ns  470 ps
+``reg_*``          2.0 ns    5.0 ns  2.97 ns
+every port, shift  2.0 ns    10 ns   7.97 ns
+=================  ========  ======  =============
+
+Timing and power figures that touch an SRAM rest on the kit's typical-only
+Liberty for ``fakeram_256x128``, derated by 10%, and are estimates. The SS
+corner with 5% OCV covers within-die variation, in the way described in
+"Managing Process Variation in Intel's 45nm CMOS Technology" (Intel
+Technology Journal, vol. 12, no. 2, 2008), in its abstract on systematic and
+random within-die variation.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis cell counts of both levels are recorded in ``runs/``.
+``HFILT_LANES`` is then set to come nearest the planned size, and this page
+is corrected where the design is still off it.
+
+Throughput
+----------
+
+``HFILT_LANES`` (planned 3, accepted 2 to 4) sets the size of the tile and its
+rate. A uni-predicted eight-tap subblock takes 44 horizontal outputs (11 rows
+of 4), a six-tap one 36, and bi-prediction doubles either.
+
+=================  ==============  =============
+``HFILT_LANES``    eight-tap uni   six-tap uni
+=================  ==============  =============
+2                  22 cycles       18 cycles
+3                  15 cycles       12 cycles
+4                  11 cycles       9 cycles
+=================  ==============  =============
+
+At 3 lanes the twelve tiles evaluate 12/15 = 0.8 eight-tap subblocks a cycle
+when no bank is contended. The workload run of the testbench is a stream of
+64x64 CUs with five uni-predicted eight-tap candidates each and no early
+termination. It prints ``FIGURE subblocks_per_kcycle N``, counted from each
+CU's first accepted candidate beat to its accepted decision. A CU is 1,280
+subblocks, or 1,600 cycles at 0.8, and filling and draining the tiles add
+about 45 cycles, so the goal is at least 770.
+
+Loads lie outside that figure. The banks are single-ported, a 64x64 source
+fills both source banks, and the load ports stay closed from the end of a
+source load until the CU's decision, so the next CU cannot load while one is
+evaluated. The run also prints ``FIGURE stream_subblocks_per_kcycle N`` over
+the whole stream, loads included, which is recorded without a goal.

@@ -1,0 +1,53 @@
+# msd_top: intake, dispatch, cost, 14 SRAMs and twelve hardened tiles
+export PLATFORM        = asap7
+export DESIGN_NAME     = msd_top
+export DESIGN_NICKNAME = msd_top
+MSD_FLOW = $(PROJECT)/flow
+TILE_RESULTS = $(WORK_HOME)/results/asap7/msd_tile/base
+
+# Sources, the tile as a black box
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) $(PROJECT)/rtl/tile/msd_tile_pkg.sv $(filter-out %/msd_tile_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/tile/*.sv))) $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = msd_tile
+export SDC_FILE           = $(PROJECT)/constraints/msd_top.func.sdc
+export MSD_SCAN_FREE      = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Synthesis
+export SYNTH_SCRIPT   = $(MSD_FLOW)/common/synth.tcl
+export SYNTH_ARGS     = -noabc
+export ADDER_MAP_FILE =
+export MSD_CLOCKGATE ?= 0
+export CORNER         = WC
+# RVT is loaded only for the ICGx1_ASAP7_75t_R that msd_cgate names; every
+# other RVT cell is in DONT_USE_CELLS
+export ASAP7_USE_VT   = LVT SLVT RVT
+
+# Macros: SRAM from the kit, tile from its placed abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_RESULTS)/msd_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_fast.lib
+
+# Floorplan: 1,170 x 195 um, about 6:1
+export DIE_AREA   = 0 0 1170.018 195.048
+export CORE_AREA  = 2.16 2.16 1167.858 192.888
+export MACRO_PLACEMENT_TCL = $(MSD_FLOW)/msd_top/macros.tcl
+export IO_CONSTRAINTS = $(MSD_FLOW)/msd_top/pins.tcl
+export PDN_TCL    = $(MSD_FLOW)/msd_top/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
+export MSD_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

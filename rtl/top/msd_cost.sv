@@ -1,0 +1,483 @@
+// Candidate cost, abort, retirement and the CU decision.
+//
+// SADs from the tiles are captured, summed per tag in carry-save form and
+// added to the tag's running cost in the one-cycle accumulate-and-compare,
+// which also compares every cost in flight with the best retired cost, so a
+// new best aborts at once whatever SADs arrive. Candidates retire in list
+// order. Aborts leave on the tile broadcast one tag per cycle, and a skip
+// sends one flush for all tags. A tag is free again once its candidate is
+// resolved, its abort is five cycles old and no tile shows it busy.
+module msd_cost (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               skip_enable,
+  input  logic               abort_enable,
+
+  // CU header from intake, load state, decision queue
+  input  logic               cu_valid,
+  input  logic [1:0]         cu_width_code,
+  input  logic [1:0]         cu_height_code,
+  input  logic [5:0]         cu_qp,
+  input  logic [3:0]         cu_count,
+  input  logic [7:0]         cu_id,
+  input  logic               source_done,
+  input  logic               queue_full,
+  output logic               cu_start,
+  output logic               cu_end,
+  output logic               cu_busy,
+
+  // threshold table read
+  output logic [5:0]         threshold_qp,
+  input  logic [11:0]        threshold_entry,
+
+  // dispatch
+  input  logic               start_valid,
+  input  logic [1:0]         start_tag,
+  input  logic [3:0]         start_index,
+  input  logic               range_valid,
+  input  logic [1:0]         range_tag,
+  input  logic [11:0][3:0]   work,
+  output logic [3:0]         tag_free,
+  output logic [3:0]         tag_stop,
+
+  // tiles
+  input  logic [11:0]        sad_valid,
+  input  logic [11:0][1:0]   sad_tag,
+  input  logic [11:0][13:0]  sad_value,
+  input  logic [11:0][3:0]   tag_busy,
+  output logic               abort_valid,
+  output logic [1:0]         abort_tag,
+  output logic               abort_flush,
+
+  // decision
+  output logic               dec_valid,
+  input  logic               dec_ready,
+  output logic [35:0]        dec_word,
+
+  // statistics
+  output logic               count_retire,
+  output logic [2:0]         count_abort,
+  output logic               count_range,
+  output logic [3:0]         count_sad
+);
+
+  localparam int SUM_WIDTH = 18;
+  localparam int COST_WIDTH = 22;
+
+  // CU state
+  logic                    cu_start_q;
+  logic                    source_ready_q;
+  logic                    cu_start_next;
+  logic                    cu_busy_q;
+  logic                    cu_active_q;
+  logic                    cu_end_q;
+  logic [4:0]              cand_total_q;
+  logic [7:0]              cu_id_q;
+  logic [8:0]              nsub_q;
+  logic [3:0]              size_shift_q;
+  logic [5:0]              qp_q;
+  logic                    threshold_load_q;
+  logic [20:0]             threshold_q;
+  logic [4:0]              retire_ptr_q;
+  logic [15:0]             resolved_q;
+  logic                    skip_q;
+  logic                    best_valid_q;
+  logic [COST_WIDTH-1:0]   best_cost_q;
+  logic [3:0]              best_index_q;
+  logic                    dec_valid_q;
+  logic [35:0]             dec_word_q;
+
+  // tag state
+  logic [3:0]                       active_q;
+  logic [3:0]                       stop_q;
+  logic [3:0]                       pending_q;
+  logic [3:0][2:0]                  hold_q;
+  logic [3:0][3:0]                  index_q;
+  logic [3:0][COST_WIDTH-1:0]       cost_q;
+  logic [3:0][8:0]                  returned_q;
+  logic [3:0]                       done_q;
+  logic [3:0]                       busy_any_q;
+
+  // SAD pipeline
+  logic [11:0]                      capture_valid_q;
+  logic [11:0][1:0]                 capture_tag_q;
+  logic [11:0][13:0]                capture_value_q;
+  logic [3:0][SUM_WIDTH-1:0]        sum_s_q;
+  logic [3:0][SUM_WIDTH-1:0]        sum_c_q;
+  logic [3:0][3:0]                  sum_count_q;
+
+  // broadcast
+  logic                    abort_valid_q;
+  logic [1:0]              abort_tag_q;
+  logic                    abort_flush_q;
+
+  // statistics
+  logic                    count_retire_q;
+  logic [2:0]              count_abort_q;
+  logic                    count_range_q;
+  logic [3:0]              count_sad_q;
+
+  // combinational
+  logic [3:0]                       start_hit;
+  logic [3:0]                       range_hit;
+  logic [3:0]                       exceed;
+  logic [3:0]                       cost_abort;
+  logic [3:0][COST_WIDTH-1:0]       cost_next;
+  logic [3:0][8:0]                  returned_next;
+  logic [11:0][3:0]                 take;
+  logic [1:0]                       retire_tag;
+  logic                             retire_resolved;
+  logic                             retire_here;
+  logic                             retire;
+  logic                             retire_lower;
+  logic                             retire_skip;
+  logic [COST_WIDTH-1:0]            retire_cost;
+  logic [3:0]                       retire_onehot;
+  logic                             decide;
+  logic [3:0]                       abort_candidates;
+  logic                             abort_send;
+  logic [1:0]                       abort_pick;
+  logic [3:0]                       abort_pick_onehot;
+  logic                             flush;
+  logic [3:0]                       sad_total;
+
+  // CU start and size
+  assign cu_start_next = cu_valid & source_ready_q & ~queue_full & ~cu_busy_q & ~cu_start_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cu_start_q <= 1'b0;
+      threshold_load_q <= 1'b0;
+      source_ready_q <= 1'b0;
+    end else begin
+      cu_start_q <= cu_start_next;
+      threshold_load_q <= cu_start_q;
+      if (source_done) begin
+        source_ready_q <= 1'b1;
+      end else if (cu_start_next) begin
+        source_ready_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_start_next) begin
+      cand_total_q <= {1'b0, cu_count} + 5'd1;
+      cu_id_q <= cu_id;
+      nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
+      size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
+      qp_q <= cu_qp;
+    end
+  end
+
+  // threshold sampled at CU start
+  always_ff @(posedge clk) begin
+    if (threshold_load_q) begin
+      threshold_q <= {9'd0, threshold_entry} << size_shift_q;
+    end
+  end
+
+  assign threshold_qp = qp_q;
+
+  // tile SAD capture, work outstanding only
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 12; t++) begin
+      if (rst) begin
+        capture_valid_q[t] <= 1'b0;
+      end else begin
+        capture_valid_q[t] <= sad_valid[t] & work[t][sad_tag[t]];
+      end
+      capture_tag_q[t] <= sad_tag[t];
+      capture_value_q[t] <= sad_value[t];
+    end
+  end
+
+  // per-tag carry-save sum
+  for (genvar t = 0; t < 12; t++) begin : g_take
+    for (genvar g = 0; g < 4; g++) begin : g_tag
+      assign take[t][g] = capture_valid_q[t] & (capture_tag_q[t] == 2'(g)) & active_q[g] & ~stop_q[g];
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_sum
+    logic [11:0][SUM_WIDTH-1:0] operand;
+    logic [7:0][SUM_WIDTH-1:0]  level1;
+    logic [5:0][SUM_WIDTH-1:0]  level2;
+    logic [3:0][SUM_WIDTH-1:0]  level3;
+    logic [2:0][SUM_WIDTH-1:0]  level4;
+    logic [SUM_WIDTH-1:0]       final_s;
+    logic [SUM_WIDTH-1:0]       final_c;
+    logic [3:0]                 count;
+
+    for (genvar t = 0; t < 12; t++) begin : g_operand
+      assign operand[t] = {4'd0, capture_value_q[t] & {14{take[t][g]}}};
+    end
+
+    // 12 to 8
+    for (genvar k = 0; k < 4; k++) begin : g_level1
+      assign level1[2*k] = operand[3*k] ^ operand[3*k+1] ^ operand[3*k+2];
+      assign level1[2*k+1] = {(operand[3*k][SUM_WIDTH-2:0] & operand[3*k+1][SUM_WIDTH-2:0])
+                             | (operand[3*k][SUM_WIDTH-2:0] & operand[3*k+2][SUM_WIDTH-2:0])
+                             | (operand[3*k+1][SUM_WIDTH-2:0] & operand[3*k+2][SUM_WIDTH-2:0]), 1'b0};
+    end
+
+    // 8 to 6
+    for (genvar k = 0; k < 2; k++) begin : g_level2
+      assign level2[2*k] = level1[3*k] ^ level1[3*k+1] ^ level1[3*k+2];
+      assign level2[2*k+1] = {(level1[3*k][SUM_WIDTH-2:0] & level1[3*k+1][SUM_WIDTH-2:0])
+                             | (level1[3*k][SUM_WIDTH-2:0] & level1[3*k+2][SUM_WIDTH-2:0])
+                             | (level1[3*k+1][SUM_WIDTH-2:0] & level1[3*k+2][SUM_WIDTH-2:0]), 1'b0};
+    end
+    assign level2[4] = level1[6];
+    assign level2[5] = level1[7];
+
+    // 6 to 4
+    for (genvar k = 0; k < 2; k++) begin : g_level3
+      assign level3[2*k] = level2[3*k] ^ level2[3*k+1] ^ level2[3*k+2];
+      assign level3[2*k+1] = {(level2[3*k][SUM_WIDTH-2:0] & level2[3*k+1][SUM_WIDTH-2:0])
+                             | (level2[3*k][SUM_WIDTH-2:0] & level2[3*k+2][SUM_WIDTH-2:0])
+                             | (level2[3*k+1][SUM_WIDTH-2:0] & level2[3*k+2][SUM_WIDTH-2:0]), 1'b0};
+    end
+
+    // 4 to 3 to 2
+    assign level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    assign level4[1] = {(level3[0][SUM_WIDTH-2:0] & level3[1][SUM_WIDTH-2:0])
+                       | (level3[0][SUM_WIDTH-2:0] & level3[2][SUM_WIDTH-2:0])
+                       | (level3[1][SUM_WIDTH-2:0] & level3[2][SUM_WIDTH-2:0]), 1'b0};
+    assign level4[2] = level3[3];
+    assign final_s = level4[0] ^ level4[1] ^ level4[2];
+    assign final_c = {(level4[0][SUM_WIDTH-2:0] & level4[1][SUM_WIDTH-2:0])
+                     | (level4[0][SUM_WIDTH-2:0] & level4[2][SUM_WIDTH-2:0])
+                     | (level4[1][SUM_WIDTH-2:0] & level4[2][SUM_WIDTH-2:0]), 1'b0};
+
+    always_comb begin
+      count = 4'd0;
+      for (int t = 0; t < 12; t++) begin
+        count = count + {3'd0, take[t][g]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sum_s_q[g] <= '0;
+        sum_c_q[g] <= '0;
+        sum_count_q[g] <= 4'd0;
+      end else begin
+        sum_s_q[g] <= final_s;
+        sum_c_q[g] <= final_c;
+        sum_count_q[g] <= count;
+      end
+    end
+  end
+
+  // accumulate and compare
+  for (genvar g = 0; g < 4; g++) begin : g_accumulate
+    logic [COST_WIDTH+2:0] over;
+
+    assign cost_next[g] = cost_q[g] + COST_WIDTH'(sum_s_q[g]) + COST_WIDTH'(sum_c_q[g]);
+
+    // bit 24 is set exactly when cost + sum > best
+    assign over = {3'd0, cost_q[g]} + {7'd0, sum_s_q[g]} + {7'd0, sum_c_q[g]} + {3'b011, ~best_cost_q};
+    assign exceed[g] = over[COST_WIDTH+2] & best_valid_q;
+    assign cost_abort[g] = exceed[g] & abort_enable & active_q[g] & ~stop_q[g] & cu_active_q;
+    assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
+    assign start_hit[g] = start_valid & (start_tag == 2'(g));
+    assign range_hit[g] = range_valid & (range_tag == 2'(g)) & active_q[g] & ~stop_q[g] & ~cost_abort[g];
+  end
+
+  // in-order retirement
+  assign retire_tag = retire_ptr_q[1:0];
+  assign retire_cost = cost_q[retire_tag];
+  assign retire_resolved = resolved_q[retire_ptr_q[3:0]];
+  assign retire_here = active_q[retire_tag] & ~stop_q[retire_tag] & done_q[retire_tag]
+                       & (index_q[retire_tag] == retire_ptr_q[3:0]);
+  assign retire = cu_active_q & (retire_ptr_q != cand_total_q) & ~retire_resolved & retire_here
+                  & ~cost_abort[retire_tag];
+  assign retire_lower = ~best_valid_q | (retire_cost < best_cost_q);
+  assign retire_skip = retire & skip_enable & (retire_cost < COST_WIDTH'(threshold_q));
+  assign retire_onehot = {3'd0, retire} << retire_tag;
+  assign flush = retire_skip;
+  assign decide = cu_active_q & (retire_ptr_q == cand_total_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cu_busy_q <= 1'b0;
+      cu_active_q <= 1'b0;
+      cu_end_q <= 1'b0;
+      retire_ptr_q <= 5'd0;
+      resolved_q <= 16'd0;
+      skip_q <= 1'b0;
+      best_valid_q <= 1'b0;
+      dec_valid_q <= 1'b0;
+    end else begin
+      cu_end_q <= decide;
+      if (cu_start_q) begin
+        cu_busy_q <= 1'b1;
+        cu_active_q <= 1'b1;
+        retire_ptr_q <= 5'd0;
+        resolved_q <= 16'd0;
+        skip_q <= 1'b0;
+        best_valid_q <= 1'b0;
+      end else begin
+        for (int g = 0; g < 4; g++) begin
+          if (cost_abort[g] | range_hit[g]) begin
+            resolved_q[index_q[g]] <= 1'b1;
+          end
+        end
+        if (retire_skip) begin
+          skip_q <= 1'b1;
+          retire_ptr_q <= cand_total_q;
+        end else if (retire | (cu_active_q & (retire_ptr_q != cand_total_q) & retire_resolved)) begin
+          retire_ptr_q <= retire_ptr_q + 5'd1;
+        end
+        if (retire & retire_lower) begin
+          best_valid_q <= 1'b1;
+        end
+        if (decide) begin
+          cu_active_q <= 1'b0;
+          dec_valid_q <= 1'b1;
+        end
+        if (dec_valid_q & dec_ready) begin
+          dec_valid_q <= 1'b0;
+          cu_busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire & retire_lower) begin
+      best_cost_q <= retire_cost;
+      best_index_q <= retire_ptr_q[3:0];
+    end
+    if (decide) begin
+      dec_word_q[7:0] <= cu_id_q;
+      dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
+      dec_word_q[12] <= skip_q;
+      dec_word_q[13] <= ~best_valid_q;
+      dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
+    end
+  end
+
+  // abort broadcast, one tag per cycle
+  assign abort_candidates = pending_q | cost_abort | range_hit;
+  assign abort_send = |abort_candidates;
+
+  always_comb begin
+    abort_pick = 2'd0;
+    for (int g = 3; g >= 0; g--) begin
+      if (abort_candidates[g]) begin
+        abort_pick = 2'(g);
+      end
+    end
+  end
+
+  assign abort_pick_onehot = {3'd0, abort_send} << abort_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_valid_q <= 1'b0;
+      abort_flush_q <= 1'b0;
+      abort_tag_q <= 2'd0;
+    end else begin
+      abort_valid_q <= flush | abort_send;
+      abort_flush_q <= flush;
+      abort_tag_q <= abort_pick;
+    end
+  end
+
+  // tag state
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (rst) begin
+        active_q[g] <= 1'b0;
+        stop_q[g] <= 1'b0;
+        pending_q[g] <= 1'b0;
+        hold_q[g] <= 3'd0;
+        done_q[g] <= 1'b0;
+        busy_any_q[g] <= 1'b0;
+      end else begin
+        busy_any_q[g] <= tag_busy[0][g] | tag_busy[1][g] | tag_busy[2][g] | tag_busy[3][g]
+                         | tag_busy[4][g] | tag_busy[5][g] | tag_busy[6][g] | tag_busy[7][g]
+                         | tag_busy[8][g] | tag_busy[9][g] | tag_busy[10][g] | tag_busy[11][g];
+        done_q[g] <= (returned_next[g] == nsub_q) & ~start_hit[g];
+        if (hold_q[g] != 3'd0) begin
+          hold_q[g] <= hold_q[g] - 3'd1;
+        end
+        if (flush) begin
+          active_q[g] <= 1'b0;
+          stop_q[g] <= stop_q[g] | active_q[g];
+          pending_q[g] <= 1'b0;
+          hold_q[g] <= 3'd5;
+        end else if (start_hit[g]) begin
+          active_q[g] <= 1'b1;
+          stop_q[g] <= 1'b0;
+        end else begin
+          if (cost_abort[g] | range_hit[g]) begin
+            active_q[g] <= 1'b0;
+            stop_q[g] <= 1'b1;
+          end
+          if (retire_onehot[g]) begin
+            active_q[g] <= 1'b0;
+          end
+          pending_q[g] <= abort_candidates[g] & ~abort_pick_onehot[g];
+          if (abort_pick_onehot[g]) begin
+            hold_q[g] <= 3'd5;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (start_hit[g]) begin
+        index_q[g] <= start_index;
+        cost_q[g] <= '0;
+        returned_q[g] <= 9'd0;
+      end else begin
+        cost_q[g] <= cost_next[g];
+        returned_q[g] <= returned_next[g];
+      end
+    end
+  end
+
+  // statistics
+  always_comb begin
+    sad_total = 4'd0;
+    for (int g = 0; g < 4; g++) begin
+      sad_total = sad_total + sum_count_q[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_retire_q <= 1'b0;
+      count_abort_q <= 3'd0;
+      count_range_q <= 1'b0;
+      count_sad_q <= 4'd0;
+    end else begin
+      count_retire_q <= retire;
+      count_abort_q <= {2'd0, cost_abort[0]} + {2'd0, cost_abort[1]} + {2'd0, cost_abort[2]} + {2'd0, cost_abort[3]};
+      count_range_q <= |range_hit;
+      count_sad_q <= sad_total;
+    end
+  end
+
+  assign cu_start = cu_start_q;
+  assign cu_end = cu_end_q;
+  assign cu_busy = cu_busy_q;
+  assign tag_free = ~active_q & ~pending_q & ~busy_any_q & ~start_hit
+                    & {hold_q[3] == 3'd0, hold_q[2] == 3'd0, hold_q[1] == 3'd0, hold_q[0] == 3'd0};
+  assign tag_stop = stop_q;
+  assign abort_valid = abort_valid_q;
+  assign abort_tag = abort_tag_q;
+  assign abort_flush = abort_flush_q;
+  assign dec_valid = dec_valid_q;
+  assign dec_word = dec_word_q;
+  assign count_retire = count_retire_q;
+  assign count_abort = count_abort_q;
+  assign count_range = count_range_q;
+  assign count_sad = count_sad_q;
+
+endmodule

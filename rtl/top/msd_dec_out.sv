@@ -1,0 +1,78 @@
+// Decision port with a four-entry queue.
+//
+// The queue shifts towards entry 0, which is the port register itself, so
+// dec_valid and dec_data come straight from flip-flops. dec_valid is also
+// gated by the core port-open flop, which falls as soon as rst_n is seen low.
+module msd_dec_out (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_open,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [35:0]  in_word,
+  output logic         decision_written,
+  output logic         written_skip,
+  output logic         queue_full,
+  output logic         queue_not_empty,
+  output logic         dec_valid,
+  input  logic         dec_ready,
+  output logic [63:0]  dec_data
+);
+
+  logic [3:0]        valid_q;
+  logic [3:0][35:0]  word_q;
+  logic              written_q;
+  logic              written_skip_q;
+  logic              push;
+  logic              pop;
+  logic [3:0]        shifted_valid;
+  logic [3:0]        write_slot;
+
+  assign pop = valid_q[0] & port_open & dec_ready;
+  assign in_ready = ~valid_q[3];
+  assign push = in_valid & ~valid_q[3];
+
+  // after a pop the entries move down one place
+  assign shifted_valid = pop ? {1'b0, valid_q[3:1]} : valid_q;
+
+  // first empty entry after the shift
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    if (k == 0) begin : g_first
+      assign write_slot[k] = push & ~shifted_valid[0];
+    end else begin : g_next
+      assign write_slot[k] = push & shifted_valid[k-1] & ~shifted_valid[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 4'd0;
+      written_q <= 1'b0;
+      written_skip_q <= 1'b0;
+    end else begin
+      valid_q <= shifted_valid | write_slot;
+      written_q <= push;
+      written_skip_q <= push & in_word[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (write_slot[k]) begin
+        word_q[k] <= in_word;
+      end else if (pop) begin
+        if (k < 3) begin
+          word_q[k] <= word_q[k+1];
+        end
+      end
+    end
+  end
+
+  assign decision_written = written_q;
+  assign written_skip = written_skip_q;
+  assign queue_full = valid_q[3];
+  assign queue_not_empty = valid_q[0];
+  assign dec_valid = valid_q[0] & port_open;
+  assign dec_data = {26'd0, word_q[0][35:14], 2'd0, word_q[0][13:0]};
+
+endmodule

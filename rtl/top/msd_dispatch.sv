@@ -1,0 +1,362 @@
+// Subblock dispatch to the twelve tiles.
+// Descriptors wait in a two-entry buffer. The first one of a candidate waits
+// until the candidate's tag (its list index modulo 4) is free and sends the
+// start broadcast, and every in-range descriptor then reads its source block
+// and goes to the shared command register, which holds it until its tile
+// takes it. Out-of-range descriptors are reported instead of sent, and an
+// aborted candidate's descriptors are dropped here. Occupancy counts per tile
+// and tag follow commands placed on the bus minus SADs returned.
+module msd_dispatch (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                cu_end,
+  input  logic [1:0]          cu_width_code,
+  input  logic [1:0]          cu_height_code,
+
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [3:0]          in_index,
+  input  logic [7:0]          in_subblock,
+  input  logic                in_last,
+  input  logic [1:0]          in_pred,
+  input  logic                in_six_tap,
+  input  logic [22:0]         in_l0,
+  input  logic [22:0]         in_l1,
+  input  logic                in_out_of_range,
+
+  input  logic [3:0]          tag_free,
+  input  logic                abort_valid,
+  input  logic [1:0]          abort_tag,
+  input  logic                abort_flush,
+
+  output logic                start_valid,
+  output logic [1:0]          start_tag,
+  output logic [3:0]          start_index,
+  output logic                range_valid,
+  output logic [1:0]          range_tag,
+  output logic [3:0]          range_index,
+  output logic                drop_valid,
+  output logic [3:0]          drop_index,
+
+  output logic                read_valid,
+  output logic [7:0]          read_block,
+  input  logic                block_valid,
+  input  logic [159:0]        block_data,
+
+  output logic [11:0]         cmd_valid,
+  input  logic [11:0]         cmd_ready,
+  output logic [1:0]          cmd_tag,
+  output logic [1:0]          cmd_pred,
+  output logic                cmd_six_tap,
+  output logic [3:0]          cmd_l0_bank,
+  output logic [3:0]          cmd_l0_off,
+  output logic [6:0]          cmd_l0_row,
+  output logic [3:0]          cmd_l0_fx,
+  output logic [3:0]          cmd_l0_fy,
+  output logic [3:0]          cmd_l1_bank,
+  output logic [3:0]          cmd_l1_off,
+  output logic [6:0]          cmd_l1_row,
+  output logic [3:0]          cmd_l1_fx,
+  output logic [3:0]          cmd_l1_fy,
+  output logic [159:0]        cmd_src,
+
+  input  logic [11:0]         tile_sad_valid,
+  input  logic [11:0][1:0]    tile_sad_tag,
+  output logic [11:0][3:0][2:0] occupancy,
+  output logic [11:0][3:0]    work,
+  output logic [11:0]         tile_work
+);
+
+  // Command word: tag, pred, six-tap, l0, l1
+  localparam int CW = 2 + 2 + 1 + 23 + 23;
+
+  logic [3:0] kill;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      kill[t] = cu_end | (abort_valid & (abort_flush | (abort_tag == 2'(t))));
+    end
+  end
+
+  // Descriptor buffer
+  localparam int DW = 4 + 8 + 1 + 2 + 1 + 23 + 23 + 1;
+
+  logic [DW-1:0] entry [1:0];
+  logic [1:0]    entry_count;
+  logic [1:0]    entry_count_next;
+  logic          entry_read;
+  logic          pop;
+  logic          head_valid;
+  logic [DW-1:0] head;
+  logic [3:0]    head_index;
+  logic [7:0]    head_subblock;
+  logic [1:0]    head_pred;
+  logic          head_six;
+  logic [22:0]   head_l0;
+  logic [22:0]   head_l1;
+  logic          head_outside;
+  logic          in_write;
+  logic          head_last;
+
+  assign in_write = in_valid & in_ready;
+  assign head_valid = entry_count != 2'd0;
+  assign head = entry[entry_read];
+  assign {head_index, head_subblock, head_last, head_pred, head_six, head_l0, head_l1, head_outside} = head;
+  assign entry_count_next = cu_end ? 2'd0 : entry_count + {1'b0, in_write} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_count <= '0;
+      entry_read <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      entry_count <= entry_count_next;
+      if (cu_end) begin
+        entry_read <= 1'b0;
+      end else if (pop) begin
+        entry_read <= ~entry_read;
+      end
+      in_ready <= entry_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_write) begin
+      entry[entry_read ^ entry_count[0]] <= {in_index, in_subblock, in_last, in_pred, in_six_tap, in_l0, in_l1, in_out_of_range};
+    end
+  end
+
+  // Candidate state and selection
+  logic       current_started;
+  logic       current_aborted;
+  logic [3:0] current_index;
+  logic [1:0] current_tag;
+  logic       new_candidate;
+  logic       do_start;
+  logic       do_drop;
+  logic       do_range;
+  logic       do_issue;
+  logic       credit;
+  logic       small_cu;
+  logic [3:0] next_tile;
+  logic [3:0] issue_tile;
+  logic       abort_current;
+
+  logic       f_valid;
+  logic [3:0] f_tile;
+  logic [CW-1:0] f_word;
+  logic       c_valid;
+  logic [1:0] h_count;
+
+  assign current_tag = current_index[1:0];
+  assign small_cu = ({1'b0, cu_width_code} + {1'b0, cu_height_code}) <= 3'd1;
+  assign new_candidate = (head_subblock == 8'd0) & ~(current_started & (current_index == head_index));
+  assign credit = ({1'b0, c_valid} + h_count + {1'b0, f_valid}) <= 2'd2;
+  assign abort_current = current_started & kill[current_tag];
+
+  assign do_start = head_valid & new_candidate & tag_free[head_index[1:0]] & ~cu_end;
+  assign do_drop = head_valid & ~new_candidate & (current_aborted | abort_current);
+  assign do_range = head_valid & ~new_candidate & ~do_drop & head_outside;
+  assign do_issue = head_valid & ~new_candidate & ~do_drop & ~head_outside & credit;
+  assign pop = do_drop | do_range | do_issue;
+  assign issue_tile = small_cu ? head_subblock[3:0] : next_tile;
+
+  assign read_valid = do_issue;
+  assign read_block = head_subblock;
+
+  always_ff @(posedge clk) begin
+    if (rst | cu_end) begin
+      current_started <= 1'b0;
+      current_aborted <= 1'b0;
+      next_tile <= '0;
+    end else begin
+      if (do_start) begin
+        current_started <= 1'b1;
+        current_aborted <= 1'b0;
+      end else if (do_range | abort_current) begin
+        current_aborted <= 1'b1;
+      end
+      if (do_issue & ~small_cu) begin
+        next_tile <= (next_tile == 4'd11) ? 4'd0 : next_tile + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_start) begin
+      current_index <= head_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid <= 1'b0;
+      range_valid <= 1'b0;
+      drop_valid <= 1'b0;
+    end else begin
+      start_valid <= do_start;
+      range_valid <= do_range & ~cu_end;
+      drop_valid <= ((do_range | abort_current) & ~current_aborted) & ~cu_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_start) begin
+      start_tag <= head_index[1:0];
+      start_index <= head_index;
+    end
+    if (do_range) begin
+      range_tag <= current_tag;
+      range_index <= current_index;
+    end
+    if ((do_range | abort_current) & ~current_aborted) begin
+      drop_index <= current_index;
+    end
+  end
+
+  // Source read in flight
+  logic [1:0] f_tag;
+
+  assign f_tag = f_word[CW-1 -: 2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f_valid <= 1'b0;
+    end else begin
+      f_valid <= do_issue & ~kill[head_index[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_issue) begin
+      f_tile <= issue_tile;
+      f_word <= {head_index[1:0], head_pred, head_six, head_l0, head_l1};
+    end
+  end
+
+  // Loads are closed during evaluation, so a block read is never refused.
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~f_valid | block_valid);
+    end
+  end
+
+  // Holding queue and command register
+  logic [CW-1:0]  h_word [1:0];
+  logic [3:0]     h_tile [1:0];
+  logic [159:0]   h_src [1:0];
+  logic           h_read;
+  logic [1:0]     h_dead;
+  logic [3:0]     c_tile;
+  logic [CW-1:0]  c_word;
+  logic [1:0]     c_tag;
+  logic           c_taken;
+  logic           c_free;
+  logic           c_load_h;
+  logic           c_load_f;
+  logic           f_land;
+  logic           h_push;
+  logic [CW-1:0]  load_word;
+  logic [3:0]     load_tile;
+  logic [1:0]     load_tag;
+  logic           load_live;
+
+  assign c_tag = c_word[CW-1 -: 2];
+  assign c_taken = |(cmd_valid & cmd_ready);
+  assign c_free = ~c_valid | c_taken;
+  assign f_land = f_valid & ~kill[f_tag];
+  assign c_load_h = c_free & (h_count != 2'd0);
+  assign c_load_f = c_free & (h_count == 2'd0) & f_land;
+  assign h_push = f_land & ~c_load_f;
+
+  assign load_word = c_load_h ? h_word[h_read] : f_word;
+  assign load_tile = c_load_h ? h_tile[h_read] : f_tile;
+  assign load_tag = load_word[CW-1 -: 2];
+  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & h_dead[h_read]);
+
+  // An entry hit by an abort stays in place, marked dead, and leaves
+  // through the command register as an empty slot.
+  logic h_slot;
+
+  assign h_slot = h_read ^ (h_count[0] ^ c_load_h);
+
+  always_ff @(posedge clk) begin
+    if (rst | cu_end) begin
+      h_count <= '0;
+      h_read <= 1'b0;
+    end else begin
+      h_count <= h_count + {1'b0, h_push} - {1'b0, c_load_h};
+      if (c_load_h) begin
+        h_read <= ~h_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (h_push & (h_slot == 1'(k))) begin
+        h_dead[k] <= 1'b0;
+      end else if (kill[h_word[k][CW-1 -: 2]]) begin
+        h_dead[k] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_push) begin
+      h_word[h_slot] <= f_word;
+      h_tile[h_slot] <= f_tile;
+      h_src[h_slot] <= block_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+      cmd_valid <= '0;
+    end else begin
+      if (load_live) begin
+        c_valid <= 1'b1;
+        cmd_valid <= tile_work[load_tile] ? 12'(1) << load_tile : 12'd0;
+      end else if (c_free | kill[c_tag]) begin
+        c_valid <= 1'b0;
+        cmd_valid <= '0;
+      end else begin
+        cmd_valid <= 12'(1) << c_tile;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_load_h | c_load_f) begin
+      c_word <= load_word;
+      c_tile <= load_tile;
+      cmd_src <= c_load_h ? h_src[h_read] : block_data;
+    end
+  end
+
+  assign {cmd_tag, cmd_pred, cmd_six_tap, cmd_l0_bank, cmd_l0_off, cmd_l0_row, cmd_l0_fx, cmd_l0_fy, cmd_l1_bank, cmd_l1_off, cmd_l1_row, cmd_l1_fx, cmd_l1_fy} = c_word;
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 12; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (rst | kill[t]) begin
+          occupancy[i][t] <= '0;
+        end else begin
+          occupancy[i][t] <= occupancy[i][t] + {2'b00, load_live & (load_tile == 4'(i)) & (load_tag == 2'(t))} - {2'b00, tile_sad_valid[i] & (tile_sad_tag[i] == 2'(t)) & work[i][t]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        work[i][t] = occupancy[i][t] != 3'd0;
+      end
+      tile_work[i] = |work[i];
+    end
+  end
+
+endmodule

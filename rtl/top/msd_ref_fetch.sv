@@ -1,0 +1,284 @@
+// Row scheduler and access control of the twelve reference banks.
+//
+// Every tile has two slots, one for each bank that its capture patch spans,
+// and each slot walks the patch rows in order. In every cycle each bank reads
+// the lowest {row, list} among the slots waiting on it, and every slot that
+// waits on exactly that row moves on, so tiles whose patches overlap share
+// the read. A loader write takes its bank for the cycle and holds the reads
+// of that bank back. Bank pins come straight from registers, and read_* marks
+// the cycle in which a read's data is on bank_rdata.
+module msd_ref_fetch (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic [11:0]        fetch_valid,
+  input  logic [11:0]        fetch_list,
+  input  logic [11:0][3:0]   fetch_bank,
+  input  logic [11:0]        fetch_two,
+  input  logic [11:0][6:0]   fetch_row,
+  input  logic [11:0][3:0]   fetch_rows,
+  input  logic [11:0]        fetch_seq,
+  input  logic               window_load_start,
+  input  logic               write_valid,
+  input  logic [3:0]         write_bank,
+  input  logic [7:0]         write_addr,
+  input  logic [119:0]       write_data,
+  output logic [11:0]        bank_ce,
+  output logic [11:0]        bank_we,
+  output logic [11:0][7:0]   bank_addr,
+  output logic [127:0]       bank_wdata,
+  output logic [11:0]        read_valid,
+  output logic [11:0]        read_list,
+  output logic [11:0][6:0]   read_row
+);
+
+  localparam int TILES = 12;
+  localparam int BANKS = 12;
+  localparam int SLOTS = 2 * TILES;
+
+  logic [TILES-1:0]             valid_in_q;
+  logic [TILES-1:0]             seq_in_q;
+  logic [TILES-1:0]             valid_seen_q;
+  logic [TILES-1:0]             seq_seen_q;
+  logic [TILES-1:0]             start;
+  logic                         any_valid_q;
+  logic [SLOTS-1:0]             slot_list;
+  logic [SLOTS-1:0][3:0]        slot_bank;
+  logic [SLOTS-1:0][6:0]        slot_row;
+  logic [SLOTS-1:0]             slot_request;
+  logic [SLOTS-1:0][SLOTS-1:0]  slot_beaten;
+  logic [SLOTS-1:0]             slot_lowest;
+  logic [SLOTS-1:0]             slot_write_hit;
+  logic [SLOTS-1:0]             slot_advance;
+  logic [BANKS-1:0]             bank_write;
+  logic [BANKS-1:0]             bank_wanted;
+  logic [BANKS-1:0]             bank_read;
+  logic [BANKS-1:0][7:0]        bank_read_addr;
+  logic [BANKS-1:0]             read_q;
+  logic [BANKS-1:0]             write_q;
+  logic [BANKS-1:0][7:0]        addr_q;
+  logic [119:0]                 wdata_q;
+  logic [BANKS-1:0]             read_valid_q;
+  logic [BANKS-1:0]             read_list_q;
+  logic [BANKS-1:0][6:0]        read_row_q;
+  logic                         address_enable;
+  logic                         address_gclk;
+  logic                         data_enable;
+  logic                         data_gclk;
+
+  // tile requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_in_q <= '0;
+      seq_in_q <= '0;
+      valid_seen_q <= '0;
+      seq_seen_q <= '0;
+      any_valid_q <= 1'b0;
+    end else begin
+      valid_in_q <= fetch_valid;
+      seq_in_q <= fetch_seq;
+      valid_seen_q <= valid_in_q;
+      seq_seen_q <= seq_in_q;
+      any_valid_q <= |valid_in_q;
+    end
+  end
+
+  // A new request is seen on the registered valid and sequence bits, and its
+  // fields are taken from the tile in the following cycle. They are stable by
+  // then, and a request that changes again is simply started once more.
+  assign start = valid_in_q & (~valid_seen_q | (seq_in_q ^ seq_seen_q));
+
+  // slots, two per tile
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic            gate_enable;
+    logic            gclk;
+    logic            list_q;
+    logic [1:0]      active_q;
+    logic [1:0][3:0] bank_q;
+    logic [1:0][6:0] row_q;
+    logic [1:0][3:0] left_q;
+
+    assign gate_enable = valid_in_q[t] | rst;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (gate_enable),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        list_q <= 1'b0;
+        active_q <= '0;
+        bank_q <= '0;
+        row_q <= '0;
+        left_q <= '0;
+      end else if (start[t]) begin
+        list_q <= fetch_list[t];
+        active_q[0] <= (fetch_rows[t] != 4'd0);
+        active_q[1] <= fetch_two[t] & (fetch_bank[t] != 4'd11) & (fetch_rows[t] != 4'd0);
+        bank_q[0] <= fetch_bank[t];
+        bank_q[1] <= fetch_bank[t] + 4'd1;
+        row_q[0] <= fetch_row[t];
+        row_q[1] <= fetch_row[t];
+        left_q[0] <= fetch_rows[t];
+        left_q[1] <= fetch_rows[t];
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (slot_advance[2 * t + lane]) begin
+            active_q[lane] <= (left_q[lane] != 4'd1);
+            row_q[lane] <= row_q[lane] + 7'd1;
+            left_q[lane] <= left_q[lane] - 4'd1;
+          end
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      assign slot_list[2 * t + lane] = list_q;
+      assign slot_bank[2 * t + lane] = bank_q[lane];
+      assign slot_row[2 * t + lane] = row_q[lane];
+      assign slot_request[2 * t + lane] = active_q[lane] & valid_in_q[t] & ~start[t];
+    end
+  end
+
+  // lowest waiting row per bank, compared once per pair of slots
+  for (genvar s = 0; s < SLOTS; s++) begin : g_row
+    assign slot_beaten[s][s] = 1'b0;
+    for (genvar other = s + 1; other < SLOTS; other++) begin : g_pair
+      if (s / 2 == other / 2) begin : g_same_tile
+        assign slot_beaten[s][other] = 1'b0;
+        assign slot_beaten[other][s] = 1'b0;
+      end else begin : g_compare
+        logic same_bank;
+        logic first_lower;
+        logic keys_equal;
+
+        assign same_bank = (slot_bank[s] == slot_bank[other]);
+        assign first_lower = {slot_row[s], slot_list[s]} < {slot_row[other], slot_list[other]};
+        assign keys_equal = {slot_row[s], slot_list[s]} == {slot_row[other], slot_list[other]};
+        assign slot_beaten[s][other] = slot_request[other] & same_bank & ~first_lower & ~keys_equal;
+        assign slot_beaten[other][s] = slot_request[s] & same_bank & first_lower;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    assign slot_lowest[s] = slot_request[s] & ~(|slot_beaten[s]);
+    assign slot_write_hit[s] = write_valid & (write_bank == slot_bank[s]);
+    assign slot_advance[s] = slot_lowest[s] & ~slot_write_hit[s];
+  end
+
+  // Every lowest slot of a bank holds the same address, so an OR of them
+  // gives the read address.
+  always_comb begin
+    bank_wanted = '0;
+    bank_read_addr = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_lowest[s] & (slot_bank[s] == 4'(b))) begin
+          bank_wanted[b] = 1'b1;
+          bank_read_addr[b] = bank_read_addr[b] | {slot_list[s], slot_row[s]};
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_write[b] = write_valid & (write_bank == 4'(b));
+    assign bank_read[b] = bank_wanted[b] & ~bank_write[b];
+  end
+
+  // bank pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= '0;
+      write_q <= '0;
+    end else begin
+      read_q <= bank_read;
+      write_q <= bank_write;
+    end
+  end
+
+  assign address_enable = any_valid_q | write_valid | rst;
+
+  msd_cgate u_address_gate (
+    .clk     (clk),
+    .en      (address_enable),
+    .test_en (scan_en),
+    .gclk    (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_write[b]) begin
+        addr_q[b] <= write_addr;
+      end else if (bank_read[b]) begin
+        addr_q[b] <= bank_read_addr[b];
+      end
+    end
+  end
+
+  assign data_enable = write_valid | rst;
+
+  msd_cgate u_data_gate (
+    .clk     (clk),
+    .en      (data_enable),
+    .test_en (scan_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk) begin
+    wdata_q <= write_data;
+  end
+
+  assign bank_ce = read_q | write_q;
+  assign bank_we = write_q;
+  assign bank_addr = addr_q;
+  assign bank_wdata = {8'd0, wdata_q};
+
+  // read data cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= '0;
+    end else begin
+      read_valid_q <= read_q & ~{BANKS{window_load_start}};
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_read
+    logic       gate_enable;
+    logic       gclk;
+    logic       list_q;
+    logic [6:0] row_q;
+
+    assign gate_enable = read_q[b] | rst;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (gate_enable),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      list_q <= addr_q[b][7];
+      row_q <= addr_q[b][6:0];
+    end
+
+    assign read_list_q[b] = list_q;
+    assign read_row_q[b] = row_q;
+
+    always_ff @(posedge clk) begin
+      if (~rst) begin
+        bank_read_or_write : assert (~(read_q[b] & write_q[b]));
+      end
+    end
+  end
+
+  assign read_valid = read_valid_q;
+  assign read_list = read_list_q;
+  assign read_row = read_row_q;
+
+endmodule

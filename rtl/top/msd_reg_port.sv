@@ -1,0 +1,84 @@
+// Register port logic in the reg_clk domain.
+//
+// An external request is captured into holding registers and passed to the
+// clk domain as a four-phase request through a synchroniser. The clk side's
+// acknowledge comes back through another one, and its read data is sampled
+// only then. A new request waits until the clk side has dropped its previous
+// acknowledge, which matters after a reset of this domain alone.
+module msd_reg_port (
+  input  logic         reg_clk,
+  input  logic         reg_rst,
+  input  logic         reg_open,
+  input  logic         core_open,
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  output logic         cross_req,
+  output logic         cross_we,
+  output logic [15:0]  cross_addr,
+  output logic [31:0]  cross_wdata,
+  input  logic         cross_ack,
+  input  logic [31:0]  cross_rdata
+);
+
+  logic         acknowledge;
+  logic         request_q;
+  logic         ack_q;
+  logic         we_q;
+  logic [15:0]  addr_q;
+  logic [31:0]  wdata_q;
+  logic [31:0]  rdata_q;
+  logic         start;
+
+  msd_sync #(.WIDTH(1)) u_ack_sync (
+    .clk (reg_clk),
+    .d   (cross_ack),
+    .q   (acknowledge)
+  );
+
+  assign start = reg_req & reg_open & core_open & ~request_q & ~ack_q & ~acknowledge;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      request_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      if (start) begin
+        request_q <= 1'b1;
+      end else if (ack_q & ~reg_req) begin
+        request_q <= 1'b0;
+      end
+      if (request_q & acknowledge & ~ack_q) begin
+        ack_q <= 1'b1;
+      end else if (~reg_req) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // holding registers
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      we_q <= reg_we;
+      addr_q <= reg_addr;
+      wdata_q <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (request_q & acknowledge & ~ack_q) begin
+      rdata_q <= cross_rdata;
+    end
+  end
+
+  assign reg_ack = ack_q & reg_open & core_open;
+  assign reg_rdata = rdata_q;
+  assign cross_req = request_q;
+  assign cross_we = we_q;
+  assign cross_addr = addr_q;
+  assign cross_wdata = wdata_q;
+
+endmodule

@@ -1,0 +1,168 @@
+// Register file in the clk domain and the core side of the register crossing.
+//
+// A request from the reg_clk side is seen through a synchroniser. Its
+// address, write data and direction were set up before the request rose and
+// stay still until the acknowledge returns, so they are sampled here without
+// synchronisers. The read value is placed in a holding register before the
+// acknowledge rises and held until the request falls.
+module msd_regs (
+  input  logic               clk,
+  input  logic               rst,
+
+  // crossing from the register port
+  input  logic               cross_req,
+  input  logic               cross_we,
+  input  logic [15:0]        cross_addr,
+  input  logic [31:0]        cross_wdata,
+  output logic               cross_ack,
+  output logic [31:0]        cross_rdata,
+
+  // control and status
+  output logic               skip_enable,
+  output logic               abort_enable,
+  output logic               gate_override,
+  input  logic               status_cu_busy,
+  input  logic               status_load_open,
+  input  logic               status_queue_not_empty,
+
+  // threshold table read
+  input  logic [5:0]         threshold_qp,
+  output logic [11:0]        threshold_entry,
+
+  // counter events
+  input  logic               decision_written,
+  input  logic               written_skip,
+  input  logic               count_retire,
+  input  logic [2:0]         count_abort,
+  input  logic               count_range,
+  input  logic [3:0]         count_sad
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4D53_4401;
+
+  logic               request;
+  logic               access_q;
+  logic               ack_q;
+  logic               we_q;
+  logic [15:0]        addr_q;
+  logic [31:0]        wdata_q;
+  logic [31:0]        rdata_q;
+  logic [31:0]        read_value;
+  logic [2:0]         ctrl_q;
+  logic [63:0][11:0]  threshold_q;
+  logic [5:0][31:0]   counter_q;
+  logic [5:0][3:0]    counter_step;
+  logic               write;
+  logic               threshold_select;
+  logic               counter_area;
+
+  msd_sync #(.WIDTH(1)) u_request_sync (
+    .clk (clk),
+    .d   (cross_req),
+    .q   (request)
+  );
+
+  // handshake, one access per request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      access_q <= request & ~ack_q & ~access_q;
+      if (access_q) begin
+        ack_q <= 1'b1;
+      end else if (~request) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request & ~ack_q & ~access_q) begin
+      we_q <= cross_we;
+      addr_q <= cross_addr;
+      wdata_q <= cross_wdata;
+    end
+  end
+
+  assign write = access_q & we_q;
+  assign threshold_select = (addr_q[15:8] == 8'h01);
+  assign counter_area = (addr_q[15:8] == 8'h02) & (addr_q[7:5] == 3'd0);
+
+  // read multiplexer
+  always_comb begin
+    read_value = 32'd0;
+    if (addr_q[15:2] == 14'h0000) begin
+      read_value = ID_VALUE;
+    end
+    if (addr_q[15:2] == 14'h0001) begin
+      read_value = {23'd0, ctrl_q[2], 6'd0, ctrl_q[1:0]};
+    end
+    if (addr_q[15:2] == 14'h0002) begin
+      read_value = {29'd0, status_queue_not_empty, status_load_open, status_cu_busy};
+    end
+    if (threshold_select) begin
+      read_value = {20'd0, threshold_q[addr_q[7:2]]};
+    end
+    for (int k = 0; k < 6; k++) begin
+      if (counter_area & (addr_q[4:2] == 3'(k))) begin
+        read_value = counter_q[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_q) begin
+      rdata_q <= read_value;
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_q <= 3'b011;
+    end else if (write & (addr_q[15:2] == 14'h0001)) begin
+      ctrl_q <= {wdata_q[8], wdata_q[1:0]};
+    end
+  end
+
+  // threshold table, reset value 4 * (q + 4)
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 64; q++) begin
+      if (rst) begin
+        threshold_q[q] <= 12'(4 * (q + 4));
+      end else if (write & threshold_select & (addr_q[7:2] == 6'(q))) begin
+        threshold_q[q] <= wdata_q[11:0];
+      end
+    end
+  end
+
+  assign threshold_entry = threshold_q[threshold_qp];
+
+  // statistics counters, a write clears
+  assign counter_step[0] = {3'd0, decision_written};
+  assign counter_step[1] = {3'd0, written_skip};
+  assign counter_step[2] = {3'd0, count_retire};
+  assign counter_step[3] = {1'b0, count_abort};
+  assign counter_step[4] = {3'd0, count_range};
+  assign counter_step[5] = count_sad;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      if (rst) begin
+        counter_q[k] <= 32'd0;
+      end else if (write & counter_area & (addr_q[4:2] == 3'(k))) begin
+        counter_q[k] <= 32'd0;
+      end else begin
+        counter_q[k] <= counter_q[k] + {28'd0, counter_step[k]};
+      end
+    end
+  end
+
+  assign cross_ack = ack_q;
+  assign cross_rdata = rdata_q;
+  assign skip_enable = ctrl_q[0];
+  assign abort_enable = ctrl_q[1];
+  assign gate_override = ctrl_q[2];
+
+endmodule

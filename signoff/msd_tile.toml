@@ -1,0 +1,38 @@
+include = "signoff/msd_tile.limits.toml"
+design = "designs/msd_tile.json"
+
+[files]
+synth = "build/flow/results/asap7/msd_tile/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/msd_tile/base/6_final.odb"
+gds = "build/flow/results/asap7/msd_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msd_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msd_tile.shift.sdc"]
+
+# Tile budgets, derived from the top's timing in the functional constraints
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
