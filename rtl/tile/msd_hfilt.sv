@@ -139,7 +139,7 @@ module msd_hfilt #(
     assign column = index[1:0];
     assign row = second_row ? front_row1 : front_row0;
     for (genvar k = 0; k < 8; k++) begin : g_window
-      assign window[k] = row[column + 2'(0) + 4'(k)];
+      assign window[k] = row[4'(column) + 4'(k)];
     end
 
     always_ff @(posedge gclk_input) begin
