@@ -18,7 +18,7 @@ module msd_hfilt #(
   input  logic [3:0]                  issue_fy,
   input  logic                        issue_bi,
   input  logic                        issue_first,
-  input  logic                        issue_srcsel,
+  input  logic [1:0]                  issue_entry,
   input  logic [10:0][9:0]            front_row0,
   input  logic [10:0][9:0]            front_row1,
   input  logic [3:0]                  dead,
@@ -29,7 +29,7 @@ module msd_hfilt #(
   output logic [3:0]                  out_fy,
   output logic                        out_bi,
   output logic                        out_first,
-  output logic                        out_srcsel,
+  output logic [1:0]                  out_entry,
   output logic [HFILT_LANES-1:0][15:0] out_h,
   output logic [3:0]                  tags_held
 );
@@ -44,7 +44,7 @@ module msd_hfilt #(
     logic [3:0] fy;
     logic       bi;
     logic       first;
-    logic       srcsel;
+    logic [1:0] entry;
   } pass_meta_t;
 
   localparam logic [31:0][10:0] TAP0 = tap_table(0);
@@ -87,7 +87,7 @@ module msd_hfilt #(
 
   always_ff @(posedge clk) begin
     meta_q[0] <= '{base: issue_base, tag: issue_tag, six: issue_six, fx: issue_fx, fy: issue_fy,
-                   bi: issue_bi, first: issue_first, srcsel: issue_srcsel};
+                   bi: issue_bi, first: issue_first, entry: issue_entry};
     for (int s = 1; s < 4; s++) begin
       meta_q[s] <= meta_q[s-1];
     end
@@ -120,7 +120,7 @@ module msd_hfilt #(
   end
 
   for (genvar l = 0; l < HFILT_LANES; l++) begin : g_lane
-    logic [5:0]              index;
+    logic [2:0]              index;
     logic                    second_row;
     logic [1:0]              column;
     logic [10:0][9:0]        row;
@@ -134,7 +134,7 @@ module msd_hfilt #(
     logic [19:0]             total;
 
     // input window
-    assign index = 6'((issue_base & 6'd3) + 6'(l));
+    assign index = 3'(issue_base[1:0]) + 3'(l);
     assign second_row = index[2];
     assign column = index[1:0];
     assign row = second_row ? front_row1 : front_row0;
@@ -186,7 +186,7 @@ module msd_hfilt #(
     assign total = half_q[0] + half_q[1];
 
     always_ff @(posedge gclk[3]) begin
-      out_h[l] <= total[17:2];
+      out_h[l] <= 16'(total >> 2);
     end
   end
 
@@ -197,6 +197,6 @@ module msd_hfilt #(
   assign out_fy = meta_q[3].fy;
   assign out_bi = meta_q[3].bi;
   assign out_first = meta_q[3].first;
-  assign out_srcsel = meta_q[3].srcsel;
+  assign out_entry = meta_q[3].entry;
 
 endmodule

@@ -35,12 +35,12 @@ package msd_tile_pkg;
     '{ 8'sd3, -8'sd11,  8'sd45, 8'sd34, -8'sd10,  8'sd3 },
     '{ 8'sd3, -8'sd11,  8'sd40, 8'sd40, -8'sd11,  8'sd3 },
     '{ 8'sd3, -8'sd10,  8'sd34, 8'sd45, -8'sd11,  8'sd3 },
-    '{ 8'sd2, -8'sd10,  8'sd31, 8'sd47, -8'sd9,   8'sd3 },
-    '{ 8'sd3, -8'sd8,   8'sd26, 8'sd52, -8'sd11,  8'sd2 },
-    '{ 8'sd3, -8'sd5,   8'sd17, 8'sd58, -8'sd10,  8'sd1 },
-    '{ 8'sd2, -8'sd4,   8'sd13, 8'sd60, -8'sd8,   8'sd1 },
+    '{ 8'sd3, -8'sd10,  8'sd31, 8'sd47, -8'sd9,   8'sd2 },
+    '{ 8'sd2, -8'sd8,   8'sd26, 8'sd52, -8'sd11,  8'sd3 },
+    '{ 8'sd1, -8'sd5,   8'sd17, 8'sd58, -8'sd10,  8'sd3 },
+    '{ 8'sd1, -8'sd4,   8'sd13, 8'sd60, -8'sd8,   8'sd2 },
     '{ 8'sd1, -8'sd3,   8'sd8,  8'sd62, -8'sd5,   8'sd1 },
-    '{ 8'sd1, -8'sd2,   8'sd4,  8'sd63, -8'sd3,   8'sd0 }
+    '{ 8'sd1, -8'sd2,   8'sd4,  8'sd63, -8'sd3,   8'sd1 }
   };
 
   // Coefficient of tap k (0 to 7). Six-tap windows start at the patch's
