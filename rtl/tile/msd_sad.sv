@@ -12,7 +12,7 @@ module msd_sad (
   input  logic [1:0]         in_tag,
   input  logic [1:0]         in_entry,
   input  logic [3:0][9:0]    in_pred,
-  input  logic [2:0][159:0]  entry_src,
+  input  logic [3:0][159:0]  entry_src,
 
   output logic               sad_valid,
   output logic [1:0]         sad_tag,

@@ -123,7 +123,7 @@ module msd_tile #(
   logic [1:0]                        p_entry;
   logic [3:0][9:0]                   p_value;
 
-  logic [2:0][159:0]                 entry_src;
+  logic [3:0][159:0]                 entry_src;
   logic                              release_valid;
   logic [1:0]                        release_entry;
 

@@ -1,4 +1,4 @@
-// Command intake and pass sequencing of the tile. Commands wait in three
+// Command intake and pass sequencing of the tile. Commands wait in four
 // entries. The capture stage takes the next pass of the oldest entry, states
 // its patch on fetch_* and waits until the patch store holds every row; the
 // filter stage then issues the patch to the horizontal filter, HFILT_LANES
@@ -68,7 +68,7 @@ module msd_tile_ctrl #(
   output logic [1:0]                  issue_entry,
 
   // source blocks and release after the SAD
-  output logic [2:0][159:0]           entry_src,
+  output logic [3:0][159:0]           entry_src,
   input  logic                        release_valid,
   input  logic [1:0]                  release_entry,
 
@@ -77,7 +77,7 @@ module msd_tile_ctrl #(
   output logic [3:0]                  tags_held
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 4;
 
   typedef struct packed {
     logic [3:0] bank;
