@@ -82,8 +82,9 @@ other         0
 Each row is sent as 12 beats, bank 0 first. The beat for bank ``b`` carries
 window columns ``12b`` to ``12b+11``, with column ``12b+i`` in bits
 ``[10i+9:10i]`` of ``[119:0]``. Bits ``[127:120]`` are ignored. The window of
-one list is 144 columns by 128 rows of 10-bit luma samples. The first header
-beat of a load clears every lane valid of the reference bus.
+one list is 144 columns by 128 rows of 10-bit luma samples, and the first row
+plus the number of rows must not exceed 128. The first header beat of a load
+clears every lane valid of the reference bus.
 
 Source load (``src_data``)
 --------------------------
@@ -178,7 +179,10 @@ Evaluation
 Subblocks are 4x4 luma blocks, numbered in raster order within the CU. Affine
 subblock vectors follow the derivation from control point vectors of the VVC
 standard (ITU-T H.266, clause 8.5.5.9), with its fallback to the CU-centre
-vector, rounding and clipping. Affine subblocks use the six-tap luma filter
+vector, rounding and clipping. The fallback applies the standard's
+bi-prediction bound (a reference block of at most 225 samples) to a
+bi-predicted candidate and its two uni-prediction bounds (165 samples) to a
+uni-predicted one, each list on its own. Affine subblocks use the six-tap luma filter
 and all others the eight-tap filter (H.266, clause 8.5.6.3.2), with the
 shifts for 10-bit samples, followed by the default weighted prediction
 (clause 8.5.6.6.2): uni-prediction rounding, or the bi-prediction average.
@@ -189,7 +193,8 @@ A subblock's patch is ``4+T-1`` samples square for a filter of ``T`` taps,
 with its top-left sample at column ``x0 + 4*sx + (mvx >> 4) - (T/2 - 1)`` and
 row ``y0 + 4*sy + (mvy >> 4) - (T/2 - 1)``. The whole patch must lie in the
 window (columns 0 to 143, rows 0 to 127), whatever the phase, or the
-candidate is out of range.
+candidate is out of range. A bi-predicted subblock needs both of its patches
+in the window.
 
 The decision is the outcome of evaluating every candidate in full, in list
 order:
@@ -252,7 +257,9 @@ address     name         access  reset value and use
 0x0214      SAD_COUNT    RO      subblock SADs accepted
 ==========  ===========  ======  ============================================
 
-Counters are 32 bits, wrap, and are cleared by a write of any value.
+Only bits [0], [1] and [8] of CTRL can be written; the others read 0.
+Counters are 32 bits, wrap, and are cleared by a write of any value. A cost
+is under the threshold when it is strictly less than it.
 ``RANGE_COUNT`` counts only the candidates that were found out of range: a
 candidate aborted by cost before its out-of-range subblock is reached is not
 counted, so the figure depends on early termination.
@@ -348,7 +355,9 @@ the lane already carried for that tile.
 
 A tile drops a command whose tag is aborted, and any command or SAD it holds
 for a tag when that tag's abort arrives. An abort and a command of the same
-tag in one cycle drop the command. A tag's aborted flag stays set until its
+tag in one cycle drop the command. A SAD of the tag can still leave the tile
+in the cycle after ``abort_valid``, and ``tag_busy`` is low for the tag from
+the second cycle after it. A tag's aborted flag stays set until its
 ``start_valid``. The top sends ``start_valid`` for a tag before the first
 command of each candidate and holds every tile's clock gate open for the two
 cycles after a start, abort or flush, and frees a tag only when no tile shows

@@ -71,6 +71,37 @@ weighted prediction    uni rounding, or pass-1 store and the bi average
 SAD                    4x4 SAD against the source block, with its tag
 =====================  ======================================================
 
+Tile pipeline
+~~~~~~~~~~~~~
+
+A tile keeps up to four commands. A command has one pass per list that it
+uses, and each pass has its own patch. The capture stage takes the next
+pass of the oldest command, states the patch on ``fetch_*`` and collects its
+rows from the two lanes into the capture buffer. When the patch is complete
+and the filter stage is free, the patch moves to the filter buffer, and the
+capture stage goes on to the next pass while the filter runs, so the fetch
+works one patch ahead.
+
+The filter stage issues ``HFILT_LANES`` horizontal outputs a cycle (patch row
+``n/4``, column ``n%4`` for output ``n``). The horizontal results are kept in
+a store of 11 rows by 4 columns. When a pass has written its last output,
+the store is copied into a job register, and the vertical filter works
+through it two columns a cycle, eight cycles a pass, while the next pass
+fills the store. Passes end at least nine cycles apart (36 outputs at four
+lanes), so a job is always finished before the next one loads. Weighted
+prediction keeps the first pass of a bi-predicted command per row and
+averages it with the second, and the SAD unit adds the four rows.
+
+A command stays in its entry from intake to its SAD, about 48 cycles for an
+eight-tap uni-predicted subblock, which is more than three 15-cycle slots,
+hence four entries.
+
+Aborts act on every stage at the next clock edge. The tile keeps an aborted
+flag per tag, set by ``abort_valid`` and cleared by ``start_valid``. Every
+stage drops an item whose tag is flagged, and every entry of the tag is
+marked dead and freed once the capture and filter stages no longer hold it.
+A command that arrives for a flagged tag is dead from the start.
+
 Evaluation
 ----------
 
