@@ -7,6 +7,11 @@
     "rtl/tile/msd_tile_pkg.sv",
     "rtl/tile/msd_coef_product.sv",
     "rtl/tile/msd_hfilt.sv",
+    "rtl/tile/msd_tile_ctrl.sv",
+    "rtl/tile/msd_patch_store.sv",
+    "rtl/tile/msd_vfilt.sv",
+    "rtl/tile/msd_wpred.sv",
+    "rtl/tile/msd_sad.sv",
     "rtl/tile/msd_tile.sv",
     "rtl/top/msd_cost.sv",
     "rtl/top/msd_dec_out.sv",
@@ -58,6 +63,11 @@
       "rtl/tile/msd_tile_pkg.sv",
       "rtl/tile/msd_coef_product.sv",
       "rtl/tile/msd_hfilt.sv",
+      "rtl/tile/msd_tile_ctrl.sv",
+      "rtl/tile/msd_patch_store.sv",
+      "rtl/tile/msd_vfilt.sv",
+      "rtl/tile/msd_wpred.sv",
+      "rtl/tile/msd_sad.sv",
       "rtl/tile/msd_tile.sv",
       "rtl/top/msd_cost.sv",
       "rtl/top/msd_dec_out.sv",

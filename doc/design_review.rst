@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 Each finding below comes with the case that fails, and each fix with the test
 or run that covers it. Rows R1 to R14 are from the review of the plan, S1 to
-S4 from a second review of the interface, and D1 is a decision of our own
-that got the same treatment. The status column says whether the cover is a
+S4 from a second review of the interface, and D1 and D2 are findings of our
+own that got the same treatment. The status column says whether the cover is a
 testbench run, an assertion, a flow run, or still planned.
 
 Bench runs are named after their ``+test=`` argument. Assertions are named by
@@ -200,3 +200,16 @@ what they check.
      - run ``abort_skip`` and the mixed runs (``affine_bi``, ``sbtmvp_bi``)
        against the model
      - bench run
+   * - D2
+     - The fetch of a patch serialises with the previous one. From the tile's
+       request to its first row there are seven registers (request, slot,
+       bank pins, SRAM, launch, lane, capture), so an 11-row patch takes
+       about 18 cycles against 15 for the filter. A tile then runs one
+       eight-tap uni subblock every 18 cycles, 0.66 a cycle over twelve
+       tiles, under the 0.8 that the 770 goal needs.
+     - serious
+     - Planned: a third patch buffer in the tile, which states its next
+       patch as soon as the fetch has issued every row of the current one,
+       and a tap that follows the banks of the rows in flight.
+     - the tile testbench's rate on a stall-free trunk, run ``workload``
+     - open

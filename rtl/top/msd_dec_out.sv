@@ -1,12 +1,12 @@
 // Decision port with a four-entry queue.
 //
-// The queue shifts towards entry 0, which is the port register itself, so
-// dec_valid and dec_data come straight from flip-flops. dec_valid is also
-// gated by the core port-open flop, which falls as soon as rst_n is seen low.
+// The queue shifts towards entry 0, which holds the port word, so dec_data
+// comes straight from flip-flops. dec_valid has a flop of its own, a copy of
+// entry 0's valid that the core reset's port stage closes at its input.
 module msd_dec_out (
   input  logic         clk,
   input  logic         rst,
-  input  logic         port_open,
+  input  logic         port_close,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [35:0]  in_word,
@@ -23,12 +23,14 @@ module msd_dec_out (
   logic [3:0][35:0]  word_q;
   logic              written_q;
   logic              written_skip_q;
+  logic              dec_valid_q;
+  logic [3:0]        valid_next;
   logic              push;
   logic              pop;
   logic [3:0]        shifted_valid;
   logic [3:0]        write_slot;
 
-  assign pop = valid_q[0] & port_open & dec_ready;
+  assign pop = dec_valid_q & dec_ready;
   assign in_ready = ~valid_q[3];
   assign push = in_valid & ~valid_q[3];
 
@@ -44,13 +46,17 @@ module msd_dec_out (
     end
   end
 
+  assign valid_next = shifted_valid | write_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 4'd0;
+      dec_valid_q <= 1'b0;
       written_q <= 1'b0;
       written_skip_q <= 1'b0;
     end else begin
-      valid_q <= shifted_valid | write_slot;
+      valid_q <= valid_next;
+      dec_valid_q <= valid_next[0] & ~port_close;
       written_q <= push;
       written_skip_q <= push & in_word[12];
     end
@@ -72,7 +78,7 @@ module msd_dec_out (
   assign written_skip = written_skip_q;
   assign queue_full = valid_q[3];
   assign queue_not_empty = valid_q[0];
-  assign dec_valid = valid_q[0] & port_open;
+  assign dec_valid = dec_valid_q;
   assign dec_data = {26'd0, word_q[0][35:14], 2'd0, word_q[0][13:0]};
 
 endmodule

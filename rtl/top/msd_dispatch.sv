@@ -96,7 +96,10 @@ module msd_dispatch (
   logic [22:0]   head_l1;
   logic          head_outside;
   logic          in_write;
+  // candidate boundaries are found from subblock 0
+  // verilator lint_off UNUSEDSIGNAL
   logic          head_last;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign in_write = in_valid & in_ready;
   assign head_valid = entry_count != 2'd0;
@@ -276,9 +279,11 @@ module msd_dispatch (
 
   // An entry hit by an abort stays in place, marked dead, and leaves
   // through the command register as an empty slot.
+  // A push goes behind the entries held before the edge, also when the head
+  // leaves in the same cycle.
   logic h_slot;
 
-  assign h_slot = h_read ^ (h_count[0] ^ c_load_h);
+  assign h_slot = h_read ^ h_count[0];
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin

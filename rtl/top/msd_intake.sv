@@ -59,7 +59,10 @@ module msd_intake #(
   logic [1:0]   beat_count;
   logic [1:0]   beat_count_next;
   logic         head_valid;
+  // bits [124:111] carry no field in any beat type
+  // verilator lint_off UNUSEDSIGNAL
   logic [127:0] head;
+  // verilator lint_on UNUSEDSIGNAL
   logic         take;
 
   assign beat_write = cand_valid & cand_ready;

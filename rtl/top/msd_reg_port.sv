@@ -4,12 +4,14 @@
 // clk domain as a four-phase request through a synchroniser. The clk side's
 // acknowledge comes back through another one, and its read data is sampled
 // only then. A new request waits until the clk side has dropped its previous
-// acknowledge, which matters after a reset of this domain alone.
+// acknowledge, which matters after a reset of this domain alone. reg_ack is
+// the acknowledge flop itself, and either reset's port stage clears it.
 module msd_reg_port (
   input  logic         reg_clk,
   input  logic         reg_rst,
   input  logic         reg_open,
   input  logic         core_open,
+  input  logic         ack_close,
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [15:0]  reg_addr,
@@ -51,7 +53,9 @@ module msd_reg_port (
       end else if (ack_q & ~reg_req) begin
         request_q <= 1'b0;
       end
-      if (request_q & acknowledge & ~ack_q) begin
+      if (ack_close) begin
+        ack_q <= 1'b0;
+      end else if (request_q & acknowledge & ~ack_q) begin
         ack_q <= 1'b1;
       end else if (~reg_req) begin
         ack_q <= 1'b0;
@@ -74,7 +78,7 @@ module msd_reg_port (
     end
   end
 
-  assign reg_ack = ack_q & reg_open & core_open;
+  assign reg_ack = ack_q;
   assign reg_rdata = rdata_q;
   assign cross_req = request_q;
   assign cross_we = we_q;

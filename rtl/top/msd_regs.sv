@@ -44,8 +44,11 @@ module msd_regs (
   logic               access_q;
   logic               ack_q;
   logic               we_q;
+  // Byte offsets are ignored and no register is wider than 12 bits.
+  // verilator lint_off UNUSEDSIGNAL
   logic [15:0]        addr_q;
   logic [31:0]        wdata_q;
+  // verilator lint_on UNUSEDSIGNAL
   logic [31:0]        rdata_q;
   logic [31:0]        read_value;
   logic [2:0]         ctrl_q;

@@ -1,9 +1,10 @@
 // Reset synchronisers of both domains and the tiles' reset copies.
 //
-// Each pin is synchronised for assertion and release. The synchroniser
-// output is the port-open flag, which closes the handshake outputs at the
-// second edge after the pin falls, and the internal reset follows one edge
-// later.
+// Each pin is synchronised for assertion and release, and the internal reset
+// follows the synchroniser output one edge later. The handshake output flops
+// must close at the second edge after a pin falls, so every port has a first
+// stage of its own whose output goes to the port flop's input, and the port
+// flop acts as the second stage. A first stage feeds exactly one port flop.
 module msd_reset #(
   parameter int TILES = 12
 ) (
@@ -11,8 +12,12 @@ module msd_reset #(
   input  logic             rst_n,
   input  logic             reg_clk,
   input  logic             reg_rst_n,
-  output logic             core_open,
+  output logic             ref_close,
+  output logic             src_close,
+  output logic             cand_close,
+  output logic             dec_close,
   output logic             rst,
+  output logic             ack_close,
   output logic             reg_open,
   output logic             reg_core_open,
   output logic             reg_rst,
@@ -44,13 +49,56 @@ module msd_reset #(
     .q   (core_in_reg_sync)
   );
 
+  // Port first stages
+  // Each stage has its own keep so that synthesis neither merges the stages
+  // nor joins one with a synchroniser of the same pin. They hold the close
+  // flag (the inverted pin) for the same reason.
+  logic ref_stage_q;
+  logic src_stage_q;
+  logic cand_stage_q;
+  logic dec_stage_q;
+  logic ack_reg_stage_q;
+  logic ack_core_stage_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ref_stage_q <= ~rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    src_stage_q <= ~rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cand_stage_q <= ~rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    dec_stage_q <= ~rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge reg_clk) begin
+    ack_reg_stage_q <= ~reg_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge reg_clk) begin
+    ack_core_stage_q <= ~rst_n;
+  end
+
+  // internal resets
   always_ff @(posedge clk) begin
     rst_q <= ~core_open_sync;
   end
 
   // one copy per tile, placed next to it
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
       tile_rst_n_q[t] <= ~rst_q;
     end
   end
@@ -59,7 +107,11 @@ module msd_reset #(
     reg_rst_q <= ~reg_open_sync;
   end
 
-  assign core_open = core_open_sync;
+  assign ref_close = ref_stage_q;
+  assign src_close = src_stage_q;
+  assign cand_close = cand_stage_q;
+  assign dec_close = dec_stage_q;
+  assign ack_close = ack_reg_stage_q | ack_core_stage_q;
   assign rst = rst_q;
   assign reg_open = reg_open_sync;
   assign reg_core_open = core_in_reg_sync;

@@ -1,4 +1,9 @@
 // Source bank access for the loader's writes and dispatch's block reads.
+//
+// A write takes its bank and a read needs both, so the two must never meet.
+// The loader's done pulse comes in the cycle of its last write, so it is
+// passed on one cycle later as source_done, once every block is in the banks.
+// A reader that starts on source_done therefore never meets a write.
 module msd_src_read (
   input  logic                clk,
   input  logic                rst,
@@ -10,6 +15,8 @@ module msd_src_read (
   input  logic                write_bank,
   input  logic [7:0]          write_addr,
   input  logic [79:0]         write_data,
+  input  logic                load_done,
+  output logic                source_done,
   output logic [1:0]          bank_ce,
   output logic [1:0]          bank_we,
   output logic [1:0][7:0]     bank_addr,
@@ -20,9 +27,8 @@ module msd_src_read (
   logic [1:0] write_select;
   logic       read_granted;
   logic       block_valid_q;
+  logic       source_done_q;
 
-  // A write takes its bank, and a read needs both, so a write holds off the
-  // read in that cycle and block_valid stays low.
   assign write_select[0] = write_valid & ~write_bank;
   assign write_select[1] = write_valid & write_bank;
   assign read_granted = read_valid & ~write_valid;
@@ -38,12 +44,22 @@ module msd_src_read (
   always_ff @(posedge clk) begin
     if (rst) begin
       block_valid_q <= 1'b0;
+      source_done_q <= 1'b0;
     end else begin
       block_valid_q <= read_granted;
+      source_done_q <= load_done;
+    end
+  end
+
+  // a read that meets a write is lost
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      read_during_write : assert (~(read_valid & write_valid));
     end
   end
 
   assign block_valid = block_valid_q;
   assign block_data = {bank_rdata[1][79:0], bank_rdata[0][79:0]};
+  assign source_done = source_done_q;
 
 endmodule

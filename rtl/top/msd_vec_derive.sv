@@ -199,8 +199,10 @@ module msd_vec_derive (
     end
 
     // Stage 4: reference block sizes in whole samples, and base vectors
+    // verilator lint_off UNUSEDSIGNAL
     logic [26:0] sum_w;
     logic [26:0] sum_h;
+    // verilator lint_on UNUSEDSIGNAL
     logic [4:0] block_w4;
     logic [4:0] block_h4;
     logic [4:0] block_wh;
@@ -368,7 +370,8 @@ module msd_vec_derive (
       walk_index <= setup_index[6];
       walk_temporal <= setup_temporal[6];
       walk_pred <= setup_pred[6];
-      walk_six <= setup_six[6];
+      // every affine subblock takes the six-tap filter, four- or six-parameter
+      walk_six <= ~setup_temporal[6];
       walk_x <= '0;
       walk_y <= '0;
       walk_vectors_left <= 7'd1 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
