@@ -208,8 +208,12 @@ what they check.
        eight-tap uni subblock every 18 cycles, 0.66 a cycle over twelve
        tiles, under the 0.8 that the 770 goal needs.
      - serious
-     - Planned: a third patch buffer in the tile, which states its next
-       patch as soon as the fetch has issued every row of the current one,
-       and a tap that follows the banks of the rows in flight.
+     - A second capture buffer in the tile, which states its next patch
+       once the fetch has taken the previous one, and a tap that follows the
+       banks of the rows in flight. The workload then showed the real limit:
+       a 64x64 CU kept only six or seven of the twelve banks busy. The banks
+       are now skewed by row (group g of row r in bank (g+r) mod 12). Run
+       ``workload`` went from 498 to 698 per kcycle, still under 770: the
+       banks are 69% busy and tiles wait for rows 40% of the time in part.
      - the tile testbench's rate on a stall-free trunk, run ``workload``
-     - open
+     - open, 698 of 770

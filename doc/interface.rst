@@ -79,8 +79,8 @@ bits          header beat
 other         0
 ============  =====================================================
 
-Each row is sent as 12 beats, bank 0 first. The beat for bank ``b`` carries
-window columns ``12b`` to ``12b+11``, with column ``12b+i`` in bits
+Each row is sent as 12 beats, column group 0 first. Beat ``b`` of a row
+carries window columns ``12b`` to ``12b+11``, with column ``12b+i`` in bits
 ``[10i+9:10i]`` of ``[119:0]``. Bits ``[127:120]`` are ignored. The window of
 one list is 144 columns by 128 rows of 10-bit luma samples, and the first row
 plus the number of rows must not exceed 128. The first header beat of a load
@@ -316,18 +316,22 @@ port              dir  width  use
 ``cmd_l1_*``      in          the same five fields for list 1
 ``cmd_src``       in   160    source 4x4 block, sample (r, c) in
                               ``[10(4r+c)+9 : 10(4r+c)]``
-``lane_a_valid``  in   1      first bank lane: a row is present
+``lane_seq``      in   1      ``fetch_seq`` of the request that the lanes
+                              were tapped for
+``lane_a_valid``  in   1      first lane: a row of the patch's first column
+                              group is present
 ``lane_a_list``   in   1      its list
 ``lane_a_row``    in   7      its row
 ``lane_a_data``   in   120    its 12 samples
-``lane_b_*``      in          the same for the next bank
-``fetch_valid``   out  1      the tile wants rows for its capture patch
-``fetch_list``    out  1      list of the capture patch
-``fetch_bank``    out  4      bank of the patch's first column (lane a)
-``fetch_two``     out  1      the patch also spans bank ``fetch_bank+1``
-``fetch_row``     out  7      top row of the capture patch
+``lane_b_*``      in          the same for the next column group
+``fetch_valid``   out  1      the tile wants rows
+``fetch_list``    out  1      list of the newest requested patch
+``fetch_bank``    out  4      column group of the patch's first column
+                              (lane a)
+``fetch_two``     out  1      the patch also spans group ``fetch_bank+1``
+``fetch_row``     out  7      top row of the patch
 ``fetch_rows``    out  4      patch height (11 or 9)
-``fetch_seq``     out  1      toggles for each new capture patch
+``fetch_seq``     out  1      toggles for each new request
 ``sad_valid``     out  1      a SAD is returned (one cycle)
 ``sad_tag``       out  2      its tag
 ``sad_value``     out  14     4x4 SAD
@@ -345,13 +349,26 @@ port              dir  width  use
 ``scan_out``      out  4      scan chain outputs
 ================  ===  =====  ==============================================
 
-The tap in front of a tile drives lane a from the trunk lane of bank
-``fetch_bank`` and lane b from bank ``fetch_bank+1``, and drives both to 0
-while ``fetch_valid`` is low. A tile captures every lane row whose list and
-row match a missing row of its capture patch, so a row that another tile's
-read brought is taken too. The reference fetch issues the rows of each
-tile's request, in order, once per new ``fetch_seq``, and may skip a row that
-the lane already carried for that tile.
+Column group ``g`` (window columns ``12g`` to ``12g+11``) of window row
+``r`` is held in bank ``(g + r) mod 12``. The reference fetch keeps two
+slots per tile, one per column group of the request, and each slot walks
+the patch rows in order, one bank on per row. It reads a slot's row when no
+other slot waits on a lower row of the same bank, and every slot waiting on
+exactly that row moves on with the same read. A new request (``fetch_seq``
+toggled, or ``fetch_valid`` risen) waits until both slots of the previous
+one have issued every row, and is then taken from the ``fetch_*`` outputs.
+A tile therefore changes ``fetch_*`` only when ``lane_seq`` equals
+``fetch_seq``, which shows that its previous request has been taken, and
+keeps ``fetch_valid`` high until then.
+
+The tap in front of a tile drives lane a from the trunk lane of the bank
+that the tile's first slot read three cycles earlier and lane b from the
+bank of its second slot, with ``lane_seq`` the sequence bit of that request.
+A lane is valid only while the tile fetches and only when its row holds the
+slot's column group. A tile captures every valid lane row whose list and row
+match a missing row of the patch requested with ``lane_seq``, so a row that
+another tile's read brought in the same cycle is taken too. A tile keeps up
+to two requested patches.
 
 A tile drops a command whose tag is aborted, and any command or SAD it holds
 for a tag when that tag's abort arrives. An abort and a command of the same

@@ -203,8 +203,9 @@ port), reached only through ``msd_sram``.
 =================  ===================================  ===================
 banks              word                                 address
 =================  ===================================  ===================
-reference 0 to 11  columns 12b to 12b+11 of one window  {list, row}
-                   row, 10 bits each, in [119:0]
+reference 0 to 11  column group g (columns 12g to       {list, row}
+                   12g+11) of row r, in bank (g+r) mod
+                   12, 10 bits a sample, in [119:0]
 source 0           rows 0 and 1 of a 4x4 block, [79:0]  block index, raster
 source 1           rows 2 and 3 of a 4x4 block, [79:0]  block index, raster
 =================  ===================================  ===================
@@ -212,8 +213,15 @@ source 1           rows 2 and 3 of a 4x4 block, [79:0]  block index, raster
 Reading one address in all twelve reference banks gives one 144-sample row
 of one list, and both source banks together give one 4x4 source block. A
 patch is 11 x 11 samples for the eight-tap filter and 9 x 9 for the six-tap
-one, so each patch row lies in one bank or in two adjacent ones. Every bank
-has its own address in every cycle.
+one, so each patch row lies in one column group or in two adjacent ones.
+Every bank has its own address in every cycle.
+
+The banks are skewed by row. With group ``g`` of row ``r`` in bank
+``g mod 12`` a 64x64 CU (71 columns with the filter margin) keeps six or
+seven banks busy and leaves the rest idle. In bank ``(g + r) mod 12`` the
+eleven rows of a patch fall into eleven different banks, so every CU spreads
+its reads over all twelve. For example, rows 33 to 43 of group 0 lie in banks
+9, 10, 11, 0, 1 and so on up to 7.
 
 Trunk, lane taps and fetch
 --------------------------
@@ -230,27 +238,34 @@ a read. Only the list, row and data registers are gated, because a held lane
 must never look like a fresh row. All lane valids also clear on the first
 header beat of a reference load.
 
-A tile states its capture patch on its ``fetch_*`` outputs (list, first
-bank, whether it spans the next bank, top row, height) and toggles
-``fetch_seq`` for each new patch. It prefetches the next patch while it
-filters the current one, so the fetch works one patch ahead. The tap drives
-lane a from the lane of ``fetch_bank`` and lane b from ``fetch_bank+1``, 258
-bits in all, and holds both at 0 while ``fetch_valid`` is low, so the lane
-registers of an idle tile never toggle.
+A tile states a patch on its ``fetch_*`` outputs (list, first column
+group, whether it spans the next group, top row, height) and toggles
+``fetch_seq`` for each new patch. It keeps two capture buffers, and states
+the next patch as soon as the fetch has taken the previous request, so the
+fetch issues the rows of two patches back to back. From a request to its
+first row there are seven registers (request, slot, bank pins, SRAM, launch,
+lane, capture), so with one patch at a time an 11-row patch would take about
+18 cycles against 15 for the filter.
 
-Each bank has its own row scheduler. It collects the pending requests of the
-tiles whose patches span that bank and issues their rows in order, one read a
-cycle, taking the tiles in turn. A tile captures every lane row whose list
-and row match a missing row of its capture patch, so a row read for one tile
-is multicast to every other tile that needs it, and the scheduler may skip a
-row that the lane already carried for a tile.
+The fetch keeps two slots per tile, one for each column group of its
+request, and each slot walks the rows in order, moving one bank on per row.
+Every bank reads, in each cycle, the lowest {row, list} among the slots
+waiting on it, and every slot that waits on exactly that row moves on with
+the same read, so a row read for one tile is multicast to every other tile
+that needs it at that moment. The tap takes the bank of each slot three
+cycles earlier from the fetch, so lane a and lane b carry the rows that the
+tile's slots read, 258 bits in all plus ``lane_seq``. Both lanes are 0 while
+the tile fetches nothing, so the lane registers of an idle tile never
+toggle. Each read also gives its column group, and the tap passes a row only
+with the group that the tile's slot wants, because the same bank holds other
+groups in other rows.
 
-Multicast is what makes the rate possible. A patch spans two banks unless it
-starts in the first two columns of a bank, so it needs up to 22 bank reads.
-At 3 lanes the twelve tiles could ask for 264 reads every 15 cycles against
-180 bank cycles, which neighbouring subblocks of one candidate cover by
-sharing rows. The 0.8 subblocks a cycle below hold only when no bank is
-contended.
+Multicast is what makes the rate possible. A patch spans two column groups
+unless it starts in the first two columns of a group, so it needs up to 22
+bank reads. At 3 lanes the twelve tiles could ask for 264 reads every 15
+cycles against 180 bank cycles, which neighbouring subblocks of one
+candidate cover by sharing rows. The 0.8 subblocks a cycle below hold only
+when no bank is contended.
 
 Abort latency
 -------------

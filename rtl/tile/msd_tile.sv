@@ -28,6 +28,7 @@ module msd_tile #(
   input  logic [159:0]   cmd_src,
 
   // tapped lanes
+  input  logic           lane_seq,
   input  logic           lane_a_valid,
   input  logic           lane_a_list,
   input  logic [6:0]     lane_a_row,
@@ -73,13 +74,18 @@ module msd_tile #(
 
   // control to patch store
   logic                              capture_load;
-  logic                              capture_list;
-  logic [6:0]                        capture_row;
-  logic [3:0]                        capture_rows;
-  logic [3:0]                        capture_off;
-  logic                              capture_two;
-  logic                              capture_complete;
+  logic                              capture_slot;
+  logic [1:0]                        capture_valid;
+  logic [1:0]                        capture_seq;
+  logic [1:0]                        capture_list;
+  logic [1:0][6:0]                   capture_row;
+  logic [1:0][3:0]                   capture_rows;
+  logic [1:0][3:0]                   capture_off;
+  logic [1:0]                        capture_two;
+  logic [1:0]                        capture_complete;
+  logic                              loaded_seq;
   logic                              swap;
+  logic                              swap_slot;
   logic                              shift;
   logic [10:0][9:0]                  front_row0;
   logic [10:0][9:0]                  front_row1;
@@ -176,13 +182,18 @@ module msd_tile #(
     .abort_flush      (abort_flush),
     .aborted          (aborted),
     .capture_load     (capture_load),
+    .capture_slot     (capture_slot),
+    .capture_valid    (capture_valid),
+    .capture_seq      (capture_seq),
     .capture_list     (capture_list),
     .capture_row      (capture_row),
     .capture_rows     (capture_rows),
     .capture_off      (capture_off),
     .capture_two      (capture_two),
     .capture_complete (capture_complete),
+    .loaded_seq       (loaded_seq),
     .swap             (swap),
+    .swap_slot        (swap_slot),
     .shift            (shift),
     .fetch_valid      (fetch_valid_int),
     .fetch_list       (fetch_list),
@@ -214,6 +225,7 @@ module msd_tile #(
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .lane_seq         (lane_seq),
     .lane_a_valid     (lane_a_valid),
     .lane_a_list      (lane_a_list),
     .lane_a_row       (lane_a_row),
@@ -222,8 +234,11 @@ module msd_tile #(
     .lane_b_list      (lane_b_list),
     .lane_b_row       (lane_b_row),
     .lane_b_data      (lane_b_data),
+    .loaded_seq       (loaded_seq),
     .capture_load     (capture_load),
-    .capture_active   (fetch_valid_int),
+    .capture_slot     (capture_slot),
+    .capture_valid    (capture_valid),
+    .capture_seq      (capture_seq),
     .capture_list     (capture_list),
     .capture_row      (capture_row),
     .capture_rows     (capture_rows),
@@ -231,6 +246,7 @@ module msd_tile #(
     .capture_two      (capture_two),
     .capture_complete (capture_complete),
     .swap             (swap),
+    .swap_slot        (swap_slot),
     .shift            (shift),
     .front_row0       (front_row0),
     .front_row1       (front_row1)

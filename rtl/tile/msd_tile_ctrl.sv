@@ -1,9 +1,12 @@
 // Command intake and pass sequencing of the tile. Commands wait in four
-// entries. The capture stage takes the next pass of the oldest entry, states
-// its patch on fetch_* and waits until the patch store holds every row; the
-// filter stage then issues the patch to the horizontal filter, HFILT_LANES
-// outputs a cycle. An abort marks every entry of its tag dead and kills the
-// capture and filter stages, and a dead entry is freed once no stage holds it.
+// entries. Two capture slots take the next passes of the oldest entries in
+// turn; each states its patch on fetch_* and waits until the patch store
+// holds every row. A new request is stated only once the fetch has taken the
+// previous one (its sequence bit is back on lane_seq), so two patches can be
+// fetched back to back. The filter stage issues the oldest complete patch to
+// the horizontal filter, HFILT_LANES outputs a cycle. An abort marks every
+// entry of its tag dead and kills the slots and stage that hold it, and a
+// dead entry is freed once no slot or stage holds it.
 module msd_tile_ctrl #(
   parameter int HFILT_LANES = 3
 ) (
@@ -37,15 +40,20 @@ module msd_tile_ctrl #(
   input  logic                        abort_flush,
   output logic [3:0]                  aborted,
 
-  // capture stage and patch store
+  // capture slots and patch store
   output logic                        capture_load,
-  output logic                        capture_list,
-  output logic [6:0]                  capture_row,
-  output logic [3:0]                  capture_rows,
-  output logic [3:0]                  capture_off,
-  output logic                        capture_two,
-  input  logic                        capture_complete,
+  output logic                        capture_slot,
+  output logic [1:0]                  capture_valid,
+  output logic [1:0]                  capture_seq,
+  output logic [1:0]                  capture_list,
+  output logic [1:0][6:0]             capture_row,
+  output logic [1:0][3:0]             capture_rows,
+  output logic [1:0][3:0]             capture_off,
+  output logic [1:0]                  capture_two,
+  input  logic [1:0]                  capture_complete,
+  input  logic                        loaded_seq,
   output logic                        swap,
+  output logic                        swap_slot,
   output logic                        shift,
   output logic                        fetch_valid,
   output logic                        fetch_list,
@@ -115,17 +123,29 @@ module msd_tile_ctrl #(
   logic [ENTRIES-1:0]             valid_next;
   logic                           new_dead;
 
-  // capture stage
-  logic                           capture_valid_q;
-  logic [1:0]                     capture_entry_q;
-  logic                           capture_list_q;
-  logic [1:0]                     capture_tag_q;
-  logic                           capture_six_q;
-  logic                           capture_bi_q;
-  logic                           capture_first_q;
-  patch_t                         capture_patch_q;
-  logic                           capture_kill;
-  logic                           capture_free;
+  // capture slots
+  logic [1:0]                     capture_valid_q;
+  logic [1:0]                     capture_seq_q;
+  logic [1:0][1:0]                capture_entry_q;
+  logic [1:0]                     capture_list_q;
+  logic [1:0][1:0]                capture_tag_q;
+  logic [1:0]                     capture_six_q;
+  logic [1:0]                     capture_bi_q;
+  logic [1:0]                     capture_first_q;
+  patch_t [1:0]                   capture_patch_q;
+  logic [1:0]                     capture_kill;
+  logic [1:0]                     capture_vacate;
+  logic                           head_q;
+  logic                           target;
+  logic                           target_free;
+  logic                           request_taken;
+  logic                           fetch_list_q;
+  logic [3:0]                     fetch_bank_q;
+  logic                           fetch_two_q;
+  logic [6:0]                     fetch_row_q;
+  logic [3:0]                     fetch_rows_q;
+  logic                           next_six;
+  logic                           next_two;
   logic [ENTRIES-1:0]             candidate;
   logic [ENTRIES-1:0]             oldest;
   logic                           next_available;
@@ -192,7 +212,8 @@ module msd_tile_ctrl #(
         release_mask[e] = 1'b1;
       end
       if (entry_valid[e] && entry_dead[e]
-          && !(capture_valid_q && (capture_entry_q == 2'(e)))
+          && !(capture_valid_q[0] && (capture_entry_q[0] == 2'(e)))
+          && !(capture_valid_q[1] && (capture_entry_q[1] == 2'(e)))
           && !(filter_valid_q && (filter_entry_q == 2'(e)))) begin
         release_mask[e] = 1'b1;
       end
@@ -303,60 +324,107 @@ module msd_tile_ctrl #(
   assign next_list = ~entry_pending[next_entry][0];
   assign next_patch = next_list ? entry_l1[next_entry] : entry_l0[next_entry];
 
-  // capture stage
-  assign capture_kill = aborted_q[capture_tag_q];
+  // filter stage state used by the slots
   assign filter_kill = aborted_q[filter_tag_q];
   assign total = filter_six_q ? 6'd36 : 6'd44;
   assign base_next = base_q + 6'(HFILT_LANES);
   assign filter_last = filter_valid_q & (base_next >= total);
   assign filter_free = ~filter_valid_q | filter_last | filter_kill;
-  assign swap = capture_valid_q & ~capture_kill & capture_complete & filter_free;
-  assign capture_free = ~capture_valid_q | capture_kill | swap;
-  assign capture_load = capture_free & next_available;
+
+  // capture slots
+  for (genvar k = 0; k < 2; k++) begin : g_kill
+    assign capture_kill[k] = capture_valid_q[k] & aborted_q[capture_tag_q[k]];
+  end
+
+  assign swap = capture_valid_q[head_q] & ~capture_kill[head_q] & capture_complete[head_q] & filter_free;
+  assign swap_slot = head_q;
+
+  always_comb begin
+    capture_vacate = capture_kill;
+    if (swap) begin
+      capture_vacate[head_q] = 1'b1;
+    end
+  end
+
+  // The oldest slot is the head. A new pass goes to the head when it is
+  // empty and to the other slot otherwise. The fetch holds a new request
+  // back until the previous one is done, so fetch_valid stays high until
+  // the newest request is taken, even when an abort has emptied the slots.
+  assign target = capture_valid_q[head_q] ? ~head_q : head_q;
+  assign target_free = ~capture_valid_q[target] | capture_vacate[target];
+  assign request_taken = (loaded_seq == fetch_seq_q);
+  assign capture_load = next_available & target_free & request_taken;
+  assign capture_slot = target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_valid_q <= 1'b0;
+      capture_valid_q <= '0;
+      head_q <= 1'b0;
       fetch_valid_q <= 1'b0;
       fetch_seq_q <= 1'b0;
     end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (capture_load && (target == 1'(k))) begin
+          capture_valid_q[k] <= 1'b1;
+        end else if (capture_vacate[k]) begin
+          capture_valid_q[k] <= 1'b0;
+        end
+      end
+      if (capture_vacate[head_q]) begin
+        head_q <= ~head_q;
+      end
       if (capture_load) begin
-        capture_valid_q <= 1'b1;
-        fetch_valid_q <= 1'b1;
         fetch_seq_q <= ~fetch_seq_q;
-      end else if (capture_free) begin
-        capture_valid_q <= 1'b0;
-        fetch_valid_q <= 1'b0;
-      end else if (capture_complete) begin
-        fetch_valid_q <= 1'b0;
+      end
+      fetch_valid_q <= capture_load | (|(capture_valid_q & ~capture_vacate & ~capture_complete)) | ~request_taken;
+    end
+  end
+
+  assign next_six = entry_six[next_entry];
+  assign next_two = next_six ? (next_patch.off > 4'd3) : (next_patch.off > 4'd1);
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (capture_load && (target == 1'(k))) begin
+        capture_seq_q[k] <= ~fetch_seq_q;
+        capture_entry_q[k] <= next_entry;
+        capture_list_q[k] <= next_list;
+        capture_tag_q[k] <= entry_tag[next_entry];
+        capture_six_q[k] <= next_six;
+        capture_bi_q[k] <= entry_bi[next_entry];
+        capture_first_q[k] <= entry_bi[next_entry] & ~next_list;
+        capture_patch_q[k] <= next_patch;
       end
     end
+
+    assign capture_row[k] = capture_patch_q[k].row;
+    assign capture_rows[k] = capture_six_q[k] ? 4'd9 : 4'd11;
+    assign capture_off[k] = capture_patch_q[k].off;
+    assign capture_two[k] = capture_six_q[k] ? (capture_patch_q[k].off > 4'd3)
+                                             : (capture_patch_q[k].off > 4'd1);
   end
 
+  assign capture_valid = capture_valid_q;
+  assign capture_seq = capture_seq_q;
+  assign capture_list = capture_list_q;
+
+  // fetch request, the newest pass
   always_ff @(posedge clk) begin
     if (capture_load) begin
-      capture_entry_q <= next_entry;
-      capture_list_q <= next_list;
-      capture_tag_q <= entry_tag[next_entry];
-      capture_six_q <= entry_six[next_entry];
-      capture_bi_q <= entry_bi[next_entry];
-      capture_first_q <= entry_bi[next_entry] & ~next_list;
-      capture_patch_q <= next_patch;
+      fetch_list_q <= next_list;
+      fetch_bank_q <= next_patch.bank;
+      fetch_two_q <= next_two;
+      fetch_row_q <= next_patch.row;
+      fetch_rows_q <= next_six ? 4'd9 : 4'd11;
     end
   end
 
-  assign capture_list = capture_list_q;
-  assign capture_row = capture_patch_q.row;
-  assign capture_rows = capture_six_q ? 4'd9 : 4'd11;
-  assign capture_off = capture_patch_q.off;
-  assign capture_two = capture_six_q ? (capture_patch_q.off > 4'd3) : (capture_patch_q.off > 4'd1);
-
   assign fetch_valid = fetch_valid_q;
-  assign fetch_list = capture_list_q;
-  assign fetch_bank = capture_patch_q.bank;
-  assign fetch_two = capture_two;
-  assign fetch_row = capture_patch_q.row;
-  assign fetch_rows = capture_rows;
+  assign fetch_list = fetch_list_q;
+  assign fetch_bank = fetch_bank_q;
+  assign fetch_two = fetch_two_q;
+  assign fetch_row = fetch_row_q;
+  assign fetch_rows = fetch_rows_q;
   assign fetch_seq = fetch_seq_q;
 
   // filter stage
@@ -379,13 +447,13 @@ module msd_tile_ctrl #(
 
   always_ff @(posedge clk) begin
     if (swap) begin
-      filter_entry_q <= capture_entry_q;
-      filter_tag_q <= capture_tag_q;
-      filter_six_q <= capture_six_q;
-      filter_bi_q <= capture_bi_q;
-      filter_first_q <= capture_first_q;
-      filter_fx_q <= capture_patch_q.fx;
-      filter_fy_q <= capture_patch_q.fy;
+      filter_entry_q <= capture_entry_q[head_q];
+      filter_tag_q <= capture_tag_q[head_q];
+      filter_six_q <= capture_six_q[head_q];
+      filter_bi_q <= capture_bi_q[head_q];
+      filter_first_q <= capture_first_q[head_q];
+      filter_fx_q <= capture_patch_q[head_q].fx;
+      filter_fy_q <= capture_patch_q[head_q].fy;
     end
   end
 
@@ -415,14 +483,16 @@ module msd_tile_ctrl #(
         tags_held[entry_tag[e]] = 1'b1;
       end
     end
-    if (capture_valid_q) begin
-      tags_held[capture_tag_q] = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      if (capture_valid_q[k]) begin
+        tags_held[capture_tag_q[k]] = 1'b1;
+      end
     end
     if (filter_valid_q) begin
       tags_held[filter_tag_q] = 1'b1;
     end
   end
 
-  assign held = (|entry_valid) | capture_valid_q | filter_valid_q;
+  assign held = (|entry_valid) | (|capture_valid_q) | filter_valid_q;
 
 endmodule

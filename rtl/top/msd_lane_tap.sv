@@ -1,21 +1,26 @@
-// Lane tap in front of one tile: lane a from the trunk lane of the tile's
-// fetch bank, lane b from the next bank, both 0 while the tile fetches nothing.
-//
-// The select is registered, so it lags the tile's fetch outputs by a cycle.
-// Lane valid is therefore also dropped in any cycle in which the tile's
-// current fetch outputs differ from the registered ones. A row that reaches
-// the tile's lane register was then tapped for the patch that the tile
-// showed in the cycle the row was registered.
+// Lane tap in front of one tile: lane a from the trunk lane of the bank that
+// the tile's first slot read, lane b from the bank of its second slot, both 0
+// while the tile fetches nothing. The select comes from the reference fetch
+// and is registered here, so it names the banks of the tile's request at the
+// time the rows now on the trunk were read. A bank that served another
+// tile's row in that cycle may carry a different column group, so a lane is
+// valid only with the group that the tile wants (the request's group on lane
+// a, the next one on lane b). lane_seq tells the tile which of its requests
+// the lanes were tapped for.
 module msd_lane_tap (
   input  logic                clk,
   input  logic                rst,
-  input  logic                fetch_valid,
-  input  logic [3:0]          fetch_bank,
-  input  logic                fetch_seq,
+  input  logic                select_valid,
+  input  logic [3:0]          select_bank_a,
+  input  logic [3:0]          select_bank_b,
+  input  logic [3:0]          select_group,
+  input  logic                select_seq,
   input  logic [11:0]         trunk_valid,
   input  logic [11:0]         trunk_list,
   input  logic [11:0][6:0]    trunk_row,
+  input  logic [11:0][3:0]    trunk_group,
   input  logic [11:0][119:0]  trunk_data,
+  output logic                lane_seq,
   output logic                lane_a_valid,
   output logic                lane_a_list,
   output logic [6:0]          lane_a_row,
@@ -27,9 +32,13 @@ module msd_lane_tap (
 );
 
   logic        select_valid_q;
-  logic [3:0]  select_bank_q;
+  logic [3:0]  select_bank_a_q;
+  logic [3:0]  select_bank_b_q;
+  logic [3:0]  group_a_q;
+  logic [3:0]  group_b_q;
   logic        select_seq_q;
-  logic        select_current;
+  logic [3:0]  found_group_a;
+  logic [3:0]  found_group_b;
   logic [11:0] select_a;
   logic [11:0] select_b;
   logic        valid_a;
@@ -44,25 +53,25 @@ module msd_lane_tap (
   always_ff @(posedge clk) begin
     if (rst) begin
       select_valid_q <= 1'b0;
-      select_bank_q <= 4'd0;
+      select_bank_a_q <= 4'd0;
+      select_bank_b_q <= 4'd0;
+      group_a_q <= 4'd0;
+      group_b_q <= 4'd0;
       select_seq_q <= 1'b0;
     end else begin
-      select_valid_q <= fetch_valid;
-      select_bank_q <= fetch_bank;
-      select_seq_q <= fetch_seq;
+      select_valid_q <= select_valid;
+      select_bank_a_q <= select_bank_a;
+      select_bank_b_q <= select_bank_b;
+      group_a_q <= select_group;
+      group_b_q <= select_group + 4'd1;
+      select_seq_q <= select_seq;
     end
   end
 
-  assign select_current = fetch_valid & (fetch_bank == select_bank_q) & (fetch_seq == select_seq_q);
-
   // one-hot selects, all zero when idle
   for (genvar b = 0; b < 12; b++) begin : g_select
-    assign select_a[b] = select_valid_q & (select_bank_q == 4'(b));
-    if (b == 0) begin : g_first
-      assign select_b[b] = 1'b0;
-    end else begin : g_next
-      assign select_b[b] = select_valid_q & (select_bank_q == 4'(b - 1));
-    end
+    assign select_a[b] = select_valid_q & (select_bank_a_q == 4'(b));
+    assign select_b[b] = select_valid_q & (select_bank_b_q == 4'(b));
   end
 
   // and-or multiplexers
@@ -75,7 +84,11 @@ module msd_lane_tap (
     list_b = 1'b0;
     row_b = '0;
     data_b = '0;
+    found_group_a = '0;
+    found_group_b = '0;
     for (int b = 0; b < 12; b++) begin
+      found_group_a = found_group_a | ({4{select_a[b]}} & trunk_group[b]);
+      found_group_b = found_group_b | ({4{select_b[b]}} & trunk_group[b]);
       valid_a = valid_a | (select_a[b] & trunk_valid[b]);
       list_a = list_a | (select_a[b] & trunk_list[b]);
       row_a = row_a | ({7{select_a[b]}} & trunk_row[b]);
@@ -87,11 +100,12 @@ module msd_lane_tap (
     end
   end
 
-  assign lane_a_valid = valid_a & select_current;
+  assign lane_seq = select_seq_q;
+  assign lane_a_valid = valid_a & (found_group_a == group_a_q);
   assign lane_a_list = list_a;
   assign lane_a_row = row_a;
   assign lane_a_data = data_a;
-  assign lane_b_valid = valid_b & select_current;
+  assign lane_b_valid = valid_b & (found_group_b == group_b_q);
   assign lane_b_list = list_b;
   assign lane_b_row = row_b;
   assign lane_b_data = data_b;

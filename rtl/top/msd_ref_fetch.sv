@@ -7,6 +7,17 @@
 // the read. A loader write takes its bank for the cycle and holds the reads
 // of that bank back. Bank pins come straight from registers, and read_* marks
 // the cycle in which a read's data is on bank_rdata.
+//
+// Column group g of window row r lies in bank (g + r) mod 12, so a slot
+// moves on to the next bank with every row, and a patch's reads spread over
+// all twelve banks. Each read also gives the column group it holds.
+//
+// A tile may state its next patch while the slots still walk the current
+// one. The new request then waits and is loaded once both slots are done,
+// so reads run back to back. select_* tell each tile's lane tap which banks
+// the tile's two slots read from two cycles earlier, and which column group
+// lane a wants; after the tap's own register this lines up with the rows on
+// the trunk.
 module msd_ref_fetch (
   input  logic               clk,
   input  logic               rst,
@@ -29,18 +40,29 @@ module msd_ref_fetch (
   output logic [127:0]       bank_wdata,
   output logic [11:0]        read_valid,
   output logic [11:0]        read_list,
-  output logic [11:0][6:0]   read_row
+  output logic [11:0][6:0]   read_row,
+  output logic [11:0][3:0]   read_group,
+  output logic [11:0]        select_valid,
+  output logic [11:0][3:0]   select_bank_a,
+  output logic [11:0][3:0]   select_bank_b,
+  output logic [11:0][3:0]   select_group,
+  output logic [11:0]        select_seq
 );
 
   localparam int TILES = 12;
   localparam int BANKS = 12;
   localparam int SLOTS = 2 * TILES;
 
+  function automatic logic [3:0] modulo12(input logic [4:0] value);
+    return 4'(value % 5'd12);
+  endfunction
+
   logic [TILES-1:0]             valid_in_q;
   logic [TILES-1:0]             seq_in_q;
   logic [TILES-1:0]             valid_seen_q;
   logic [TILES-1:0]             seq_seen_q;
   logic [TILES-1:0]             start;
+  logic [TILES-1:0]             load;
   logic                         any_valid_q;
   logic [SLOTS-1:0]             slot_list;
   logic [SLOTS-1:0][3:0]        slot_bank;
@@ -61,6 +83,7 @@ module msd_ref_fetch (
   logic [BANKS-1:0]             read_valid_q;
   logic [BANKS-1:0]             read_list_q;
   logic [BANKS-1:0][6:0]        read_row_q;
+  logic [BANKS-1:0][3:0]        read_group_q;
   logic                         address_enable;
   logic                         address_gclk;
   logic                         data_enable;
@@ -93,12 +116,25 @@ module msd_ref_fetch (
     logic            gate_enable;
     logic            gclk;
     logic            list_q;
+    logic            seq_q;
+    logic            pending_q;
+    logic            loaded_q;
     logic [1:0]      active_q;
     logic [1:0][3:0] bank_q;
+    logic [3:0]      group_q;
     logic [1:0][6:0] row_q;
     logic [1:0][3:0] left_q;
+    logic [3:0]      first_bank;
+    logic [1:0]      select_valid_q;
+    logic [1:0][3:0] select_bank_a_q;
+    logic [1:0][3:0] select_bank_b_q;
+    logic [1:0][3:0] select_group_q;
+    logic [1:0]      select_seq_q;
 
-    assign gate_enable = valid_in_q[t] | rst;
+    assign first_bank = modulo12(5'(fetch_bank[t]) + 5'(fetch_row[t] % 7'd12));
+
+    assign gate_enable = valid_in_q[t] | pending_q | rst;
+    assign load[t] = (start[t] | pending_q) & ~|active_q;
 
     msd_cgate u_gate (
       .clk     (clk),
@@ -110,24 +146,36 @@ module msd_ref_fetch (
     always_ff @(posedge gclk) begin
       if (rst) begin
         list_q <= 1'b0;
+        seq_q <= 1'b0;
+        pending_q <= 1'b0;
+        loaded_q <= 1'b0;
         active_q <= '0;
         bank_q <= '0;
+        group_q <= '0;
         row_q <= '0;
         left_q <= '0;
-      end else if (start[t]) begin
+      end else if (load[t]) begin
         list_q <= fetch_list[t];
+        seq_q <= fetch_seq[t];
+        pending_q <= 1'b0;
+        loaded_q <= 1'b1;
         active_q[0] <= (fetch_rows[t] != 4'd0);
         active_q[1] <= fetch_two[t] & (fetch_bank[t] != 4'd11) & (fetch_rows[t] != 4'd0);
-        bank_q[0] <= fetch_bank[t];
-        bank_q[1] <= fetch_bank[t] + 4'd1;
+        group_q <= fetch_bank[t];
+        bank_q[0] <= first_bank;
+        bank_q[1] <= (first_bank == 4'd11) ? 4'd0 : first_bank + 4'd1;
         row_q[0] <= fetch_row[t];
         row_q[1] <= fetch_row[t];
         left_q[0] <= fetch_rows[t];
         left_q[1] <= fetch_rows[t];
       end else begin
+        if (start[t]) begin
+          pending_q <= 1'b1;
+        end
         for (int lane = 0; lane < 2; lane++) begin
           if (slot_advance[2 * t + lane]) begin
             active_q[lane] <= (left_q[lane] != 4'd1);
+            bank_q[lane] <= (bank_q[lane] == 4'd11) ? 4'd0 : bank_q[lane] + 4'd1;
             row_q[lane] <= row_q[lane] + 7'd1;
             left_q[lane] <= left_q[lane] - 4'd1;
           end
@@ -139,28 +187,48 @@ module msd_ref_fetch (
       assign slot_list[2 * t + lane] = list_q;
       assign slot_bank[2 * t + lane] = bank_q[lane];
       assign slot_row[2 * t + lane] = row_q[lane];
-      assign slot_request[2 * t + lane] = active_q[lane] & valid_in_q[t] & ~start[t];
+      assign slot_request[2 * t + lane] = active_q[lane] & valid_in_q[t];
     end
+
+    // Tap select, two stages here and one in the tap, matching the read,
+    // bank and launch registers between a slot's read and the trunk.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_valid_q <= '0;
+      end else begin
+        select_valid_q <= {select_valid_q[0], valid_in_q[t] & loaded_q};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_bank_a_q <= {select_bank_a_q[0], bank_q[0]};
+      select_bank_b_q <= {select_bank_b_q[0], bank_q[1]};
+      select_group_q <= {select_group_q[0], group_q};
+      select_seq_q <= {select_seq_q[0], seq_q};
+    end
+
+    assign select_valid[t] = select_valid_q[1];
+    assign select_bank_a[t] = select_bank_a_q[1];
+    assign select_bank_b[t] = select_bank_b_q[1];
+    assign select_group[t] = select_group_q[1];
+    assign select_seq[t] = select_seq_q[1];
   end
 
-  // lowest waiting row per bank, compared once per pair of slots
+  // Lowest waiting row per bank, compared once per pair of slots. The two
+  // slots of one tile can meet on a bank too, when lane b runs a row behind
+  // lane a.
   for (genvar s = 0; s < SLOTS; s++) begin : g_row
     assign slot_beaten[s][s] = 1'b0;
     for (genvar other = s + 1; other < SLOTS; other++) begin : g_pair
-      if (s / 2 == other / 2) begin : g_same_tile
-        assign slot_beaten[s][other] = 1'b0;
-        assign slot_beaten[other][s] = 1'b0;
-      end else begin : g_compare
-        logic same_bank;
-        logic first_lower;
-        logic keys_equal;
+      logic same_bank;
+      logic first_lower;
+      logic keys_equal;
 
-        assign same_bank = (slot_bank[s] == slot_bank[other]);
-        assign first_lower = {slot_row[s], slot_list[s]} < {slot_row[other], slot_list[other]};
-        assign keys_equal = {slot_row[s], slot_list[s]} == {slot_row[other], slot_list[other]};
-        assign slot_beaten[s][other] = slot_request[other] & same_bank & ~first_lower & ~keys_equal;
-        assign slot_beaten[other][s] = slot_request[s] & same_bank & first_lower;
-      end
+      assign same_bank = (slot_bank[s] == slot_bank[other]);
+      assign first_lower = {slot_row[s], slot_list[s]} < {slot_row[other], slot_list[other]};
+      assign keys_equal = {slot_row[s], slot_list[s]} == {slot_row[other], slot_list[other]};
+      assign slot_beaten[s][other] = slot_request[other] & same_bank & ~first_lower & ~keys_equal;
+      assign slot_beaten[other][s] = slot_request[s] & same_bank & first_lower;
     end
   end
 
@@ -262,13 +330,17 @@ module msd_ref_fetch (
       .gclk    (gclk)
     );
 
+    logic [3:0] group_q;
+
     always_ff @(posedge gclk) begin
       list_q <= addr_q[b][7];
       row_q <= addr_q[b][6:0];
+      group_q <= modulo12(5'd12 + 5'(b) - 5'(addr_q[b][6:0] % 7'd12));
     end
 
     assign read_list_q[b] = list_q;
     assign read_row_q[b] = row_q;
+    assign read_group_q[b] = group_q;
 
     always_ff @(posedge clk) begin
       if (~rst) begin
@@ -280,5 +352,6 @@ module msd_ref_fetch (
   assign read_valid = read_valid_q;
   assign read_list = read_list_q;
   assign read_row = read_row_q;
+  assign read_group = read_group_q;
 
 endmodule

@@ -1,5 +1,8 @@
 // Reference load port into the twelve reference banks.
 //
+// Column group g of window row r goes to bank (g + r) mod 12, so the rows of
+// one patch spread over every bank instead of two.
+//
 // Each accepted beat is registered with its bank and {list, row} address and
 // leaves as a write request in the next cycle. Beats are never held inside,
 // so ref_ready alone decides what is accepted: it is computed a cycle ahead
@@ -36,6 +39,8 @@ module msd_ref_loader (
   logic [6:0]   row_q;
   logic [6:0]   rows_left_q;
   logic [3:0]   bank_q;
+  logic [3:0]   skew_q;
+  logic [3:0]   skew_step;
   logic         last_beat;
   logic         ready_next;
   logic         ready_q;
@@ -49,6 +54,13 @@ module msd_ref_loader (
   assign header_accept = accept & expect_header_q;
   assign row_accept = accept & ~expect_header_q;
   assign last_beat = (rows_left_q == 7'd0) & (bank_q == 4'd11);
+
+  // the next group of a row is one bank on, the first group of the next row two
+  assign skew_step = (bank_q == 4'd11) ? 4'd2 : 4'd1;
+
+  function automatic logic [3:0] modulo12(input logic [6:0] value);
+    return 4'(value % 7'd12);
+  endfunction
 
   // ready one cycle ahead
   always_comb begin
@@ -86,14 +98,17 @@ module msd_ref_loader (
       row_q <= 7'd0;
       rows_left_q <= 7'd0;
       bank_q <= 4'd0;
+      skew_q <= 4'd0;
     end else if (header_accept) begin
       expect_header_q <= 1'b0;
       list_q <= ref_data[0];
       row_q <= ref_data[14:8];
       rows_left_q <= ref_data[22:16];
       bank_q <= 4'd0;
+      skew_q <= modulo12(ref_data[14:8]);
     end else if (row_accept) begin
       expect_header_q <= last_beat;
+      skew_q <= (skew_q + skew_step >= 4'd12) ? skew_q + skew_step - 4'd12 : skew_q + skew_step;
       if (bank_q == 4'd11) begin
         bank_q <= 4'd0;
         row_q <= row_q + 7'd1;
@@ -105,7 +120,7 @@ module msd_ref_loader (
   end
 
   always_ff @(posedge gclk) begin
-    write_bank_q <= bank_q;
+    write_bank_q <= skew_q;
     write_addr_q <= {list_q, row_q};
     write_data_q <= ref_data[119:0];
   end

@@ -257,6 +257,11 @@ module msd_top (
   logic [TILES-1:0][6:0]     fetch_row;
   logic [TILES-1:0][3:0]     fetch_rows;
   logic [TILES-1:0]          fetch_seq;
+  logic [TILES-1:0]          select_valid;
+  logic [TILES-1:0][3:0]     select_bank_a;
+  logic [TILES-1:0][3:0]     select_bank_b;
+  logic [TILES-1:0][3:0]     select_group;
+  logic [TILES-1:0]          select_seq;
   logic [BANKS-1:0]          ref_bank_ce;
   logic [BANKS-1:0]          ref_bank_we;
   logic [BANKS-1:0][7:0]     ref_bank_addr;
@@ -265,6 +270,7 @@ module msd_top (
   logic [BANKS-1:0]          bank_read_valid;
   logic [BANKS-1:0]          bank_read_list;
   logic [BANKS-1:0][6:0]     bank_read_row;
+  logic [BANKS-1:0][3:0]     bank_read_group;
 
   msd_ref_fetch u_ref_fetch (
     .clk               (clk),
@@ -288,7 +294,13 @@ module msd_top (
     .bank_wdata        (ref_bank_wdata),
     .read_valid        (bank_read_valid),
     .read_list         (bank_read_list),
-    .read_row          (bank_read_row)
+    .read_row          (bank_read_row),
+    .read_group        (bank_read_group),
+    .select_valid      (select_valid),
+    .select_bank_a     (select_bank_a),
+    .select_bank_b     (select_bank_b),
+    .select_group      (select_group),
+    .select_seq        (select_seq)
   );
 
   // Instance names follow the bank number, because the macro placement
@@ -322,6 +334,7 @@ module msd_top (
   logic [BANKS-1:0]          trunk_valid;
   logic [BANKS-1:0]          trunk_list;
   logic [BANKS-1:0][6:0]     trunk_row;
+  logic [BANKS-1:0][3:0]     trunk_group;
   logic [BANKS-1:0][119:0]   trunk_data;
 
   msd_trunk u_trunk (
@@ -332,10 +345,12 @@ module msd_top (
     .read_valid        (bank_read_valid),
     .read_list         (bank_read_list),
     .read_row          (bank_read_row),
+    .read_group        (bank_read_group),
     .bank_rdata        (ref_bank_rdata),
     .lane_valid        (trunk_valid),
     .lane_list         (trunk_list),
     .lane_row          (trunk_row),
+    .lane_group        (trunk_group),
     .lane_data         (trunk_data)
   );
 
@@ -656,6 +671,7 @@ module msd_top (
   // Tile clock gates and lane taps
   logic                      broadcast_recent;
   logic [TILES-1:0]          tile_clk;
+  logic [TILES-1:0]          lane_seq;
   logic [TILES-1:0]          lane_a_valid;
   logic [TILES-1:0]          lane_a_list;
   logic [TILES-1:0][6:0]     lane_a_row;
@@ -686,13 +702,17 @@ module msd_top (
     msd_lane_tap u_tap (
       .clk          (clk),
       .rst          (rst),
-      .fetch_valid  (fetch_valid[t]),
-      .fetch_bank   (fetch_bank[t]),
-      .fetch_seq    (fetch_seq[t]),
+      .select_valid (select_valid[t]),
+      .select_bank_a (select_bank_a[t]),
+      .select_bank_b (select_bank_b[t]),
+      .select_group (select_group[t]),
+      .select_seq   (select_seq[t]),
       .trunk_valid  (trunk_valid),
       .trunk_list   (trunk_list),
       .trunk_row    (trunk_row),
+      .trunk_group  (trunk_group),
       .trunk_data   (trunk_data),
+      .lane_seq     (lane_seq[t]),
       .lane_a_valid (lane_a_valid[t]),
       .lane_a_list  (lane_a_list[t]),
       .lane_a_row   (lane_a_row[t]),
@@ -731,6 +751,7 @@ module msd_top (
       .cmd_l1_fx    (cmd_l1_fx), \
       .cmd_l1_fy    (cmd_l1_fy), \
       .cmd_src      (cmd_src), \
+      .lane_seq     (lane_seq[index]), \
       .lane_a_valid (lane_a_valid[index]), \
       .lane_a_list  (lane_a_list[index]), \
       .lane_a_row   (lane_a_row[index]), \
