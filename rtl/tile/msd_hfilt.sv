@@ -61,6 +61,7 @@ module msd_hfilt #(
   pass_meta_t             meta_q [4];
   logic [HFILT_LANES-1:0] valid_next [4];
   logic [3:1]             gate_q;
+  logic [7:0][10:0]       code_q;
   logic [3:1]             gclk;
   logic                   gclk_input;
 
@@ -86,6 +87,14 @@ module msd_hfilt #(
   end
 
   always_ff @(posedge clk) begin
+    code_q[0] <= TAP0[{issue_six, issue_fx}];
+    code_q[1] <= TAP1[{issue_six, issue_fx}];
+    code_q[2] <= TAP2[{issue_six, issue_fx}];
+    code_q[3] <= TAP3[{issue_six, issue_fx}];
+    code_q[4] <= TAP4[{issue_six, issue_fx}];
+    code_q[5] <= TAP5[{issue_six, issue_fx}];
+    code_q[6] <= TAP6[{issue_six, issue_fx}];
+    code_q[7] <= TAP7[{issue_six, issue_fx}];
     meta_q[0] <= '{base: issue_base, tag: issue_tag, six: issue_six, fx: issue_fx, fy: issue_fy,
                    bi: issue_bi, first: issue_first, entry: issue_entry};
     for (int s = 1; s < 4; s++) begin
@@ -127,7 +136,6 @@ module msd_hfilt #(
     logic [7:0][9:0]         window;
     logic [7:0][9:0]         x_q;
     logic [7:0][11:0]        x3_q;
-    logic [7:0][10:0]        code;
     logic [7:0][17:0]        product;
     logic [7:0][17:0]        product_q;
     logic [1:0][19:0]        half_q;
@@ -150,14 +158,7 @@ module msd_hfilt #(
     end
 
     // products
-    assign code[0] = TAP0[{meta_q[0].six, meta_q[0].fx}];
-    assign code[1] = TAP1[{meta_q[0].six, meta_q[0].fx}];
-    assign code[2] = TAP2[{meta_q[0].six, meta_q[0].fx}];
-    assign code[3] = TAP3[{meta_q[0].six, meta_q[0].fx}];
-    assign code[4] = TAP4[{meta_q[0].six, meta_q[0].fx}];
-    assign code[5] = TAP5[{meta_q[0].six, meta_q[0].fx}];
-    assign code[6] = TAP6[{meta_q[0].six, meta_q[0].fx}];
-    assign code[7] = TAP7[{meta_q[0].six, meta_q[0].fx}];
+    // the coefficient codes are registered with the window
 
     for (genvar k = 0; k < 8; k++) begin : g_tap
       msd_coef_product #(
@@ -166,7 +167,7 @@ module msd_hfilt #(
       ) u_product (
         .x       ({1'b0, x_q[k]}),
         .x3      ({1'b0, x3_q[k]}),
-        .code    (code[k]),
+        .code    (code_q[k]),
         .product (product[k])
       );
     end

@@ -146,6 +146,16 @@ module msd_tile_ctrl #(
   logic [3:0]                     fetch_rows_q;
   logic                           next_six;
   logic                           next_two;
+  logic                           stage_fill;
+  logic                           stage_kill;
+  logic                           stage_valid_q;
+  logic [1:0]                     stage_entry_q;
+  logic                           stage_list_q;
+  logic [1:0]                     stage_tag_q;
+  logic                           stage_six_q;
+  logic                           stage_bi_q;
+  logic                           stage_two_q;
+  patch_t                         stage_patch_q;
   logic [ENTRIES-1:0]             candidate;
   logic [ENTRIES-1:0]             oldest;
   logic                           next_available;
@@ -212,6 +222,7 @@ module msd_tile_ctrl #(
         release_mask[e] = 1'b1;
       end
       if (entry_valid[e] && entry_dead[e]
+          && !(stage_valid_q && (stage_entry_q == 2'(e)))
           && !(capture_valid_q[0] && (capture_entry_q[0] == 2'(e)))
           && !(capture_valid_q[1] && (capture_entry_q[1] == 2'(e)))
           && !(filter_valid_q && (filter_entry_q == 2'(e)))) begin
@@ -253,7 +264,7 @@ module msd_tile_ctrl #(
           if (abort_hit[entry_tag[e]]) begin
             entry_dead[e] <= 1'b1;
             entry_pending[e] <= 2'b00;
-          end else if (capture_load && (next_entry == 2'(e))) begin
+          end else if (stage_fill && (next_entry == 2'(e))) begin
             entry_pending[e][next_list] <= 1'b0;
           end
         end
@@ -353,7 +364,7 @@ module msd_tile_ctrl #(
   assign target = capture_valid_q[head_q] ? ~head_q : head_q;
   assign target_free = ~capture_valid_q[target] | capture_vacate[target];
   assign request_taken = (loaded_seq == fetch_seq_q);
-  assign capture_load = next_available & target_free & request_taken;
+  assign capture_load = stage_valid_q & ~stage_kill & target_free & request_taken;
   assign capture_slot = target;
 
   always_ff @(posedge clk) begin
@@ -380,20 +391,46 @@ module msd_tile_ctrl #(
     end
   end
 
+  // The next pass waits in a stage register, so the search for the oldest
+  // entry and the field multiplexers stay off the capture load path.
   assign next_six = entry_six[next_entry];
   assign next_two = next_six ? (next_patch.off > 4'd3) : (next_patch.off > 4'd1);
+  assign stage_kill = stage_valid_q & aborted_q[stage_tag_q];
+  assign stage_fill = next_available & (~stage_valid_q | stage_kill | capture_load);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else if (stage_fill) begin
+      stage_valid_q <= 1'b1;
+    end else if (stage_kill | capture_load) begin
+      stage_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_fill) begin
+      stage_entry_q <= next_entry;
+      stage_list_q <= next_list;
+      stage_tag_q <= entry_tag[next_entry];
+      stage_six_q <= next_six;
+      stage_bi_q <= entry_bi[next_entry];
+      stage_two_q <= next_two;
+      stage_patch_q <= next_patch;
+    end
+  end
 
   for (genvar k = 0; k < 2; k++) begin : g_slot
     always_ff @(posedge clk) begin
       if (capture_load && (target == 1'(k))) begin
         capture_seq_q[k] <= ~fetch_seq_q;
-        capture_entry_q[k] <= next_entry;
-        capture_list_q[k] <= next_list;
-        capture_tag_q[k] <= entry_tag[next_entry];
-        capture_six_q[k] <= next_six;
-        capture_bi_q[k] <= entry_bi[next_entry];
-        capture_first_q[k] <= entry_bi[next_entry] & ~next_list;
-        capture_patch_q[k] <= next_patch;
+        capture_entry_q[k] <= stage_entry_q;
+        capture_list_q[k] <= stage_list_q;
+        capture_tag_q[k] <= stage_tag_q;
+        capture_six_q[k] <= stage_six_q;
+        capture_bi_q[k] <= stage_bi_q;
+        capture_first_q[k] <= stage_bi_q & ~stage_list_q;
+        capture_patch_q[k] <= stage_patch_q;
       end
     end
 
@@ -411,11 +448,11 @@ module msd_tile_ctrl #(
   // fetch request, the newest pass
   always_ff @(posedge clk) begin
     if (capture_load) begin
-      fetch_list_q <= next_list;
-      fetch_bank_q <= next_patch.bank;
-      fetch_two_q <= next_two;
-      fetch_row_q <= next_patch.row;
-      fetch_rows_q <= next_six ? 4'd9 : 4'd11;
+      fetch_list_q <= stage_list_q;
+      fetch_bank_q <= stage_patch_q.bank;
+      fetch_two_q <= stage_two_q;
+      fetch_row_q <= stage_patch_q.row;
+      fetch_rows_q <= stage_six_q ? 4'd9 : 4'd11;
     end
   end
 
@@ -488,11 +525,14 @@ module msd_tile_ctrl #(
         tags_held[capture_tag_q[k]] = 1'b1;
       end
     end
+    if (stage_valid_q) begin
+      tags_held[stage_tag_q] = 1'b1;
+    end
     if (filter_valid_q) begin
       tags_held[filter_tag_q] = 1'b1;
     end
   end
 
-  assign held = (|entry_valid) | (|capture_valid_q) | filter_valid_q;
+  assign held = (|entry_valid) | stage_valid_q | (|capture_valid_q) | filter_valid_q;
 
 endmodule

@@ -79,7 +79,10 @@ module msd_vfilt #(
   logic                          job_load;
   logic                          job_valid_q;
   logic [2:0]                    step_q;
+  // six and fy of a job act through its coefficient codes
+  // verilator lint_off UNUSEDSIGNAL
   pass_meta_t                    job_meta_q;
+  // verilator lint_on UNUSEDSIGNAL
   logic                          job_kill;
   logic                          job_step;
   logic                          job_shift;
@@ -94,7 +97,7 @@ module msd_vfilt #(
   logic [1:0]                    stage_gclk;
   logic                          sum_valid;
   logic                          low_gclk;
-  logic [7:0][10:0]              code;
+  logic [7:0][10:0]              code_q;
   logic [1:0][7:0][22:0]         product;
   logic [1:0][7:0][22:0]         product_q;
   logic [1:0][1:0][25:0]         half_q;
@@ -200,9 +203,18 @@ module msd_vfilt #(
     end
   end
 
+  // coefficient codes of the job, looked up once
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_meta_q <= pass_meta_q;
+      code_q[0] <= TAP0[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[1] <= TAP1[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[2] <= TAP2[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[3] <= TAP3[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[4] <= TAP4[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[5] <= TAP5[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[6] <= TAP6[{pass_meta_q.six, pass_meta_q.fy}];
+      code_q[7] <= TAP7[{pass_meta_q.six, pass_meta_q.fy}];
     end
   end
 
@@ -263,14 +275,6 @@ module msd_vfilt #(
   end
 
   // products of the two columns of this step
-  assign code[0] = TAP0[{job_meta_q.six, job_meta_q.fy}];
-  assign code[1] = TAP1[{job_meta_q.six, job_meta_q.fy}];
-  assign code[2] = TAP2[{job_meta_q.six, job_meta_q.fy}];
-  assign code[3] = TAP3[{job_meta_q.six, job_meta_q.fy}];
-  assign code[4] = TAP4[{job_meta_q.six, job_meta_q.fy}];
-  assign code[5] = TAP5[{job_meta_q.six, job_meta_q.fy}];
-  assign code[6] = TAP6[{job_meta_q.six, job_meta_q.fy}];
-  assign code[7] = TAP7[{job_meta_q.six, job_meta_q.fy}];
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     for (genvar k = 0; k < 8; k++) begin : g_tap
@@ -286,7 +290,7 @@ module msd_vfilt #(
       ) u_product (
         .x       (h),
         .x3      (h3),
-        .code    (code[k]),
+        .code    (code_q[k]),
         .product (product[c][k])
       );
     end
