@@ -342,8 +342,9 @@ port              dir  width  use
 ``abort_tag``     in   2      that tag
 ``abort_flush``   in   1      with ``abort_valid``: abort every tag (skip)
 ``tag_busy``      out  4      the tile holds a command or a SAD of that tag
-``busy``          out  1      command held, abort or flush pending, or SAD
-                              valid
+``busy``          out  1      command held, fetch request outstanding
+                              (``fetch_valid`` high), abort or flush
+                              pending, or SAD valid
 ``scan_en``       in   1      scan shift enable
 ``scan_in``       in   4      scan chain inputs
 ``scan_out``      out  4      scan chain outputs

@@ -292,25 +292,27 @@ def case_affine_bi():
     example = affine(3, False, {0: [(0, 0), (256, 0)], 1: [(0, 0), (256, 0)]})
     vectors, fallback = m.affine_vectors(example.control[0], False, 16, 16, True)
     assert fallback and vectors[0] == (128, 128)
+    # A four-parameter model has equal horizontal and vertical products, so the
+    # uni-prediction bounds can only be taken one at a time with six parameters.
     tests = [
-        (True, lambda s: s["wx4"] * s["hx4"] == 225),
-        (True, lambda s: 225 < s["wx4"] * s["hx4"] <= 256),
-        (False, lambda s: s["wxh"] * s["hxh"] == 165 and s["wxv"] * s["hxv"] <= 165),
-        (False, lambda s: 165 < s["wxh"] * s["hxh"] <= 180 and s["wxv"] * s["hxv"] <= 165),
-        (False, lambda s: s["wxv"] * s["hxv"] == 165 and s["wxh"] * s["hxh"] <= 165),
-        (False, lambda s: 165 < s["wxv"] * s["hxv"] <= 180 and s["wxh"] * s["hxh"] <= 165),
+        (True, (False, True), lambda s: s["wx4"] * s["hx4"] == 225),
+        (True, (False, True), lambda s: 225 < s["wx4"] * s["hx4"] <= 256),
+        (False, (False, True), lambda s: s["wxh"] * s["hxh"] == 165 and s["wxv"] * s["hxv"] <= 165),
+        (False, (False,), lambda s: 165 < s["wxh"] * s["hxh"] <= 180),
+        (False, (True,), lambda s: 165 < s["wxh"] * s["hxh"] <= 180 and s["wxv"] * s["hxv"] <= 165),
+        (False, (True,), lambda s: s["wxv"] * s["hxv"] == 165 and s["wxh"] * s["hxh"] <= 165),
+        (False, (True,), lambda s: 165 < s["wxv"] * s["hxv"] <= 180 and s["wxh"] * s["hxh"] <= 165),
     ]
     specials = [(16, 16, example), (16, 16, affine(1, False, {0: [(0, 0), (256, 0)]})),
                 (16, 16, affine(1, False, {0: [(-8, 4), (120, 132)]})),
                 (16, 16, affine(2, False, {1: [(-8, 4), (120, 196)]}))]
-    for bi, test in tests:
-        for six in (False, True):
+    for bi, models, test in tests:
+        for six in models:
             width, height = rng.choice([(16, 16), (16, 8), (8, 16), (32, 16)])
             cp = {lx: find_affine(rng, width, height, six, bi, test) for lx in ((0, 1) if bi else (0,))}
             if None in cp.values():
-                print("affine_bi: no control points for one limit test (%dx%d, six %d, bi %d)"
-                      % (width, height, six, bi))
-                continue
+                raise ValueError("affine_bi: no control points for a bound case (%dx%d, six %d, bi %d)"
+                                 % (width, height, six, bi))
             if bi:
                 cp[1] = cp[0] if rng.random() < 0.5 else cp[1]
             pred = 3 if bi else rng.choice([1, 2])
@@ -319,7 +321,7 @@ def case_affine_bi():
         left, top = 72 - width // 2, 64 - height // 2
         cu = m.CodingUnit(width, height, rng.randint(0, 20), left, top, ident, [])
         if not in_range(cu, cand, case.shadow.windows):
-            continue
+            raise ValueError("affine_bi: bound case of CU %d is out of range" % ident)
         others = []
         while len(others) < 2:
             other = perturb_candidate(rng, cand, 12)
@@ -327,12 +329,13 @@ def case_affine_bi():
                 others.append(other)
         cu.candidates = [others[0], cand, others[1]]
         case.add_cu(cu, 1, 8)
-        # The fallback decision must show in the chosen cost
+
+        # The fallback decision must show in the decision word
         flipped = affine(cand.pred, cand.six, cand.control)
         flipped.force_fallback = not list(cand.fallback(width, height).values())[0]
-        if in_range(cu, flipped, case.shadow.windows):
-            assert m.candidate_cost(cu, flipped, case.shadow.windows, case.shadow.source) != \
-                m.candidate_cost(cu, cand, case.shadow.windows, case.shadow.source)
+        cu_flipped = m.CodingUnit(width, height, cu.qp, left, top, ident, [others[0], flipped, others[1]])
+        if case.shadow.evaluate(cu_flipped)[0] == case.cus[-1][2]:
+            raise ValueError("affine_bi: the fallback of CU %d does not change its decision" % ident)
         ident += 1
     for _ in range(8):
         width, height = rng.choice([(8, 8), (16, 16), (32, 8), (8, 32), (16, 32)])
@@ -461,6 +464,15 @@ def case_out_of_range():
         cu.candidates = [bad, good, bad]
         case.add_cu(cu, 1, 4)
         ident += 1
+
+    # Every candidate leaves the window only after some of its SADs have returned
+    cu = m.CodingUnit(16, 16, 20, 121, 4, ident, [])
+    still = [(0, 0)] * 4
+    cu.candidates = [temporal(1, {0: [(0, 0), (0, 0), (0, 0), (64, 0)]}),
+                     temporal(1, {0: [(0, 0), (64, 0), (0, 0), (0, 0)]}),
+                     temporal(3, {0: still, 1: [(0, 0), (0, 0), (0, 0), (64, 0)]})]
+    costs = case.add_cu(cu, None, 4, temporal(1, {0: still}))
+    assert all(cost is None for cost in costs)
     return case
 
 

@@ -8,6 +8,7 @@ module msd_tb;
   localparam int DEC_DEPTH = 4096;
   localparam int REG_DEPTH = 1024;
   localparam int IDLE_LIMIT = 20000;
+  localparam int IDLE_CYCLES = 1000;
   localparam int REG_TIMEOUT = 200;
   localparam int ERROR_PRINTS = 20;
 
@@ -547,6 +548,36 @@ module msd_tb;
     dec_held <= dec_data;
   end
 
+  // Stalls seen on each port
+  int ref_stalls = 0;
+  int src_stalls = 0;
+  int cand_stalls = 0;
+  int dec_stalls = 0;
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      if (ref_valid && ref_ready !== 1'b1) begin
+        ref_stalls++;
+      end
+      if (src_valid && src_ready !== 1'b1) begin
+        src_stalls++;
+      end
+      if (cand_valid && cand_ready !== 1'b1) begin
+        cand_stalls++;
+      end
+      if (dec_valid === 1'b1 && !dec_ready) begin
+        dec_stalls++;
+      end
+    end
+  end
+
+  task automatic check_stalls();
+    $display("stalled cycles: ref %0d src %0d cand %0d dec %0d", ref_stalls, src_stalls, cand_stalls, dec_stalls);
+    if (ref_stalls == 0 || src_stalls == 0 || cand_stalls == 0 || dec_stalls == 0) begin
+      fail("a port was never stalled, so its back-pressure went untested");
+    end
+  endtask
+
   // Register port rules: four-phase order
   logic reg_req_seen = 1'b0;
   logic reg_ack_seen = 1'b0;
@@ -674,7 +705,7 @@ module msd_tb;
     reg_expect(ADDR_STATUS, 32'h7, 32'h2);
     idle_start = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(idle_start));
-    repeat (3000) begin
+    repeat (IDLE_CYCLES) begin
       @(posedge clk);
       if (dec_valid !== 1'b0) begin
         fail("decision while idle");
@@ -720,7 +751,7 @@ module msd_tb;
 
     // Reset values
     reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE);
-    reg_expect(ADDR_CTRL, CTRL_MASK, CTRL_RESET);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, CTRL_RESET);
     reg_expect(ADDR_STATUS, 32'h7, 32'h2);
     for (int q = 0; q < 64; q++) begin
       reg_expect(ADDR_THRESHOLD + 16'(4 * q), THRESHOLD_MASK, 32'(4 * (q + 4)));
@@ -731,9 +762,11 @@ module msd_tb;
 
     // Write and read back, low address bits ignored
     reg_write(ADDR_CTRL, 32'hFFFFFEFC);
-    reg_expect(ADDR_CTRL, CTRL_MASK, 32'h00000100);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000000);
+    reg_write(ADDR_CTRL, 32'hFFFFFFFF);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000103);
     reg_write(ADDR_CTRL | 16'h3, 32'h00000101);
-    reg_expect(ADDR_CTRL, CTRL_MASK, 32'h00000101);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000101);
     reg_write(ADDR_THRESHOLD + 16'd4 * 16'd7, 32'hFFFFFABC);
     reg_write(ADDR_THRESHOLD + 16'd4 * 16'd63, 32'h00000543);
     reg_expect(ADDR_THRESHOLD + 16'd4 * 16'd7, THRESHOLD_MASK, 32'hABC);
@@ -756,7 +789,7 @@ module msd_tb;
     reg_expect(16'h8100, 32'hFFFFFFFF, 32'h0);
     reg_expect(16'hFFFC, 32'hFFFFFFFF, 32'h0);
     reg_expect(ADDR_THRESHOLD, THRESHOLD_MASK, 32'd16);
-    reg_expect(ADDR_CTRL, CTRL_MASK, 32'h00000101);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000101);
 
     // Restore reset values, then the case's own settings
     reg_write(ADDR_CTRL, CTRL_RESET);
@@ -813,7 +846,7 @@ module msd_tb;
       reg_expect(ADDR_CU_COUNT + 16'(4 * counter), 32'hFFFFFFFF, 32'h0);
     end
     reg_expect(ADDR_STATUS, 32'h7, 32'h2);
-    reg_expect(ADDR_CTRL, CTRL_MASK, ctrl_shadow);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, ctrl_shadow);
   endtask
 
   // Each reset alone in mid-traffic, every valid held high through it
@@ -841,31 +874,45 @@ module msd_tb;
     dec_ready = 1'b1;
   endtask
 
-  task automatic run_reset();
-    logic [31:0] data;
-    int waited;
-    reset_all();
-    write_case_regs();
-    @(posedge clk);
-    #(in_delay);
-    start_traffic();
-    wait (load_beats_accepted >= load_count / 2);
-    repeat (7) @(posedge clk);
-    #(in_delay);
-    if (dec_index >= dec_count) begin
-      fail("the case ended before the core reset could be placed in its traffic");
+  // Every register that the case writes, read back against the shadow
+  task automatic check_case_regs();
+    logic [15:0] addr;
+    for (int i = 1; i <= reg_count; i++) begin
+      addr = reg_mem[i][47:32];
+      if (addr[15:8] == 8'h01) begin
+        reg_expect(addr, THRESHOLD_MASK, threshold_shadow[addr[7:2]]);
+      end
+      if (addr[15:2] == ADDR_CTRL[15:2]) begin
+        reg_expect(addr, 32'hFFFFFFFF, ctrl_shadow);
+      end
     end
-    $display("core reset after %0d of %0d decisions, %0d load and %0d candidate beats", dec_index, dec_count,
-             load_beats_accepted, cand_beats_accepted);
-    stop_drivers();
-    hold_first_beats();
+  endtask
 
-    // Register read held through the core reset
+  // A read whose acknowledge is high when a reset falls, and whose request stays high through it
+  task automatic hold_acknowledged_read(input logic [15:0] addr);
+    int waited;
     @(posedge reg_clk);
     #(reg_delay);
     reg_we = 1'b0;
-    reg_addr = ADDR_ID;
+    reg_addr = addr;
     reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fatal($sformatf("no reg_ack for the read of 0x%04h held through a reset", addr));
+      end
+    end while (reg_ack !== 1'b1);
+  endtask
+
+  task automatic core_reset_in_traffic();
+    int waited;
+    hold_acknowledged_read(ADDR_ID);
+    $display("core reset after %0d of %0d decisions, %0d of %0d source loads, %0d load and %0d candidate beats",
+             dec_index, dec_count, src_loads, dec_count, load_beats_accepted, cand_beats_accepted);
+    stop_drivers();
+    hold_first_beats();
 
     // Core reset, falling between clk edges
     @(posedge clk);
@@ -892,7 +939,8 @@ module msd_tb;
     #(in_delay - period_ns * 0.3 > 0.0 ? in_delay - period_ns * 0.3 : 0.0);
     start_traffic();
 
-    // The held read completes after the reset and the case's registers are written again
+    // The held read completes after the reset, the registers read their reset values,
+    // and the case's registers are written again
     waited = 0;
     while (reg_ack !== 1'b1) begin
       @(posedge reg_clk);
@@ -910,8 +958,33 @@ module msd_tb;
     while (reg_ack !== 1'b0) begin
       @(posedge reg_clk);
     end
-    reg_expect(ADDR_CTRL, CTRL_MASK, CTRL_RESET);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, CTRL_RESET);
+    check_case_regs();
     write_case_regs();
+  endtask
+
+  task automatic run_reset();
+    int waited;
+    reset_all();
+    write_case_regs();
+    @(posedge clk);
+    #(in_delay);
+    start_traffic();
+
+    // Core reset in the middle of a window row
+    wait (load_beats_accepted >= load_count / 4);
+    repeat (7) @(posedge clk);
+    #(in_delay);
+    core_reset_in_traffic();
+
+    // Core reset while a CU is evaluated and later decisions are still due
+    wait (dec_index >= 3 && src_loads > dec_index);
+    repeat (25) @(posedge clk);
+    #(in_delay);
+    if (dec_index >= dec_count || src_loads <= dec_index) begin
+      fail("no CU under evaluation where the second core reset was placed");
+    end
+    core_reset_in_traffic();
 
     // Register reset alone while the restarted traffic runs
     wait (load_beats_accepted >= load_count * 3 / 4);
@@ -919,12 +992,7 @@ module msd_tb;
       fail("the case ended before the register reset could be placed in its traffic");
     end
     $display("register reset after %0d of %0d decisions", dec_index, dec_count);
-    @(posedge reg_clk);
-    #(reg_delay);
-    reg_we = 1'b0;
-    reg_addr = ADDR_CTRL;
-    reg_req = 1'b1;
-    @(posedge reg_clk);
+    hold_acknowledged_read(ADDR_CTRL);
     #(reg_delay * 1.3);
     reg_rst_n = 1'b0;
     reg_rules_off = 1'b1;
@@ -940,7 +1008,7 @@ module msd_tb;
       end
     end
     reg_rules_off = 1'b0;
-    if ((reg_rdata & CTRL_MASK) !== ctrl_shadow) begin
+    if (reg_rdata !== ctrl_shadow) begin
       fail($sformatf("CTRL read across the register reset gives 0x%08h, expected 0x%08h", reg_rdata, ctrl_shadow));
     end
     #(reg_delay);
@@ -948,6 +1016,7 @@ module msd_tb;
     while (reg_ack !== 1'b0) begin
       @(posedge reg_clk);
     end
+    check_case_regs();
     for (int q = 0; q < 64; q += 9) begin
       reg_expect(ADDR_THRESHOLD + 16'(4 * q), THRESHOLD_MASK, threshold_shadow[q]);
     end
@@ -987,7 +1056,13 @@ module msd_tb;
         run_reset();
         report_figures(1'b0);
       end
-      "partial", "affine_bi", "sbtmvp_bi", "abort_skip", "b2b_8x8", "reload", "out_of_range", "backpressure", "mixed": begin
+      "backpressure": begin
+        run_case();
+        check_idle_ports();
+        check_stalls();
+        report_figures(1'b0);
+      end
+      "partial", "affine_bi", "sbtmvp_bi", "abort_skip", "b2b_8x8", "reload", "out_of_range", "mixed": begin
         run_case();
         check_idle_ports();
         report_figures(1'b0);

@@ -533,6 +533,7 @@ module msd_tile_ctrl #(
     end
   end
 
-  assign held = (|entry_valid) | stage_valid_q | (|capture_valid_q) | filter_valid_q;
+  // A request that the fetch has not taken yet keeps the tile clocked too.
+  assign held = (|entry_valid) | stage_valid_q | (|capture_valid_q) | filter_valid_q | fetch_valid_q;
 
 endmodule

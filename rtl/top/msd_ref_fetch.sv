@@ -63,7 +63,6 @@ module msd_ref_fetch (
   logic [TILES-1:0]             seq_seen_q;
   logic [TILES-1:0]             start;
   logic [TILES-1:0]             load;
-  logic                         any_valid_q;
   logic [SLOTS-1:0]             slot_list;
   logic [SLOTS-1:0][3:0]        slot_bank;
   logic [SLOTS-1:0][6:0]        slot_row;
@@ -96,13 +95,11 @@ module msd_ref_fetch (
       seq_in_q <= '0;
       valid_seen_q <= '0;
       seq_seen_q <= '0;
-      any_valid_q <= 1'b0;
     end else begin
       valid_in_q <= fetch_valid;
       seq_in_q <= fetch_seq;
       valid_seen_q <= valid_in_q;
       seq_seen_q <= seq_in_q;
-      any_valid_q <= |valid_in_q;
     end
   end
 
@@ -269,7 +266,7 @@ module msd_ref_fetch (
     end
   end
 
-  assign address_enable = any_valid_q | write_valid | rst;
+  assign address_enable = (|valid_in_q) | write_valid | rst;
 
   msd_cgate u_address_gate (
     .clk     (clk),
