@@ -1,7 +1,8 @@
 # Lobaye-MSD build
 PROJECT   := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Placement results depend on the thread count, so every run uses the same
+NUM_CORES := 4
 WORK      := $(PROJECT)/build/flow
 TILE_OUT  := $(WORK)/results/asap7/msd_tile/base
 TOP_OUT   := $(WORK)/results/asap7/msd_top/base
@@ -10,6 +11,9 @@ TOP_OUT   := $(WORK)/results/asap7/msd_top/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) OPENROAD_THREADS=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+# Every target drives the same flow folders, so two must never run at once
+.NOTPARALLEL:
 
 .PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place early floorplan-check floorplan-bad clean
 
@@ -27,9 +31,15 @@ tile-synth:
 tile-place:
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk place
 
+# One session a corner, because with both corners loaded the fast view
+# gets the slow clock-to-output and hides hold misses at the top
 tile-abstract: tile-place
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk ABSTRACT_SOURCE=3_place CORNERS=slow generate_abstract
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk ABSTRACT_SOURCE=3_place CORNERS=fast generate_abstract
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=slow \
+	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=fast \
+	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=typical \
+	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run
 
 # Top
 top-synth:
@@ -40,18 +50,21 @@ top-place: tile-abstract
 
 # Constraints at each level before routing
 early: tile-place top-synth
-	signoff run signoff/msd_tile.toml --early $(TILE_OUT)/3_place.odb
-	signoff run signoff/msd_top.toml --early $(TOP_OUT)/1_2_yosys.v
+	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --early $(TILE_OUT)/3_place.odb --out build/signoff/msd_tile.early
+	signoff run signoff/msd_top.toml -j $(NUM_CORES) --early $(TOP_OUT)/1_2_yosys.v --out build/signoff/msd_top.early
 
 # Floorplan and scan targets
 floorplan-check: tile-place
 	MSD_ODB=$(TILE_OUT)/3_place.odb MSD_CONFIG=flow/msd_tile/config.mk \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# The check must reject a deliberately wrong settings file
+# The check must reject a settings file with a wrong routing layer and a
+# core that does not match the placed tile
 floorplan-bad: tile-place
 	! MSD_ODB=$(TILE_OUT)/3_place.odb MSD_CONFIG=tests/cases/floorplan_bad/config.mk \
-	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/floorplan_bad.log 2>&1
+	grep "^FAIL MAX_ROUTING_LAYER is M7" $(WORK)/floorplan_bad.log
+	grep "^FAIL core is" $(WORK)/floorplan_bad.log
 
 clean:
 	rm -rf $(WORK)

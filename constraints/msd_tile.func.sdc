@@ -17,8 +17,12 @@ if {![info exists ::env(MSD_SCAN_FREE)]} {
 }
 
 # Port electrical
-set inputs [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+# The tile's timing views are written without the driving cell, because
+# the model would count its delay into every arc and the top drives these
+# pins with its own cells.
+if {![info exists ::env(MSD_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Tile budgets
@@ -32,10 +36,10 @@ set_load 5 [all_outputs]
 # the same 600 ps. The shortest top path (clock to Q at FF plus the tap)
 # is above 20 ps, which is the hold side.
 set outside [at_mean_arrival clk]
-set data_inputs [remove_from_collection $inputs [get_ports {clk scan_en scan_in*}]]
+set data_inputs [get_ports {rst_n cmd_valid cmd_tag* cmd_pred* cmd_six_tap cmd_l0_* cmd_l1_* cmd_src* lane_* start_* abort_*}]
 set_input_delay {*}$outside -max 600 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set data_outputs [remove_from_collection [all_outputs] [get_ports scan_out*]]
+set data_outputs [get_ports {cmd_ready fetch_* sad_* tag_busy* busy}]
 set_output_delay {*}$outside -max 600 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

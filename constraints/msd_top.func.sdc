@@ -64,10 +64,24 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
+# The flow leaves scan_en free. It and the chain inputs switch only in
+# shift at 100 MHz, so the flow times them with the shift budget across
+# ten core cycles. Sign-off holds scan_en low here and never sees this.
+if {[info exists ::env(MSD_SCAN_FREE)]} {
+  set_input_delay {*}$core -max 2000 [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
+
 # Asynchronous resets
 # Both reset pins are asynchronous and reach only the reset synchronisers.
 # The bound of one core period keeps assertion inside a cycle everywhere,
 # and the hold side is cut because release is synchronised.
+# Each pin is referred to the clock of its own synchroniser, so that the
+# bound has a start.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -1,4 +1,4 @@
-# Holds a placed block and its flow settings to the floorplan targets
+# Holds a placed block and its flow settings to the floorplan and scan targets
 set failures 0
 proc fail {text} {
   global failures
@@ -15,29 +15,71 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    fail "$name is not set in $::env(MSD_CONFIG)"
+    return ""
+  }
+  return [dict get $settings $name]
+}
 
 read_db $::env(MSD_ODB)
 set block [ord::get_db_block]
 set design [$block getName]
 set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { ord::dbu_to_microns $value }
 
-# Routing layers
-set top_layer [dict get {msd_tile M5 msd_top M7} $design]
-if {[dict get $settings MAX_ROUTING_LAYER] ne $top_layer} {
-  fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not $top_layer"
+# The database and its settings file belong together
+if {[setting DESIGN_NAME] ne $design} {
+  fail "settings are for [setting DESIGN_NAME], the database holds $design"
+}
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { um $value }]
+set core_setting [setting CORE_AREA]
+if {[llength $core_setting] != 4} {
+  fail "CORE_AREA '$core_setting' is not four numbers"
+} else {
+  foreach have $core_box want $core_setting {
+    if {abs($have - $want) > 0.01} {
+      fail "core is {$core_box} um, CORE_AREA says {$core_setting}"
+      break
+    }
+  }
 }
 
-# Utilization of the core by standard cells
-set core [$block getCoreArea]
+# Routing layers
+# Tiles route on M1 to M5 and the top on M1 to M7, with M8 and M9 kept for
+# the top's supply mesh.
+set top_layer [dict get {msd_tile M5 msd_top M7} $design]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not $top_layer"
+}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "pin [$term getName] is on [$layer getName], above $top_layer"
+      }
+    }
+  }
+}
+
+# Utilization of the free core by standard cells
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -49,13 +91,14 @@ if {$design eq "msd_tile"} {
   if {$utilization < 0.50 || $utilization > 0.70} {
     fail "tile utilization [format %.1f [expr {100 * $utilization}]]% is outside 50 to 70% (60% planned)"
   }
-  if {abs([um [$core dx]] - 89.0) > 5.0} {
-    fail "tile core width [um [$core dx]] um is not about 89 um"
+  if {abs([um [$core dx]] - 89.1) > 1.0} {
+    fail "tile core width [um [$core dx]] um is not the planned 89.1 um"
   }
 }
 
 # Pin sides
 set die [$block getDieArea]
+set edge_band $dbu
 set sides [dict create]
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
@@ -64,14 +107,16 @@ foreach term [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y >= [$die yMax] - 1000} {
+      if {$y >= [$die yMax] - $edge_band} {
         set side north
-      } elseif {$y <= [$die yMin] + 1000} {
+      } elseif {$y <= [$die yMin] + $edge_band} {
         set side south
-      } elseif {$x <= [$die xMin] + 1000} {
+      } elseif {$x <= [$die xMin] + $edge_band} {
         set side west
-      } else {
+      } elseif {$x >= [$die xMax] - $edge_band} {
         set side east
+      } else {
+        set side inside
       }
       dict set sides $name $side
     }
@@ -90,6 +135,15 @@ dict for {name side} $sides {
   if {$side ne $want} {
     fail "pin $name is on the $side edge, not $want"
   }
+}
+set unplaced [expr {[llength [$block getBTerms]] - [dict size $sides]}]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    incr unplaced -1
+  }
+}
+if {$unplaced > 0} {
+  fail "$unplaced signal pins have no shape"
 }
 if {[dict size $sides] == 0} {
   fail "no signal pins placed"
@@ -121,31 +175,143 @@ foreach net {VDD VSS} {
   }
 }
 
-# Macros: SRAMs face each other in pairs, tiles stand upright in one row
-set sram_orients {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x128"} {
-    lappend sram_orients [list [lindex [$inst getLocation] 0] [$inst getOrient]]
-    set halo [$inst getHalo]
-  } elseif {$master eq "msd_tile" && [$inst getOrient] ne "R0"} {
-    fail "tile [$inst getName] is [$inst getOrient], not R0"
+# Keep-outs around macros
+# Every macro carries a halo at least as wide as MACRO_PLACE_HALO, and no
+# standard cell sits inside a macro or its halo.
+set halo_setting [expr {[dict exists $settings MACRO_PLACE_HALO] ? [lindex [setting MACRO_PLACE_HALO] 0] : 0}]
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    fail "macro [$inst getName] has no halo"
+    set margin 0
+  } else {
+    set margin [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+    if {[um $margin] < $halo_setting - 0.001} {
+      fail "macro [$inst getName] has a [um $margin] um halo, under $halo_setting um"
+    }
   }
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  lassign [$inst getLocation] x y
+  foreach keepout $keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "cell [$inst getName] sits inside the keep-out of $name"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells inside macro keep-outs"
+}
+
+# Macro rows of the top
+# Tiles stand upright in one row about 12 um above the south edge with
+# channels of at most 10 um. SRAMs face each other in pairs (MY, R0) along
+# the north edge of the core with a 12 um pin channel in each pair.
+set tiles {}
+set srams {}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "msd_tile"} {
+    lappend tiles [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [$inst getOrient] [$inst getName]]
+  } elseif {$master eq "fakeram_256x128"} {
+    lappend srams [list [um [$box xMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] [$inst getName]]
+  }
+}
+if {$design eq "msd_top"} {
+  if {[llength $tiles] != 12} {
+    fail "[llength $tiles] tiles placed, 12 planned"
+  }
+  if {[llength $srams] != 14} {
+    fail "[llength $srams] SRAMs placed, 14 planned"
+  }
+}
+set previous {}
+foreach tile [lsort -real -index 0 $tiles] {
+  lassign $tile x0 x1 y0 orient name
+  if {$orient ne "R0"} {
+    fail "tile $name is $orient, not R0"
+  }
+  if {abs($y0 - [um [$die yMin]] - 12.0) > 1.5} {
+    fail "tile $name stands [format %.2f [expr {$y0 - [um [$die yMin]]}]] um above the south edge, not 12 um"
+  }
+  if {$previous ne ""} {
+    set channel [expr {$x0 - [lindex $previous 1]}]
+    if {$channel > 10.0 || $channel < 0} {
+      fail [format "channel of %.2f um west of tile %s (at most 10 um)" $channel $name]
+    }
+  }
+  set previous $tile
 }
 set index 0
-foreach entry [lsort -integer -index 0 $sram_orients] {
+set previous {}
+foreach sram [lsort -real -index 0 $srams] {
+  lassign $sram x0 x1 y1 orient name
   set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  if {[lindex $entry 1] ne $want} {
-    fail "SRAM $index from the west is [lindex $entry 1], not $want"
+  if {$orient ne $want} {
+    fail "SRAM $name ($index from the west) is $orient, not $want"
   }
+  if {abs($y1 - [um [$core yMax]]) > 2.5} {
+    fail "SRAM $name ends [format %.2f [expr {[um [$core yMax]] - $y1}]] um below the core's north edge"
+  }
+  if {$index % 2 == 1} {
+    set channel [expr {$x0 - [lindex $previous 1]}]
+    if {abs($channel - 12.0) > 0.5} {
+      fail [format "pin channel of %.2f um between %s and %s, not 12 um" $channel [lindex $previous 4] $name]
+    }
+  }
+  set previous $sram
   incr index
 }
-if {$design eq "msd_top" && $index != 14} {
-  fail "$index SRAMs placed, 14 planned"
+
+# Scan
+# Each tile has four chains on its own ports, and the top's chain count
+# follows its scan_in width. Flops are checked once the flow has replaced
+# them: every flop but a synchroniser's first stage is then a scan flop.
+set chains [dict get {msd_tile 4 msd_top 0} $design]
+foreach direction {scan_in scan_out} {
+  set bits [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] "${direction}*"]]
+  if {$design eq "msd_top"} {
+    set chains [expr {$chains == 0 ? $bits : $chains}]
+  }
+  if {$bits != $chains || $bits == 0} {
+    fail "$bits $direction pins, $chains chains planned"
+  }
+}
+set flops 0
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} continue
+  set name [$master getName]
+  if {[string match ICG* $name] || [string match DHL* $name] || [string match DLL* $name]} continue
+  incr flops
+  if {[string match SDF* $name]} {
+    lappend scan_flops $inst
+  } elseif {![string match *sync*stage_q* [$inst getName]]} {
+    lappend plain_flops $inst
+  }
+}
+puts "$design: $flops flops, [llength $scan_flops] scan flops"
+if {[llength $scan_flops] == 0} {
+  puts "NOTE scan flops not inserted yet: replacement and chains not checked"
+} elseif {[llength $plain_flops] > 0} {
+  fail "[llength $plain_flops] flops are not scan flops, for example [[lindex $plain_flops 0] getName]"
 }
 
 if {$failures > 0} {
-  puts "check_floorplan: $failures failures"
+  puts "check_floorplan: $design has $failures failures"
   exit 1
 }
 puts "check_floorplan: $design passes"

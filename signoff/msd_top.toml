@@ -22,7 +22,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "msd_tile"
 lef = "build/flow/results/asap7/msd_tile/base/msd_tile.lef"
 gds = "build/flow/results/asap7/msd_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/msd_tile/base/msd_tile_slow.lib", fast = "build/flow/results/asap7/msd_tile/base/msd_tile_fast.lib" }
+lib = { slow = "build/flow/results/asap7/msd_tile/base/msd_tile_slow.lib", typical = "build/flow/results/asap7/msd_tile/base/msd_tile_typical.lib", fast = "build/flow/results/asap7/msd_tile/base/msd_tile_fast.lib" }
 
 # Resets
 [[crossing]]

@@ -32,6 +32,12 @@ foreach lib $::env(LIB_FILES) {
 }
 abc -script $abc_script {*}$lvt_args {*}$lib_dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
+# Hardened tiles are built with their defaults, and the timer's netlist
+# reader takes no parameter list on an instance
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  setparam -unset HFILT_LANES t:$module
+}
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -8,6 +8,7 @@ MSD_FLOW = $(PROJECT)/flow
 export VERILOG_FILES      = $(PROJECT)/rtl/common/msd_cgate.sv $(PROJECT)/rtl/tile/msd_tile_pkg.sv $(filter-out %/msd_tile_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/tile/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT)/constraints/msd_tile.func.sdc
+export MSD_SDC            = $(SDC_FILE)
 export MSD_SCAN_FREE      = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
@@ -25,16 +26,20 @@ export ASAP7_USE_VT   = LVT SLVT RVT
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan
-# Core 89.1 x 65.07 um (330 rows): the row of twelve tiles with 8 um
-# channels fits the 1,170 um outline, and the area is the synthesized
-# cell area over 0.60.
-export DIE_AREA   = 0 0 89.964 65.88
-export CORE_AREA  = 0.432 0.405 89.532 65.475
-export IO_CONSTRAINTS = $(MSD_FLOW)/msd_tile/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 0.096 -min_distance_in_tracks
+# The core keeps the 89.1 um width that puts twelve tiles and their 8 um
+# channels in the top's row. Its height holds the synthesized tile after
+# scan replacement (5,670 um2, plus 530 um2 for the scan flops) at 60%,
+# which is 429 rows of 0.27 um.
+export DIE_AREA   = 0 0 89.964 116.91
+export CORE_AREA  = 0.432 0.54 89.532 116.37
+export IO_CONSTRAINTS  = $(MSD_FLOW)/msd_tile/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PDN_TCL    = $(MSD_FLOW)/msd_tile/pdn.tcl
+export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
+export POST_FLOORPLAN_TCL = $(MSD_FLOW)/common/check_constraints.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
@@ -43,7 +48,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
-export MSD_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

@@ -10,6 +10,7 @@ export VERILOG_FILES      = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) $(PRO
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = msd_tile
 export SDC_FILE           = $(PROJECT)/constraints/msd_top.func.sdc
+export MSD_SDC            = $(SDC_FILE)
 export MSD_SCAN_FREE      = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
@@ -30,13 +31,19 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_fast.lib
 
-# Floorplan: 1,170 x 195 um, about 6:1
-export DIE_AREA   = 0 0 1170.018 195.048
-export CORE_AREA  = 2.16 2.16 1167.858 192.888
+# Floorplan
+# The width holds the row of twelve tiles. The height follows the placed
+# tile (116.91 um) standing 12 um above the south edge, the 30 um strip and
+# the 84 um SRAM band: 892 rows between 2.16 um margins, 245.16 um in all.
+# That makes the outline 4.8:1 against the 6:1 of the plan.
+export DIE_AREA   = 0 0 1170.018 245.16
+export CORE_AREA  = 2.16 2.16 1167.858 243.0
 export MACRO_PLACEMENT_TCL = $(MSD_FLOW)/msd_top/macros.tcl
+export MACRO_PLACE_HALO = 2 2
 export IO_CONSTRAINTS = $(MSD_FLOW)/msd_top/pins.tcl
 export PDN_TCL    = $(MSD_FLOW)/msd_top/pdn.tcl
-export MACRO_PLACE_HALO = 2 2
+export POST_FLOORPLAN_TCL = $(MSD_FLOW)/common/check_constraints.tcl
+export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -44,7 +51,6 @@ export PLACE_DENSITY = 0.60
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
-export MSD_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 

@@ -3,41 +3,66 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
+set die_y0 [ord::dbu_to_microns [[$block getDieArea] yMin]]
 
-# Tile row along the south edge, 12 um up, tiles 0 to 11 west to east
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "msd_tile"} continue
-  $inst getName
-}]]
-set tile_width [ord::dbu_to_microns [[[$block findInst [lindex $tiles 0]] getMaster] getWidth]]
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Origins go on a 0.432 um grid across and a 2.16 um grid up, where the
+# site and row grid meet the M4 and M5 tracks, so that macro pins land on
+# the top's tracks
+proc on_grid {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# Keep-out on every side, in um
+proc keep_out {name margin} {
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [ord::microns_to_dbu $margin]
+  odb::dbBox_create $inst $dbu $dbu $dbu $dbu
+}
+
+# Tile row along the south edge, 12 um up, tiles 0 to 11 west to east.
+# Each tile's keep-out covers half a channel, so that the channels carry
+# only routing and supply straps.
+set tiles [instances_of msd_tile]
+set tile_master [[$block findInst [lindex $tiles 0]] getMaster]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set row_gap [expr {($core_x1 - $core_x0 - 12 * $tile_width) / 13.0}]
 set x [expr {$core_x0 + $row_gap}]
 foreach name $tiles {
-  place_macro -macro_name $name -location [list $x 12.0] -orientation R0
+  place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid [expr {$die_y0 + 12.0}] 2.16]] -orientation R0
+  keep_out $name [expr {$row_gap / 2.0}]
   set x [expr {$x + $tile_width + $row_gap}]
 }
 
 # SRAM band along the north edge: reference banks 0 to 5, the source
 # banks, then reference banks 6 to 11, as facing pairs with a pin channel
-set srams [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  $inst getName
-}]
-set sram_width 16.72
-set sram_height 84.0
+set references [lsearch -all -inline [instances_of fakeram_256x128] *u_ref_bank_*]
+set sources [lsearch -all -inline [instances_of fakeram_256x128] *u_src_bank_*]
+set ordered [concat [lrange $references 0 5] $sources [lrange $references 6 11]]
+set sram_master [[$block findInst [lindex $ordered 0]] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set pin_channel 12.0
 set pair_gap 4.0
 set pair_width [expr {2 * $sram_width + $pin_channel}]
 set band_width [expr {7 * $pair_width + 6 * $pair_gap}]
 set x [expr {($core_x0 + $core_x1 - $band_width) / 2.0}]
-set y [expr {$core_y1 - $sram_height}]
-set ordered [concat [lsort -dictionary [lsearch -all -inline $srams *ref*]] [lsort -dictionary [lsearch -all -inline $srams *src*]]]
-set ordered [concat [lrange $ordered 0 5] [lrange $ordered 12 13] [lrange $ordered 6 11]]
+set y [on_grid [expr {$core_y1 - $sram_height}] 2.16]
 foreach {west east} $ordered {
   # The west macro is mirrored so that both pin edges face the channel
-  place_macro -macro_name $west -location [list $x $y] -orientation MY
-  place_macro -macro_name $east -location [list [expr {$x + $sram_width + $pin_channel}] $y] -orientation R0
+  place_macro -macro_name $west -location [list [on_grid $x 0.432] $y] -orientation MY
+  place_macro -macro_name $east -location [list [on_grid [expr {$x + $sram_width + $pin_channel}] 0.432] $y] -orientation R0
+  keep_out $west 2.0
+  keep_out $east 2.0
   set x [expr {$x + $pair_width + $pair_gap}]
 }

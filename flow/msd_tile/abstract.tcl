@@ -1,0 +1,16 @@
+# Tile views for the top: LEF and one Liberty file for the corner in CORNERS
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(MSD_VIEW_SOURCE).odb
+
+# The SDC sees MSD_VIEW and leaves out the ports' driving cell, because the
+# timing model would otherwise count its delay into every arc.
+set ::env(MSD_VIEW) 1
+read_sdc $::env(MSD_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model -library_name msd_tile_$corner $::env(RESULTS_DIR)/msd_tile_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/msd_tile.lef
