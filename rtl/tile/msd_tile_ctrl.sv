@@ -318,7 +318,9 @@ module msd_tile_ctrl #(
       assign earlier[o] = older[o][e];
     end
 
-    assign candidate[e] = entry_valid[e] & ~entry_dead[e] & (|entry_pending[e]) & ~abort_hit[entry_tag[e]];
+    // A pass staged in the cycle its abort arrives is dropped from the stage
+    // one cycle later, which keeps the abort pins off this search.
+    assign candidate[e] = entry_valid[e] & ~entry_dead[e] & (|entry_pending[e]);
     assign oldest[e] = candidate[e] & ~|(candidate & earlier);
   end
 
