@@ -360,7 +360,8 @@ toggled, or ``fetch_valid`` risen) waits until both slots of the previous
 one have issued every row, and is then taken from the ``fetch_*`` outputs.
 A tile therefore changes ``fetch_*`` only when ``lane_seq`` equals
 ``fetch_seq``, which shows that its previous request has been taken, and
-keeps ``fetch_valid`` high until then.
+keeps ``fetch_valid`` high until then. A tile that then holds nothing lowers
+``fetch_valid`` within four cycles.
 
 The tap in front of a tile drives lane a from the trunk lane of the bank
 that the tile's first slot read three cycles earlier and lane b from the

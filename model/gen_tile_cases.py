@@ -308,8 +308,8 @@ def write_window(path, windows):
 
 
 def write_readme(path, summaries):
-    rows = [("case", "commands", "candidates", "list 0", "list 1", "bi", "six-tap", "one bank",
-             "two banks", "edge rows", "SAD range")]
+    rows = [("case", "commands", "candidates", "list 0", "list 1", "bi", "six-tap", "one group",
+             "two groups", "edge rows", "SAD range")]
     for s in summaries:
         rows.append((s["name"], s["commands"], s["candidates"], s["l0"], s["l1"], s["bi"], s["six"],
                      s["one"], s["two"], s["edge"], "%d to %d" % (s["sad_min"], s["sad_max"])))
@@ -332,10 +332,12 @@ with the top's lane tap in front of it. They are written by
 ``python3 model/gen_tile_cases.py`` from the reference model and must not be
 edited. Every file opens with a comment line that says so.
 
-``window.hex`` holds both 144 x 128 reference windows as bank words, 12
-samples of 10 bits in ``[119:0]``, at word ``1536*list + 12*row + bank``. The
-bench's trunk driver reads its lane rows from it. Each case NAME has two more
-files. Every file starts with a count of the words that follow.
+``window.hex`` holds both 144 x 128 reference windows as column group words,
+12 samples of 10 bits in ``[119:0]``, at word ``1536*list + 12*row + group``.
+The bench's trunk driver reads its lane rows from it and places group ``g`` of
+row ``r`` on the lane of bank ``(g + r) mod 12``, as the reference banks hold
+it. Each case NAME has two more files. Every file starts with a count of the
+words that follow.
 
 ``NAME.cmd.hex`` holds one command per word:
 
@@ -346,7 +348,7 @@ bits        field
 [2:1]       tag (candidate number modulo 4)
 [4:3]       prediction lists, 01 list 0, 10 list 1, 11 bi
 [5]         six-tap filter
-[28:6]      list 0 patch {{bank, off, row, fx, fy}}, 4, 4, 7, 4, 4 bits
+[28:6]      list 0 patch {{group, off, row, fx, fy}}, 4, 4, 7, 4, 4 bits
 [51:29]     list 1 patch, same layout
 [211:52]    source 4x4 block, sample (r, c) at ``52 + 10(4r+c)``
 ==========  ======================================================
@@ -363,7 +365,7 @@ length.
 
 Edge rows count the patches within two rows of the window's top or bottom.
 The windows hold flat, noise, checkered and striped areas of 0 and 1023.
-Every case covers each patch offset 0 to 11 for both filters, each bank, each
+Every case covers each patch offset 0 to 11 for both filters, each group, each
 phase 0 to 15 on both axes, and uni and bi predictions that clip at 0 and at
 1023, or the generator stops with an error.
 

@@ -6,12 +6,12 @@ module msd_tile_tb;
   localparam int COMMAND_DEPTH = 4096;
   localparam int PATCH_DEPTH = 2 * COMMAND_DEPTH;
   localparam int WINDOW_WORDS = 2 * 128 * 12;
-  localparam int READ_STAGES = 2;
   localparam int RESET_CYCLES = 20;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int READY_LIMIT = 1000;
   localparam int RUN_LIMIT = 400000;
   localparam int ERROR_PRINTS = 12;
+  localparam int FETCH_FALL_LIMIT = 4;
   localparam logic [13:0] NOT_APPLICABLE = 14'h3FFF;
 
   // Checks
@@ -59,6 +59,7 @@ module msd_tile_tb;
   logic [22:0]    cmd_l0 = '0;
   logic [22:0]    cmd_l1 = '0;
   logic [159:0]   cmd_src = '0;
+  logic           lane_seq;
   logic           lane_a_valid;
   logic           lane_a_list;
   logic [6:0]     lane_a_row;
@@ -86,11 +87,17 @@ module msd_tile_tb;
   logic           busy;
   logic [3:0]     scan_out;
 
-  // Trunk
+  // Trunk and tap select
   logic [11:0]        trunk_valid = '0;
   logic [11:0]        trunk_list = '0;
   logic [11:0][6:0]   trunk_row = '0;
+  logic [11:0][3:0]   trunk_group = '0;
   logic [11:0][119:0] trunk_data = '0;
+  logic               select_valid = 1'b0;
+  logic [3:0]         select_bank_a = '0;
+  logic [3:0]         select_bank_b = '0;
+  logic [3:0]         select_group = '0;
+  logic               select_seq = 1'b0;
 
   // Tile clock gate, as the top drives it
   logic gate_enable_q = 1'b1;
@@ -104,15 +111,19 @@ module msd_tile_tb;
   );
 
   msd_lane_tap u_tap (
-    .clk          (clk),
-    .rst          (~rst_n),
-    .fetch_valid  (fetch_valid),
-    .fetch_bank   (fetch_bank),
-    .fetch_seq    (fetch_seq),
-    .trunk_valid  (trunk_valid),
-    .trunk_list   (trunk_list),
-    .trunk_row    (trunk_row),
-    .trunk_data   (trunk_data),
+    .clk           (clk),
+    .rst           (~rst_n),
+    .select_valid  (select_valid),
+    .select_bank_a (select_bank_a),
+    .select_bank_b (select_bank_b),
+    .select_group  (select_group),
+    .select_seq    (select_seq),
+    .trunk_valid   (trunk_valid),
+    .trunk_list    (trunk_list),
+    .trunk_row     (trunk_row),
+    .trunk_group   (trunk_group),
+    .trunk_data    (trunk_data),
+    .lane_seq      (lane_seq),
     .lane_a_valid (lane_a_valid),
     .lane_a_list  (lane_a_list),
     .lane_a_row   (lane_a_row),
@@ -142,6 +153,7 @@ module msd_tile_tb;
     .cmd_l1_fx    (cmd_l1[7:4]),
     .cmd_l1_fy    (cmd_l1[3:0]),
     .cmd_src      (cmd_src),
+    .lane_seq     (lane_seq),
     .lane_a_valid (lane_a_valid),
     .lane_a_list  (lane_a_list),
     .lane_a_row   (lane_a_row),
@@ -185,6 +197,7 @@ module msd_tile_tb;
   int abort_per_mille = 0;
   int flush_per_mille = 0;
   int reset_count = 0;
+  bit pause_after_flush = 1'b0;
   logic [31:0] driver_random = 32'h1234_5679;
   logic [31:0] trunk_random = 32'h0BAD_5EED;
 
@@ -244,6 +257,9 @@ module msd_tile_tb;
   int other_reads = 0;
   int stalled_reads = 0;
   int idle_checks = 0;
+  int idle_fetch_checks = 0;
+  int fetch_busy_checks = 0;
+  int fetch_falls_judged = 0;
   int abort_busy_checks = 0;
   int evaluated_after_restart = 0;
   bit tag_restarted [0:3];
@@ -254,6 +270,9 @@ module msd_tile_tb;
   int last_pulse_cycle = -100;
   int quiet_cycles = 0;
   bit quiet_reported = 1'b0;
+  bit fetch_busy_reported = 1'b0;
+  int taken_samples = 0;
+  bit fetch_fall_reported = 1'b0;
   bit finished = 1'b0;
   bit out_of_reset = 1'b0;
   int reset_samples = 0;
@@ -264,8 +283,12 @@ module msd_tile_tb;
   logic [16:0] previous_fetch_fields = '0;
   logic [16:0] last_request_fields = '0;
   bit have_last_request = 1'b0;
-  logic [15:0] delivered_a = '0;
-  logic [15:0] delivered_b = '0;
+  bit request_taken_seen = 1'b1;
+  int fetch_low_samples = 0;
+  logic [16:0] request_fields [0:1];
+  int request_patch [0:1];
+  logic [15:0] delivered_a [0:1];
+  logic [15:0] delivered_b [0:1];
 
   // Driver state
   int drive_state = DRIVE_NEXT;
@@ -281,6 +304,7 @@ module msd_tile_tb;
   int reset_countdown = RESET_CYCLES;
   bit reset_request = 1'b0;
   bit resume_after_reset = 1'b0;
+  int pause_until = 0;
 
   // Random numbers
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -385,8 +409,10 @@ module msd_tile_tb;
              stall_cycles, ready_wait_longest, gap_cycles, back_to_back, requests, request_repeats);
     $display("trunk: %0d reads for the tile, %0d stalled, %0d other rows; tile clock gated in %0d cycles",
              own_reads, stalled_reads, other_reads, gated_cycles);
-    $display("busy: %0d idle cycles judged, %0d aborts with tag_busy judged, %0d commands evaluated after a restart",
-             idle_checks, abort_busy_checks, evaluated_after_restart);
+    $display("busy: %0d idle cycles judged, %0d of them with a fetch request outstanding, %0d cycles with fetch_valid judged",
+             idle_checks, idle_fetch_checks, fetch_busy_checks);
+    $display("abort: %0d aborts with tag_busy judged, %0d commands evaluated after a restart; %0d idle falls of fetch_valid judged",
+             abort_busy_checks, evaluated_after_restart, fetch_falls_judged);
     if (evaluated > 0) begin
       $display("latency from accept to SAD: mean %0d, longest %0d cycles", latency_total / evaluated, latency_longest);
     end
@@ -395,7 +421,7 @@ module msd_tile_tb;
     report_check(CHECK_HANDSHAKE, "back-pressure on cmd_valid and cmd_ready");
     report_check(CHECK_ABORT, "start, abort, flush, tag_busy and busy");
     report_check(CHECK_COUNT, "watchdog and final count of commands and SADs");
-    report_check(CHECK_FETCH, "fetch requests follow the commands' patches");
+    report_check(CHECK_FETCH, "fetch requests follow the commands' patches, and fetch_valid falls when idle");
     report_check(CHECK_RESET, "reset and known outputs");
     for (int c = 1; c <= 6; c++) begin
       total += errors[c];
@@ -439,12 +465,12 @@ module msd_tile_tb;
       $display("  held %s, accepted at cycle %0d%s", command_text(index), command_accept_cycle[index],
                queue_deadline[k] >= 0 ? ", aborted" : "");
     end
-    if (fetch_valid === 1'b1) begin
-      $display("  fetch request %s seq %b, rows seen on lane a %b, lane b %b", fields_text(previous_fetch_fields),
-               fetch_seq, delivered_a, delivered_b);
-    end
-    else begin
-      $display("  no fetch request");
+    $display("  fetch_valid %b fetch_seq %b lane_seq %b", fetch_valid, fetch_seq, lane_seq);
+    for (int seq = 0; seq < 2; seq++) begin
+      if (request_patch[seq] >= 0) begin
+        $display("  request seq %0d %s, rows seen on lane a %b, lane b %b", seq, fields_text(request_fields[seq]),
+                 delivered_a[seq], delivered_b[seq]);
+      end
     end
     report_and_finish();
   endtask
@@ -476,27 +502,48 @@ module msd_tile_tb;
 
   // Reference fetch model
   //
-  // Every slot moves on only when its row is read while the tile's request
-  // is seen on the registered fetch_valid, and restarts when fetch_seq
-  // toggles or fetch_valid rises, as in the reference fetch. A read reaches
-  // the trunk READ_STAGES + 1 edges after it is chosen, through the bank
-  // and launch registers.
+  // The fetch of one tile as the top builds it. A new request is seen on the
+  // registered fetch_valid and fetch_seq, and it is loaded from fetch_* once
+  // both slots of the previous one are done. Each slot walks its rows one
+  // bank on per row, because group g of row r lies in bank (g + r) mod 12.
+  // Other tiles are drawn at random: a slot of theirs on a lower row of the
+  // same bank, or a loader write, holds a slot back, and banks that the tile
+  // does not wait on read rows for others. A read reaches the trunk two edges
+  // after its bank pins, and the tap select follows it through as many.
   logic        fetch_valid_in_q = 1'b0;
   logic        fetch_seq_in_q = 1'b0;
   logic        fetch_valid_seen_q = 1'b0;
   logic        fetch_seq_seen_q = 1'b0;
+  logic        request_pending = 1'b0;
+  logic        request_loaded = 1'b0;
   logic        slot_list = 1'b0;
+  logic        slot_seq = 1'b0;
+  logic [3:0]  slot_group = '0;
   logic [1:0]  slot_active = '0;
   logic [3:0]  slot_bank [0:1];
   logic [6:0]  slot_row [0:1];
   logic [3:0]  slot_left [0:1];
-  logic [11:0] stage_valid [0:READ_STAGES-1];
-  logic [11:0] stage_list [0:READ_STAGES-1];
-  logic [6:0]  stage_row [0:READ_STAGES*12-1];
+  logic        select_valid_q = 1'b0;
+  logic [3:0]  select_bank_a_q = '0;
+  logic [3:0]  select_bank_b_q = '0;
+  logic [3:0]  select_group_q = '0;
+  logic        select_seq_q = 1'b0;
+  logic [11:0] pin_read = '0;
+  logic [11:0] pin_list = '0;
+  logic [6:0]  pin_row [0:11];
+  logic [11:0] data_valid = '0;
+  logic [11:0] data_list = '0;
+  logic [6:0]  data_row [0:11];
+
+  function automatic logic [3:0] bank_group(input int bank, input logic [6:0] row);
+    return 4'((bank + 12 - int'(row) % 12) % 12);
+  endfunction
 
   always @(posedge clk) begin : trunk_driver
     logic       start;
+    logic       load;
     logic [1:0] request;
+    logic [1:0] advance;
     int         own;
     bit         read;
     logic       read_list;
@@ -508,44 +555,90 @@ module msd_tile_tb;
       fetch_seq_in_q = 1'b0;
       fetch_valid_seen_q = 1'b0;
       fetch_seq_seen_q = 1'b0;
+      request_pending = 1'b0;
+      request_loaded = 1'b0;
+      slot_list = 1'b0;
+      slot_seq = 1'b0;
+      slot_group = '0;
       slot_active = '0;
-      for (int s = 0; s < READ_STAGES; s++) begin
-        stage_valid[s] = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        slot_bank[lane] = '0;
+        slot_row[lane] = '0;
+        slot_left[lane] = '0;
       end
+      pin_read = '0;
+      data_valid = '0;
       trunk_valid <= '0;
+
+      // Only the valid of the tap select is reset. The rest keeps shifting
+      // and takes the slots' reset values.
+      select_valid <= 1'b0;
+      select_bank_a <= select_bank_a_q;
+      select_bank_b <= select_bank_b_q;
+      select_group <= select_group_q;
+      select_seq <= select_seq_q;
+      select_valid_q = 1'b0;
+      select_bank_a_q = slot_bank[0];
+      select_bank_b_q = slot_bank[1];
+      select_group_q = slot_group;
+      select_seq_q = slot_seq;
     end
     else begin
       start = fetch_valid_in_q & (~fetch_valid_seen_q | (fetch_seq_in_q ^ fetch_seq_seen_q));
-      for (int lane = 0; lane < 2; lane++) begin
-        request[lane] = slot_active[lane] & fetch_valid_in_q & ~start;
+      load = (start | request_pending) & ~|slot_active;
+      request = slot_active & {2{fetch_valid_in_q}};
+      // The tile's own slots meet on a bank when lane b runs a row behind lane a.
+      if (request == 2'b11 && slot_bank[0] == slot_bank[1]) begin
+        if (slot_row[0] < slot_row[1]) begin
+          request[1] = 1'b0;
+        end
+        else begin
+          request[0] = 1'b0;
+        end
+        stalled_reads++;
       end
 
       // launch registers
       for (int b = 0; b < 12; b++) begin
-        if (stage_valid[READ_STAGES-1][b]) begin
+        if (data_valid[b]) begin
           trunk_valid[b] <= 1'b1;
-          trunk_list[b] <= stage_list[READ_STAGES-1][b];
-          trunk_row[b] <= stage_row[(READ_STAGES-1)*12 + b];
-          trunk_data[b] <= window_mem[1 + 1536 * int'(stage_list[READ_STAGES-1][b]) + 12 * int'(stage_row[(READ_STAGES-1)*12 + b]) + b];
+          trunk_list[b] <= data_list[b];
+          trunk_row[b] <= data_row[b];
+          trunk_group[b] <= bank_group(b, data_row[b]);
+          trunk_data[b] <= window_mem[1 + 1536 * int'(data_list[b]) + 12 * int'(data_row[b]) + int'(bank_group(b, data_row[b]))];
         end
         else begin
           trunk_valid[b] <= 1'b0;
           if (trunk_below(100) < garbage_percent) begin
             trunk_list[b] <= trunk_below(2) == 1;
             trunk_row[b] <= 7'(trunk_below(128));
+            trunk_group[b] <= 4'(trunk_below(16));
             trunk_data[b] <= {trunk_random, next_random(trunk_random), trunk_random ^ 32'h5A5A_A5A5, 24'(trunk_below(1 << 24))};
           end
         end
       end
-      for (int s = READ_STAGES - 1; s > 0; s--) begin
-        stage_valid[s] = stage_valid[s-1];
-        stage_list[s] = stage_list[s-1];
-        for (int b = 0; b < 12; b++) begin
-          stage_row[s*12 + b] = stage_row[(s-1)*12 + b];
-        end
+
+      // read data cycle
+      data_valid = pin_read;
+      data_list = pin_list;
+      for (int b = 0; b < 12; b++) begin
+        data_row[b] = pin_row[b];
       end
 
-      // bank reads
+      // tap select, the second stage here and the third in the tap
+      select_valid <= select_valid_q;
+      select_bank_a <= select_bank_a_q;
+      select_bank_b <= select_bank_b_q;
+      select_group <= select_group_q;
+      select_seq <= select_seq_q;
+      select_valid_q = fetch_valid_in_q & request_loaded;
+      select_bank_a_q = slot_bank[0];
+      select_bank_b_q = slot_bank[1];
+      select_group_q = slot_group;
+      select_seq_q = slot_seq;
+
+      // bank pins
+      advance = '0;
       for (int b = 0; b < 12; b++) begin
         own = -1;
         if (request[0] && slot_bank[0] == 4'(b)) begin
@@ -557,17 +650,32 @@ module msd_tile_tb;
         read = 1'b0;
         read_list = 1'b0;
         read_row = 0;
-        if (own >= 0) begin
+        if (own >= 0 && trunk_below(100) < stall_percent) begin
           stalled_reads++;
+          if ((slot_row[own] != 7'd0 || slot_list) && trunk_below(3) != 0) begin
+            other_reads++;
+            read = 1'b1;
+            if (slot_list && trunk_below(4) == 0) begin
+              read_row = int'(slot_row[own]);
+            end
+            else begin
+              read_list = trunk_below(2) == 1;
+              read_row = int'(slot_row[own]) - 1 - trunk_below(12);
+              read_row = read_row < 0 ? 0 : read_row;
+              if (read_row == int'(slot_row[own])) begin
+                read_list = 1'b0;
+              end
+            end
+          end
         end
-        if (own >= 0 && trunk_below(100) >= stall_percent) begin
-          stalled_reads--;
+        else if (own >= 0) begin
           own_reads++;
           read = 1'b1;
           read_list = slot_list;
           read_row = int'(slot_row[own]);
+          advance[own] = 1'b1;
         end
-        else if ((own >= 0 && trunk_below(2) == 0) || (own < 0 && trunk_below(100) < noise_percent)) begin
+        else if (trunk_below(100) < noise_percent) begin
           other_reads++;
           read = 1'b1;
           read_list = trunk_below(2) == 1;
@@ -580,26 +688,39 @@ module msd_tile_tb;
             read_row = trunk_below(128);
           end
         end
-        stage_valid[0][b] = read;
-        stage_list[0][b] = read_list;
-        stage_row[b] = 7'(read_row);
-        if (own >= 0 && read && read_list == slot_list && 7'(read_row) == slot_row[own]) begin
-          slot_active[own] = slot_left[own] != 4'd1;
-          slot_row[own] = slot_row[own] + 7'd1;
-          slot_left[own] = slot_left[own] - 4'd1;
-        end
+        pin_read[b] = read;
+        pin_list[b] = read_list;
+        pin_row[b] = 7'(read_row);
       end
 
-      if (start) begin
+      // slots
+      if (load) begin
+        request_pending = 1'b0;
+        request_loaded = 1'b1;
         slot_list = fetch_list;
+        slot_seq = fetch_seq;
+        slot_group = fetch_bank;
         slot_active[0] = fetch_rows != 4'd0;
         slot_active[1] = fetch_two & (fetch_bank != 4'd11) & (fetch_rows != 4'd0);
-        slot_bank[0] = fetch_bank;
-        slot_bank[1] = fetch_bank + 4'd1;
+        slot_bank[0] = 4'((int'(fetch_bank) + int'(fetch_row) % 12) % 12);
+        slot_bank[1] = slot_bank[0] == 4'd11 ? 4'd0 : slot_bank[0] + 4'd1;
         slot_row[0] = fetch_row;
         slot_row[1] = fetch_row;
         slot_left[0] = fetch_rows;
         slot_left[1] = fetch_rows;
+      end
+      else begin
+        if (start) begin
+          request_pending = 1'b1;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (advance[lane]) begin
+            slot_active[lane] = slot_left[lane] != 4'd1;
+            slot_bank[lane] = slot_bank[lane] == 4'd11 ? 4'd0 : slot_bank[lane] + 4'd1;
+            slot_row[lane] = slot_row[lane] + 7'd1;
+            slot_left[lane] = slot_left[lane] - 4'd1;
+          end
+        end
       end
 
       fetch_valid_seen_q = fetch_valid_in_q;
@@ -629,6 +750,10 @@ module msd_tile_tb;
     patch_head = patch_tail;
     patch_current = -1;
     have_last_request = 1'b0;
+    request_taken_seen = 1'b1;
+    for (int seq = 0; seq < 2; seq++) begin
+      request_patch[seq] = -1;
+    end
     for (int t = 0; t < 4; t++) begin
       tag_aborted[t] = 1'b0;
       tag_busy_reported[t] = 1'b0;
@@ -789,6 +914,7 @@ module msd_tile_tb;
       end
       previous_fetch_valid = 1'b0;
       quiet_cycles = 0;
+      taken_samples = 0;
       last_progress = cycle;
     end
     else begin
@@ -941,32 +1067,73 @@ module msd_tile_tb;
         end
       end
 
-      // fetch requests and lane rows
+      // fetch requests
       fields = {fetch_list, fetch_bank, fetch_two, fetch_row, fetch_rows};
-      if (fetch_valid === 1'b1) begin
-        new_request = !previous_fetch_valid || fetch_seq != previous_fetch_seq;
-        if (!new_request && fields != previous_fetch_fields) begin
-          fail(CHECK_FETCH, $sformatf("fetch fields change from %s to %s without a new fetch_seq",
-                                      fields_text(previous_fetch_fields), fields_text(fields)));
-        end
-        if (new_request) begin
-          delivered_a = '0;
-          delivered_b = '0;
-          check_request(fields);
-        end
-        if (lane_a_valid === 1'b1 && lane_a_list == fetch_list && lane_a_row >= fetch_row &&
-            int'(lane_a_row) < int'(fetch_row) + int'(fetch_rows)) begin
-          delivered_a[4'(lane_a_row - fetch_row)] = 1'b1;
-        end
-        if (lane_b_valid === 1'b1 && fetch_two && lane_b_list == fetch_list && lane_b_row >= fetch_row &&
-            int'(lane_b_row) < int'(fetch_row) + int'(fetch_rows)) begin
-          delivered_b[4'(lane_b_row - fetch_row)] = 1'b1;
-        end
-        if (patch_current >= 0) begin
-          patch_rows_a[patch_current] = patch_rows_a[patch_current] | delivered_a;
-          patch_rows_b[patch_current] = patch_rows_b[patch_current] | delivered_b;
+      new_request = fetch_valid === 1'b1 && (!previous_fetch_valid || fetch_seq != previous_fetch_seq);
+      if (fetch_valid === 1'b1 && !new_request && fields != previous_fetch_fields) begin
+        fail(CHECK_FETCH, $sformatf("fetch fields change from %s to %s without a new fetch_seq",
+                                    fields_text(previous_fetch_fields), fields_text(fields)));
+      end
+      if (previous_fetch_valid && !request_taken_seen && (fetch_valid !== 1'b1 || new_request)) begin
+        fail(CHECK_FETCH, $sformatf("request %s seq %b %s before lane_seq showed it taken",
+                                    fields_text(previous_fetch_fields), previous_fetch_seq,
+                                    fetch_valid !== 1'b1 ? "withdrawn" : "replaced"));
+      end
+      if (new_request) begin
+        check_request(fields);
+        request_fields[fetch_seq] = fields;
+        request_patch[fetch_seq] = patch_current;
+        delivered_a[fetch_seq] = '0;
+        delivered_b[fetch_seq] = '0;
+        request_taken_seen = 1'b0;
+      end
+      else if (lane_seq === fetch_seq) begin
+        request_taken_seen = 1'b1;
+      end
+
+      // lane rows, counted for the request that the lanes were tapped for
+      if (lane_a_valid === 1'b1 && lane_seq !== 1'bx && request_patch[lane_seq] >= 0) begin
+        fields = request_fields[lane_seq];
+        if (lane_a_list == fields[16] && lane_a_row >= fields[10:4] &&
+            int'(lane_a_row) < int'(fields[10:4]) + int'(fields[3:0])) begin
+          delivered_a[lane_seq][4'(lane_a_row - fields[10:4])] = 1'b1;
         end
       end
+      if (lane_b_valid === 1'b1 && lane_seq !== 1'bx && request_patch[lane_seq] >= 0) begin
+        fields = request_fields[lane_seq];
+        if (fields[11] && lane_b_list == fields[16] && lane_b_row >= fields[10:4] &&
+            int'(lane_b_row) < int'(fields[10:4]) + int'(fields[3:0])) begin
+          delivered_b[lane_seq][4'(lane_b_row - fields[10:4])] = 1'b1;
+        end
+      end
+      for (int seq = 0; seq < 2; seq++) begin
+        if (request_patch[seq] >= 0) begin
+          patch_rows_a[request_patch[seq]] = patch_rows_a[request_patch[seq]] | delivered_a[seq];
+          patch_rows_b[request_patch[seq]] = patch_rows_b[request_patch[seq]] | delivered_b[seq];
+        end
+      end
+
+      // The tap clears both lanes four edges after fetch_valid falls.
+      fetch_low_samples = fetch_valid === 1'b1 ? 0 : fetch_low_samples + 1;
+      if (fetch_low_samples >= 5 && (lane_a_valid !== 1'b0 || lane_b_valid !== 1'b0 || lane_a_data !== '0 ||
+                                     lane_b_data !== '0)) begin
+        fail(CHECK_FETCH, $sformatf("lanes not 0 %0d cycles after the tile stopped fetching", fetch_low_samples));
+      end
+
+      // An outstanding request keeps busy high, one edge late because busy is registered.
+      if (fetch_valid === 1'b1 && previous_fetch_valid) begin
+        fetch_busy_checks++;
+        if (busy !== 1'b1 && !fetch_busy_reported) begin
+          fail(CHECK_ABORT, $sformatf("busy is low while fetch request seq %b is outstanding (lane_seq %b)",
+                                      fetch_seq, lane_seq));
+          fetch_busy_reported = 1'b1;
+        end
+      end
+      else begin
+        fetch_busy_reported = 1'b0;
+      end
+
+      fields = {fetch_list, fetch_bank, fetch_two, fetch_row, fetch_rows};
       previous_fetch_valid = fetch_valid === 1'b1;
       previous_fetch_seq = fetch_seq;
       previous_fetch_fields = fields;
@@ -980,10 +1147,37 @@ module msd_tile_tb;
       end
       if (quiet_cycles >= 3) begin
         idle_checks++;
+        if (fetch_low_samples < 2) begin
+          idle_fetch_checks++;
+        end
       end
-      if (quiet_cycles >= 3 && !quiet_reported && (busy !== 1'b0 || tag_busy !== 4'd0)) begin
-        fail(CHECK_ABORT, $sformatf("busy %b and tag_busy %b while the tile holds nothing", busy, tag_busy));
+      if (quiet_cycles >= 3 && !quiet_reported && tag_busy !== 4'd0) begin
+        fail(CHECK_ABORT, $sformatf("tag_busy %b while the tile holds no command and no SAD", tag_busy));
         quiet_reported = 1'b1;
+      end
+
+      // The request counts for busy until fetch_valid has been low for two samples.
+      if (quiet_cycles >= 3 && !quiet_reported && fetch_low_samples >= 2 && busy !== 1'b0) begin
+        fail(CHECK_ABORT, $sformatf("busy %b while the tile holds nothing and fetch_valid has been low for %0d cycles",
+                                    busy, fetch_low_samples));
+        quiet_reported = 1'b1;
+      end
+
+      // idle request taken
+      if (quiet && fetch_valid === 1'b1 && lane_seq === fetch_seq) begin
+        taken_samples++;
+      end
+      else begin
+        if (taken_samples > 0 && fetch_valid !== 1'b1) begin
+          fetch_falls_judged++;
+        end
+        taken_samples = 0;
+        fetch_fall_reported = 1'b0;
+      end
+      if (taken_samples > FETCH_FALL_LIMIT && !fetch_fall_reported) begin
+        fail(CHECK_FETCH, $sformatf("fetch_valid still high %0d cycles after lane_seq showed request seq %b taken, with nothing held",
+                                    taken_samples, fetch_seq));
+        fetch_fall_reported = 1'b1;
       end
     end
 
@@ -1045,6 +1239,10 @@ module msd_tile_tb;
     pulse_window = 3;
     if (flush) begin
       flushes_sent++;
+      // Pause so that the tile idles while its last request may still wait on the fetch.
+      if (pause_after_flush) begin
+        pause_until = cycle + 8 + driver_below(32);
+      end
     end
     else begin
       aborts_sent++;
@@ -1170,7 +1368,7 @@ module msd_tile_tb;
             else begin
               tag = int'(command_tag(drive_index));
               if (command_first(drive_index)) begin
-                if (resume_after_reset || (tag_free(tag) && pulse_window == 0)) begin
+                if (resume_after_reset || (tag_free(tag) && pulse_window == 0 && cycle >= pause_until)) begin
                   resume_after_reset = 1'b0;
                   start_valid <= 1'b1;
                   start_tag <= 2'(tag);
@@ -1212,8 +1410,8 @@ module msd_tile_tb;
             end
           end
           DRIVE_GAP: begin
-            if (drive_wait > 0) begin
-              drive_wait--;
+            if (drive_wait > 0 || cycle < pause_until) begin
+              drive_wait = drive_wait > 0 ? drive_wait - 1 : 0;
               gap_cycles++;
             end
             else if (tag_skip_rest[command_tag(drive_index)]) begin
@@ -1331,6 +1529,7 @@ module msd_tile_tb;
       gap_longest = 6;
       abort_per_mille = 3;
       flush_per_mille = 4;
+      pause_after_flush = 1'b1;
     end
     else if (test_name == "reset") begin
       gap_percent = 20;
@@ -1389,6 +1588,10 @@ module msd_tile_tb;
     if (test_name == "flush" && flushes_sent == 0) begin
       fail(CHECK_ABORT, "no flush sent");
     end
+    if (test_name == "flush" && (idle_fetch_checks == 0 || fetch_falls_judged == 0)) begin
+      fail(CHECK_FETCH, $sformatf("idle request not exercised: %0d idle cycles with fetch_valid high, %0d falls judged",
+                                  idle_fetch_checks, fetch_falls_judged));
+    end
     if (test_name == "reset" && resets_done != reset_count) begin
       fail(CHECK_RESET, $sformatf("%0d of %0d resets done", resets_done, reset_count));
     end
@@ -1404,6 +1607,9 @@ module msd_tile_tb;
   initial begin
     for (int index = 0; index < COMMAND_DEPTH; index++) begin
       command_state[index] = COMMAND_WAITING;
+    end
+    for (int seq = 0; seq < 2; seq++) begin
+      request_patch[seq] = -1;
     end
   end
 
