@@ -442,9 +442,36 @@ random within-die variation.
 Measured sizes
 ~~~~~~~~~~~~~~
 
-The first synthesis cell counts of both levels are recorded in ``runs/``.
-``HFILT_LANES`` is then set to come nearest the planned size, and this page
-is corrected where the design is still off it.
+The first synthesis of both levels (recorded in ``runs/``) came out far
+above the plan. The horizontal filter alone costs about 3,000 cells a lane
+(6,989, 10,205 and 12,905 cells at 2, 3 and 4 lanes), but the rest of the
+tile is larger than the plan assumed: the vertical filter holds 16
+variable-coefficient products and two 11 x 4 stores of 16-bit values, and
+the patch store two capture buffers and a filter buffer of 1,210 bits each.
+
+============  ============  ==========  ==================================
+level         planned       measured    note
+============  ============  ==========  ==================================
+``msd_tile``  25,000 cells  50,943      3,873 of them ABC fanout buffers,
+                                        6,680 um2, 8,587 flops
+``msd_top``   18,000 cells  107,449     taps 28,680, vector derivation
+                                        23,615, fetch 17,168, 15,471
+                                        ABC fanout buffers
+============  ============  ==========  ==================================
+
+Two lanes would come nearest the planned tile size, but a tile then needs
+22 cycles for an eight-tap subblock, so twelve tiles reach at most 545
+subblocks per kcycle against the goal of 770. ``HFILT_LANES`` therefore
+stays at 3, and the size is cut elsewhere where it can be.
+
+With 6,680 um2 of cells the tile core at 60% is about 11,100 um2. The first
+placement kept the planned tile width of 89.1 um, so the tile core became
+89.1 x 115.8 um and the top 1,170 x 245 um, only 4.8:1. To hold about 6:1
+the tiles must be wider and lower instead. With a tile of ``w`` by ``h`` um,
+8 um channels and the 131 um of strips and SRAM band above the row, 6:1
+needs ``12w + 108 = 6(h + 131)``, and with ``wh = 11,100`` that gives a tile
+of about 108 x 103 um and a die of about 1,403 x 234 um. These figures will
+move with the RTL until it is frozen.
 
 Throughput
 ----------
