@@ -170,7 +170,8 @@ module msd_cost (
     end
   end
 
-  // threshold sampled at CU start
+  // Threshold sampled at CU start. The table entry is registered in the
+  // register block, so it reflects qp_q one cycle after qp_q is loaded.
   always_ff @(posedge clk) begin
     if (threshold_load_q) begin
       threshold_q <= {9'd0, threshold_entry} << size_shift_q;

@@ -18,6 +18,11 @@
 // the tile's two slots read from two cycles earlier, and which column group
 // lane a wants; after the tap's own register this lines up with the rows on
 // the trunk.
+//
+// The slots and the arbitration form a loop of one cycle over all 24 slots,
+// so nothing from a tile enters it directly. The request fields and the
+// valid bit come in through registers of their own, and the loop is fed only
+// by registers that the slots themselves load.
 module msd_ref_fetch (
   input  logic               clk,
   input  logic               rst,
@@ -104,14 +109,19 @@ module msd_ref_fetch (
   end
 
   // A new request is seen on the registered valid and sequence bits, and its
-  // fields are taken from the tile in the following cycle. They are stable by
-  // then, and a request that changes again is simply started once more.
+  // fields are registered in the same edge. A request that changes again is
+  // simply started once more.
   assign start = valid_in_q & (~valid_seen_q | (seq_in_q ^ seq_seen_q));
 
   // slots, two per tile
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic            gate_enable;
     logic            gclk;
+    logic            list_in_q;
+    logic [3:0]      bank_in_q;
+    logic            two_in_q;
+    logic [6:0]      row_in_q;
+    logic [3:0]      rows_in_q;
     logic            list_q;
     logic            seq_q;
     logic            pending_q;
@@ -128,9 +138,7 @@ module msd_ref_fetch (
     logic [1:0][3:0] select_group_q;
     logic [1:0]      select_seq_q;
 
-    assign first_bank = modulo12(5'(fetch_bank[t]) + 5'(fetch_row[t] % 7'd12));
-
-    assign gate_enable = valid_in_q[t] | pending_q | rst;
+    assign gate_enable = valid_in_q[t] | valid_seen_q[t] | pending_q | rst;
     assign load[t] = (start[t] | pending_q) & ~|active_q;
 
     msd_cgate u_gate (
@@ -139,6 +147,18 @@ module msd_ref_fetch (
       .test_en (scan_en),
       .gclk    (gclk)
     );
+
+    // Request fields stay on the ungated clock, because a tile may raise
+    // fetch_valid and state its fields in the same edge.
+    always_ff @(posedge clk) begin
+      list_in_q <= fetch_list[t];
+      bank_in_q <= fetch_bank[t];
+      two_in_q <= fetch_two[t];
+      row_in_q <= fetch_row[t];
+      rows_in_q <= fetch_rows[t];
+    end
+
+    assign first_bank = modulo12(5'(bank_in_q) + 5'(row_in_q % 7'd12));
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -152,19 +172,19 @@ module msd_ref_fetch (
         row_q <= '0;
         left_q <= '0;
       end else if (load[t]) begin
-        list_q <= fetch_list[t];
-        seq_q <= fetch_seq[t];
+        list_q <= list_in_q;
+        seq_q <= seq_in_q[t];
         pending_q <= 1'b0;
         loaded_q <= 1'b1;
-        active_q[0] <= (fetch_rows[t] != 4'd0);
-        active_q[1] <= fetch_two[t] & (fetch_bank[t] != 4'd11) & (fetch_rows[t] != 4'd0);
-        group_q <= fetch_bank[t];
+        active_q[0] <= (rows_in_q != 4'd0);
+        active_q[1] <= two_in_q & (bank_in_q != 4'd11) & (rows_in_q != 4'd0);
+        group_q <= bank_in_q;
         bank_q[0] <= first_bank;
         bank_q[1] <= (first_bank == 4'd11) ? 4'd0 : first_bank + 4'd1;
-        row_q[0] <= fetch_row[t];
-        row_q[1] <= fetch_row[t];
-        left_q[0] <= fetch_rows[t];
-        left_q[1] <= fetch_rows[t];
+        row_q[0] <= row_in_q;
+        row_q[1] <= row_in_q;
+        left_q[0] <= rows_in_q;
+        left_q[1] <= rows_in_q;
       end else begin
         if (start[t]) begin
           pending_q <= 1'b1;
@@ -184,7 +204,7 @@ module msd_ref_fetch (
       assign slot_list[2 * t + lane] = list_q;
       assign slot_bank[2 * t + lane] = bank_q[lane];
       assign slot_row[2 * t + lane] = row_q[lane];
-      assign slot_request[2 * t + lane] = active_q[lane] & valid_in_q[t];
+      assign slot_request[2 * t + lane] = active_q[lane] & valid_seen_q[t];
     end
 
     // Tap select, two stages here and one in the tap, matching the read,
@@ -193,7 +213,7 @@ module msd_ref_fetch (
       if (rst) begin
         select_valid_q <= '0;
       end else begin
-        select_valid_q <= {select_valid_q[0], valid_in_q[t] & loaded_q};
+        select_valid_q <= {select_valid_q[0], valid_seen_q[t] & loaded_q};
       end
     end
 
@@ -266,7 +286,7 @@ module msd_ref_fetch (
     end
   end
 
-  assign address_enable = (|valid_in_q) | write_valid | rst;
+  assign address_enable = (|valid_seen_q) | write_valid | rst;
 
   msd_cgate u_address_gate (
     .clk     (clk),

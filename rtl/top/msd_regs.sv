@@ -53,6 +53,7 @@ module msd_regs (
   logic [31:0]        read_value;
   logic [2:0]         ctrl_q;
   logic [63:0][11:0]  threshold_q;
+  logic [11:0]        threshold_entry_q;
   logic [5:0][31:0]   counter_q;
   logic [5:0][3:0]    counter_step;
   logic               write;
@@ -140,7 +141,13 @@ module msd_regs (
     end
   end
 
-  assign threshold_entry = threshold_q[threshold_qp];
+  // The table sits at the west end and the cost unit near the middle of the
+  // row, so the entry is registered here and the wire gets a cycle each way.
+  always_ff @(posedge clk) begin
+    threshold_entry_q <= threshold_q[threshold_qp];
+  end
+
+  assign threshold_entry = threshold_entry_q;
 
   // statistics counters, a write clears
   assign counter_step[0] = {3'd0, decision_written};
