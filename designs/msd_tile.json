@@ -28,18 +28,8 @@
   "bench": {
     "top": "msd_tb",
     "files": [
-      "rtl/common/msd_cgate.sv",
       "rtl/common/msd_sram.sv",
       "rtl/common/msd_sync.sv",
-      "rtl/tile/msd_tile_pkg.sv",
-      "rtl/tile/msd_coef_product.sv",
-      "rtl/tile/msd_hfilt.sv",
-      "rtl/tile/msd_tile_ctrl.sv",
-      "rtl/tile/msd_patch_store.sv",
-      "rtl/tile/msd_vfilt.sv",
-      "rtl/tile/msd_wpred.sv",
-      "rtl/tile/msd_sad.sv",
-      "rtl/tile/msd_tile.sv",
       "rtl/top/msd_cost.sv",
       "rtl/top/msd_dec_out.sv",
       "rtl/top/msd_dispatch.sv",
