@@ -34,6 +34,16 @@ def smooth_picture(rng):
     return picture
 
 
+def edge_picture(rng):
+    """Cells of 0 and 1023, so that every fractional phase rings past both clip limits."""
+    width = rng.randint(3, 5)
+    height = rng.randint(3, 5)
+    shift_x = rng.randrange(width)
+    shift_y = rng.randrange(height)
+    return [[m.SAMPLE_MAX if ((x + shift_x) // width + (y + shift_y) // height) % 2 else 0
+             for x in range(m.WINDOW_COLUMNS)] for y in range(m.WINDOW_ROWS)]
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -180,6 +190,121 @@ def perturb_candidate(rng, cand, amount):
 
 def in_range(cu, cand, windows):
     return m.predict_candidate(cu, cand, windows) is not None
+
+
+# Clipping of the weighted prediction
+
+def clip_reach(cu, cand, windows):
+    """For each subblock, whether a weighted sample falls below 0 and whether one
+    rises above 1023 before clipping."""
+    taps = m.filter_taps(cand.six_tap())
+    vectors = cand.subblock_vectors(cu.width, cu.height)
+    columns = cu.width // 4
+    reach = []
+    for index in range(cu.subblocks()):
+        sx = index % columns
+        sy = index // columns
+        passes = []
+        for lx in cand.lists():
+            mv = vectors[lx][index]
+            column, row = m.patch_origin(cu, sx, sy, mv, taps)
+            if not m.patch_in_window(column, row, taps):
+                return None
+            block = m.interpolate(windows[lx], cu.left + 4 * sx + (mv[0] >> 4), cu.top + 4 * sy + (mv[1] >> 4),
+                                  mv[0] & 15, mv[1] & 15, cand.six_tap())
+            passes.append([v for row_values in block for v in row_values])
+        if len(passes) == 2:
+            values = [(a + b + (1 << (m.BI_SHIFT - 1))) >> m.BI_SHIFT for a, b in zip(*passes)]
+        else:
+            values = [(v + (1 << (m.UNI_SHIFT - 1))) >> m.UNI_SHIFT for v in passes[0]]
+        reach.append((min(values) < 0, max(values) > m.SAMPLE_MAX))
+    return reach
+
+
+def clips_on_every_tile(cu, cand, windows):
+    """Subblock n goes to tile (start + n) mod 12, so a candidate clips on every tile
+    when each residue of n mod 12 has a subblock that clips at both limits."""
+    reach = clip_reach(cu, cand, windows)
+    if reach is None:
+        return False
+    both = [low and high for low, high in reach]
+    return all(any(both[r::12]) for r in range(min(12, len(both))))
+
+
+def decision_with_clip(case, cu, low, high):
+    """Decision of the CU when the weighted prediction clips to other limit values."""
+    def clip(value):
+        return low if value < 0 else high if value > m.SAMPLE_MAX else value
+
+    def uni(pred):
+        return [[clip((v + (1 << (m.UNI_SHIFT - 1))) >> m.UNI_SHIFT) for v in row] for row in pred]
+
+    def bi(pred0, pred1):
+        return [[clip((a + b + (1 << (m.BI_SHIFT - 1))) >> m.BI_SHIFT) for a, b in zip(row0, row1)]
+                for row0, row1 in zip(pred0, pred1)]
+
+    saved = m.weight_uni, m.weight_bi
+    m.weight_uni, m.weight_bi = uni, bi
+    try:
+        return case.shadow.evaluate(cu)[0]
+    finally:
+        m.weight_uni, m.weight_bi = saved
+
+
+def edge_candidate(rng, cu, pred, kind, windows, spread):
+    """A candidate that clips at both limits on every tile. A bi-predicted one
+    uses nearly the same vectors in both lists, so the two passes ring together."""
+    while True:
+        base = (rng.randint(-spread, spread), rng.randint(-spread, spread))
+        first = random_candidate(rng, cu, 1, kind, base, spread=spread)
+        if kind == "temporal":
+            vectors = {0: first.vectors[0], 1: perturb_field(rng, first.vectors[0], 2)}
+            cand = temporal(pred, {lx: vectors[lx] for lx in cand_lists(pred)})
+        else:
+            control = {0: first.control[0], 1: perturb_control(rng, first.control[0], 1)}
+            cand = affine(pred, first.six, {lx: control[lx] for lx in cand_lists(pred)})
+        if clips_on_every_tile(cu, cand, windows):
+            return cand
+
+
+def cand_lists(pred):
+    return [lx for lx in (0, 1) if pred & (1 << lx)]
+
+
+def edge_cu(case, ident, width, height, left, top, pred, kind, noise, source_amount=0, spread=40):
+    """A CU on an edge picture whose decision depends on both clip limits of the
+    weighted prediction. With source_amount set, the source is predicted from a
+    candidate outside the list, which gives large costs."""
+    rng = case.rng
+    cu = m.CodingUnit(width, height, rng.randint(0, 63), left, top, ident, [])
+    windows = case.shadow.windows
+    while True:
+        truth = edge_candidate(rng, cu, pred, kind, windows, spread)
+        count = rng.randint(2, 4)
+        candidates = []
+        while len(candidates) < count:
+            other = perturb_candidate(rng, truth, rng.randint(3, 24))
+            if clips_on_every_tile(cu, other, windows):
+                candidates.append(other)
+        if source_amount:
+            source = perturb_candidate(rng, truth, source_amount)
+            if not in_range(cu, source, windows):
+                continue
+            true_index = None
+        else:
+            source = None
+            true_index = rng.randrange(count + 1)
+            candidates.insert(true_index, truth)
+        cu.candidates = candidates
+        mark = len(case.loads), len(case.cands), len(case.cus)
+        case.add_cu(cu, true_index, noise, source)
+        word = case.cus[-1][2]
+        if (decision_with_clip(case, cu, 512, m.SAMPLE_MAX) != word
+                and decision_with_clip(case, cu, 0, 511) != word):
+            return cu
+        del case.loads[mark[0]:]
+        del case.cands[mark[1]:]
+        del case.cus[mark[2]:]
 
 
 def random_cu(case, ident, width, height, left, top, count, preds, kinds, noise, qp=None,
@@ -342,6 +467,14 @@ def case_affine_bi():
         random_cu(case, ident, width, height, 72 - width // 2, 64 - height // 2, rng.randint(2, 5),
                   [1, 2, 3], ["affine"], rng.choice([4, 24, 40]))
         ident += 1
+
+    # Six-tap undershoot and overshoot on an edge picture, uni and bi
+    picture = edge_picture(rng)
+    for lx in (0, 1):
+        case.load_rows(lx, picture, 32, 64)
+    for pred, width, height in [(1, 16, 16), (2, 16, 32), (3, 32, 16), (3, 16, 16)]:
+        edge_cu(case, ident, width, height, 72 - width // 2, 64 - height // 2, pred, "affine", 4)
+        ident += 1
     return case
 
 
@@ -354,6 +487,13 @@ def case_sbtmvp_bi():
         width, height = rng.choice([(8, 8), (16, 16), (32, 16), (16, 32), (32, 32), (64, 16)])
         random_cu(case, ident, width, height, 72 - width // 2, 64 - height // 2, rng.randint(2, 5),
                   [3, 3, 1, 2], ["temporal"], rng.choice([4, 24, 40]))
+
+    # Eight-tap undershoot and overshoot on an edge picture, uni and bi
+    picture = edge_picture(rng)
+    for lx in (0, 1):
+        case.load_rows(lx, picture, 32, 64)
+    for ident, (pred, width, height) in enumerate([(1, 16, 16), (2, 32, 16), (3, 16, 16), (3, 16, 32)], 8):
+        edge_cu(case, ident, width, height, 72 - width // 2, 64 - height // 2, pred, "temporal", 4)
     return case
 
 
@@ -495,6 +635,17 @@ def case_mixed():
         random_cu(case, ident, width, height, rng.randint(8, 136 - width), rng.randint(8, 120 - height),
                   rng.randint(1, 6), [1, 2, 3], ["affine", "temporal"], rng.choice([2, 8, 24]),
                   base_spread=48)
+
+    # The backpressure run fills the decision queue with the last six CUs, whose
+    # sources come from no listed candidate, so that their costs are large
+    picture = edge_picture(rng)
+    case.load_window(0, picture)
+    case.load_window(1, picture)
+    shapes = [(32, 32, 1, "temporal"), (64, 64, 3, "temporal"), (16, 64, 2, "affine"),
+              (64, 32, 1, "affine"), (16, 16, 3, "affine"), (32, 16, 2, "temporal")]
+    for ident, (width, height, pred, kind) in enumerate(shapes, 14):
+        edge_cu(case, ident, width, height, rng.randint(8, 136 - width), rng.randint(8, 120 - height), pred,
+                kind, 8, source_amount=rng.randint(4, 40))
     return case
 
 

@@ -11,6 +11,9 @@ module msd_tb;
   localparam int IDLE_CYCLES = 1000;
   localparam int REG_TIMEOUT = 200;
   localparam int ERROR_PRINTS = 20;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_FILL_LIMIT = 20000;
+  localparam int QUEUE_SETTLE = 3000;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -444,8 +447,47 @@ module msd_tb;
     drivers_active--;
   endtask
 
+  // The queue fill is placed before the sixth decision from the end, where the
+  // mixed case keeps its large-cost CUs. Source loads can run ahead of the decisions
+  // taken by the queue depth plus the CU that waits for a free entry, never more,
+  // because each source load closes the load ports until its decision is queued.
+  bit queue_fill_done = 1'b0;
+
+  task automatic fill_decision_queue();
+    longint start;
+    int ahead;
+    dec_ready = 1'b0;
+    start = cycle;
+    while (src_loads - dec_index <= QUEUE_DEPTH && cycle - start < QUEUE_FILL_LIMIT && !stop_traffic) begin
+      @(posedge clk);
+    end
+    repeat (QUEUE_SETTLE) @(posedge clk);
+    ahead = src_loads - dec_index;
+    $display("decision queue fill: dec_ready low for %0d cycles, %0d source loads ahead of %0d decisions taken",
+             cycle - start, ahead, dec_index);
+    if (ahead != QUEUE_DEPTH + 1) begin
+      fail($sformatf("with dec_ready held low, %0d source loads ran ahead of the decisions, expected %0d",
+                     ahead, QUEUE_DEPTH + 1));
+    end
+    if (ref_ready !== 1'b0 || src_ready !== 1'b0) begin
+      fail($sformatf("load ports open with the decision queue full: ref_ready %b src_ready %b", ref_ready, src_ready));
+    end
+    if (dec_valid !== 1'b1) begin
+      fail("dec_valid low with the decision queue full");
+    end
+
+    // Drain at one decision a cycle so that every entry shifts on consecutive edges
+    #(in_delay);
+    dec_ready = 1'b1;
+    repeat (2 * QUEUE_DEPTH) @(posedge clk);
+    queue_fill_done = 1'b1;
+  endtask
+
   task automatic drive_dec_ready();
     while (!stop_traffic) begin
+      if (backpressure && !queue_fill_done && dec_count >= 6 && dec_index == dec_count - 6) begin
+        fill_decision_queue();
+      end
       if (backpressure) begin
         dec_ready = ($urandom_range(0, 2) != 0);
       end
@@ -1060,6 +1102,9 @@ module msd_tb;
         run_case();
         check_idle_ports();
         check_stalls();
+        if (!queue_fill_done) begin
+          fail("the decision queue was never filled");
+        end
         report_figures(1'b0);
       end
       "partial", "affine_bi", "sbtmvp_bi", "abort_skip", "b2b_8x8", "reload", "out_of_range", "mixed": begin
