@@ -15,14 +15,14 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place top-route-trial early floorplan-check floorplan-bad clean
 
 ci: design-checks tile-place early floorplan-check floorplan-bad
 
 # Sources and benches
 design-checks:
-	signoff run signoff/msd_tile.toml --only lock,design,bench
-	signoff run signoff/msd_top.toml --only lock,design,bench
+	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants
+	signoff run signoff/msd_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants
 
 # Tile
 tile-synth:
@@ -48,8 +48,20 @@ top-synth:
 top-place: tile-abstract
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk place
 
-# Constraints at each level before routing
-early: tile-place top-synth
+# Global route of the placed top, before the clock tree, with pictures of
+# placement density and routing congestion. The heat maps come from the
+# GUI, which runs on Qt's offscreen platform where there is no display.
+TRIAL  := $(WORK)/reports/asap7/msd_top/base/route_trial
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+top-route-trial: top-place
+	mkdir -p $(TRIAL)
+	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_OUT=$(TRIAL) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -threads $(NUM_CORES) -log $(TRIAL)/global_route.log scripts/top_global_route.tcl
+	$(PYTHON) scripts/draw_top.py $(TRIAL) doc/images/msd_top_place.png doc/images/msd_top_congestion.png
+
+# Constraints at each level before routing. The tile's views let the top's
+# run judge the paths into and out of the tiles.
+early: tile-abstract top-synth
 	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --early $(TILE_OUT)/3_place.odb --out build/signoff/msd_tile.early
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --early $(TOP_OUT)/1_2_yosys.v --out build/signoff/msd_top.early
 

@@ -21,6 +21,14 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# Tied tile outputs
+# A patch is 9 or 11 rows, so the tile drives fetch_rows[0] and [3] high
+# and fetch_rows[2] low from tie cells. Its timing model has no arc for a
+# tied pin, which would leave the fetch registers behind these bits as
+# unconstrained endpoints, so the constants are stated here.
+set_case_analysis 1 [get_pins {u_tile_*/fetch_rows[0] u_tile_*/fetch_rows[3]}]
+set_case_analysis 0 [get_pins {u_tile_*/fetch_rows[2]}]
+
 # Scan enable held low. The flow reads this file with MSD_SCAN_FREE set and
 # leaves scan_en free, so that shift paths get hold repair as well.
 if {![info exists ::env(MSD_SCAN_FREE)]} {
@@ -58,11 +66,16 @@ set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports (west)
-# The chains are read only in shift mode. In this mode the scan inputs are
-# deselected by scan_en and the outputs carry a functional flop that
-# nothing reads, so they are cut here and timed in the shift mode file.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Until the flow has swapped in scan flops and stitched the chains, scan_in
+# drives nothing and scan_out is tied low, so these cuts would match no
+# path. They are set only once a scan flop exists.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+  # The chains are read only in shift mode. In this mode the scan inputs
+  # are deselected by scan_en and the outputs carry a functional flop that
+  # nothing reads, so they are cut here and timed in the shift mode file.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
 
 # The flow leaves scan_en free. It and the chain inputs switch only in
 # shift at 100 MHz, so the flow times them with the shift budget across

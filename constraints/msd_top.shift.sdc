@@ -19,6 +19,14 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# Tied tile outputs
+# A patch is 9 or 11 rows, so the tile drives fetch_rows[0] and [3] high
+# and fetch_rows[2] low from tie cells. Its timing model has no arc for a
+# tied pin, which would leave the fetch registers behind these bits as
+# unconstrained endpoints, so the constants are stated here.
+set_case_analysis 1 [get_pins {u_tile_*/fetch_rows[0] u_tile_*/fetch_rows[3]}]
+set_case_analysis 0 [get_pins {u_tile_*/fetch_rows[2]}]
+
 # Scan enable held high: every flop shifts and every gate passes the clock
 # through its test enable.
 set_case_analysis 1 [get_ports scan_en]

@@ -133,7 +133,8 @@ what they check.
        pin-access trial.
      - the top's first global route with its congestion map, before the
        outline is frozen
-     - flow run
+     - flow run, open: 395,564 overflow, mostly beside and between the
+       SRAMs, where the placer put the taps and the fetch
    * - R13
      - Taps, launch registers, trunk repeaters, SRAM hold buffers and other
        logic come to about 43,000 placed cells in the top against 18,000.
@@ -141,7 +142,7 @@ what they check.
      - Expect about 27,000 synthesized and 45,000 placed cells in the top,
        and correct the planned size from the first synthesis.
      - the first synthesis cell counts of both levels in ``runs/``
-     - flow run
+     - flow run, open: the top synthesizes to 96,157 cells
    * - R14
      - 3,500 um2 of synthesized cells in a 5,800 um2 tile core is already
        60%, before clock tree, hold buffers and repair add 8 to 24%.
@@ -149,7 +150,7 @@ what they check.
      - 60% is the placed utilization, and the tile core must absorb the
        growth and still route.
      - the tile's utilization check at placement and after routing
-     - flow run
+     - flow run: 59.9% placed with scan flops counted; routing not run
    * - S1
      - Nothing tied a load to its CU, so a later load could overwrite samples
        that a CU still needed, or a CU could start on old data.

@@ -70,8 +70,11 @@ foreach term [$block getBTerms] {
 }
 
 # Utilization of the free core by standard cells
+# Before scan replacement each plain flop counts with the area of its scan
+# twin (DFFHQNx1 to SDFHx1 and so on), because the target holds after scan.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -82,17 +85,26 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx(\d)_(.*)$} [$master getName] -> drive flavour]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+      if {$twin eq "NULL"} {
+        fail "no scan twin for [$master getName]"
+      } else {
+        set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+      }
+    }
   }
 }
-set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "%s: core %.1f x %.1f um, cells %.0f um2, utilization %.1f%%" \
-  $design [um [$core dx]] [um [$core dy]] $cell_area [expr {100 * $utilization}]]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {($cell_area + $scan_area) / $free_area}]
+puts [format "%s: core %.1f x %.1f um, cells %.0f um2 and %.0f um2 for scan, utilization %.1f%%" \
+  $design [um [$core dx]] [um [$core dy]] $cell_area $scan_area [expr {100 * $utilization}]]
 if {$design eq "msd_tile"} {
-  if {$utilization < 0.50 || $utilization > 0.70} {
-    fail "tile utilization [format %.1f [expr {100 * $utilization}]]% is outside 50 to 70% (60% planned)"
+  if {$utilization < 0.57 || $utilization > 0.63} {
+    fail "tile utilization [format %.1f [expr {100 * $utilization}]]% with scan is outside 57 to 63% (60% planned)"
   }
-  if {abs([um [$core dx]] - 89.1) > 1.0} {
-    fail "tile core width [um [$core dx]] um is not the planned 89.1 um"
+  if {abs([um [$core dx]] - 108.108) > 1.0} {
+    fail "tile core width [um [$core dx]] um is not the planned 108.1 um"
   }
 }
 
@@ -107,16 +119,16 @@ foreach term [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y >= [$die yMax] - $edge_band} {
-        set side north
-      } elseif {$y <= [$die yMin] + $edge_band} {
-        set side south
-      } elseif {$x <= [$die xMin] + $edge_band} {
-        set side west
-      } elseif {$x >= [$die xMax] - $edge_band} {
-        set side east
-      } else {
-        set side inside
+      set distances [dict create \
+        north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+      set side inside
+      set nearest $edge_band
+      dict for {edge distance} $distances {
+        if {$distance <= $nearest} {
+          set side $edge
+          set nearest $distance
+        }
       }
       dict set sides $name $side
     }

@@ -6,6 +6,17 @@ synth = "build/flow/results/asap7/msd_tile/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/msd_tile/base/6_final.odb"
 gds = "build/flow/results/asap7/msd_tile/base/6_final.gds"
 
+# The tile alone behind the top's lane tap, against the model's cases
+[[extra_bench]]
+top = "msd_tile_tb"
+files = [
+  "rtl/top/msd_lane_tap.sv",
+  "tb/cells/ICGx1_ASAP7_75t_R.sv",
+  "tb/tile/msd_tile_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=model", "+test=backpressure", "+test=abort", "+test=flush", "+test=reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msd_tile.func.sdc"]

@@ -17,6 +17,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Synthesis
 export SYNTH_SCRIPT   = $(MSD_FLOW)/common/synth.tcl
 export SYNTH_ARGS     = -noabc
+# The area script's mapping placed the tile 117 ps better than the speed
+# script's, in 5% less area. The buffers that either script adds are all
+# removed by timing-driven global placement.
+export ABC_AREA       = 1
 export ADDER_MAP_FILE =
 export MSD_CLOCKGATE ?= 0
 export CORNER         = WC
@@ -32,12 +36,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_fast.lib
 
 # Floorplan
-# The width holds the row of twelve tiles. The height follows the placed
-# tile (116.91 um) standing 12 um above the south edge, the 30 um strip and
-# the 84 um SRAM band: 892 rows between 2.16 um margins, 245.16 um in all.
-# That makes the outline 4.8:1 against the 6:1 of the plan.
-export DIE_AREA   = 0 0 1170.018 245.16
-export CORE_AREA  = 2.16 2.16 1167.858 243.0
+# The width holds twelve tiles of 108.972 um with 8 um channels. The height
+# stacks the tile row (108 um tall, 10.8 um above the south edge), a central
+# strip of at least 30 um and the 84 um SRAM band: 856 rows between 2.16 um
+# margins. The die is 1,415.988 x 235.44 um, 6.0:1.
+export DIE_AREA   = 0 0 1415.988 235.44
+export CORE_AREA  = 2.16 2.16 1413.828 233.28
 export MACRO_PLACEMENT_TCL = $(MSD_FLOW)/msd_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export IO_CONSTRAINTS = $(MSD_FLOW)/msd_top/pins.tcl
@@ -47,6 +51,10 @@ export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The strip under the tile row is about 5 um high between the south edge
+# and the tiles' keep-outs, and the candidate and decision ports crowd it.
+# Detailed placement must be free to move a cell up to 108 um along it.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
