@@ -281,12 +281,16 @@ cycle  register
 1      SAD captured at the cost unit
 2      per-tag sum of the SADs of that cycle
 3      new cost and abort flag
-4      abort in every holding tile's input register
-5      the tile's gating enables updated from that register
+4      abort in the top's broadcast register, next to the tile gates
+5      abort in every tile's aborted flag, which drops the tag's work
+       and updates the tile's gating enables
 =====  ============================================================
 
-The specification's limit is 7 cycles, which leaves two stages for repeater
-registers on the long wires if placement needs them. Gating enables are
+The broadcast register at cycle 4 also opens every tile's clock gate for
+the two cycles after a start, abort or flush, because a gated tile would
+otherwise miss a one-cycle pulse. The specification's limit is 7 cycles,
+which leaves two stages for repeater registers on the long wires if
+placement needs them. Gating enables are
 always driven from a register next to the gate, because the clock arrives
 early at a gate.
 
