@@ -216,5 +216,7 @@ what they check.
        are now skewed by row (group g of row r in bank (g+r) mod 12). Run
        ``workload`` went from 498 to 698 per kcycle, still under 770: the
        banks are 69% busy and tiles wait for rows 40% of the time in part.
+       Reading both groups of a row together, which halves the
+       arbitration and the taps, then gave 652.
      - the tile testbench's rate on a stall-free trunk, run ``workload``
-     - open, 698 of 770
+     - open, 652 of 770

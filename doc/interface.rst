@@ -351,25 +351,24 @@ port              dir  width  use
 ================  ===  =====  ==============================================
 
 Column group ``g`` (window columns ``12g`` to ``12g+11``) of window row
-``r`` is held in bank ``(g + r) mod 12``. The reference fetch keeps two
-slots per tile, one per column group of the request, and each slot walks
-the patch rows in order, one bank on per row. It reads a slot's row when no
-other slot waits on a lower row of the same bank, and every slot waiting on
-exactly that row moves on with the same read. A new request (``fetch_seq``
-toggled, or ``fetch_valid`` risen) waits until both slots of the previous
-one have issued every row, and is then taken from the ``fetch_*`` outputs.
-A tile therefore changes ``fetch_*`` only when ``lane_seq`` equals
+``r`` is held in bank ``(g + r) mod 12``. The reference fetch keeps one
+requester per tile, which walks the patch rows in order, one bank on per
+row, and reads both groups of a row in the same cycle. It reads a row when
+no other requester on either of its banks waits on a lower row, and every
+requester waiting on exactly that row moves on with the same read. A new
+request (``fetch_seq`` toggled, or ``fetch_valid`` risen) waits until the
+previous one has issued every row, and is then taken from the ``fetch_*``
+outputs. A tile therefore changes ``fetch_*`` only when ``lane_seq`` equals
 ``fetch_seq``, which shows that its previous request has been taken, and
 keeps ``fetch_valid`` high until then. A tile that then holds nothing lowers
 ``fetch_valid`` within four cycles.
 
 The tap in front of a tile drives lane a from the trunk lane of the bank
-that the tile's first slot read three cycles earlier and lane b from the
-bank of its second slot, with ``lane_seq`` the sequence bit of that request.
-A lane is valid only while the tile fetches and only when its row holds the
-slot's column group. A tile captures every valid lane row whose list and row
-match a missing row of the patch requested with ``lane_seq``, so a row that
-another tile's read brought in the same cycle is taken too. A tile keeps up
+that held the first group of the tile's row and lane b from the next bank,
+with ``lane_seq`` the sequence bit of that request. The lanes are valid only
+in the cycle that brings a row read for the tile, and lane b only when the
+patch spans two groups. A tile captures every valid lane row whose list and
+row match a missing row of the patch requested with ``lane_seq``. A tile keeps up
 to two requested patches.
 
 A tile drops a command whose tag is aborted, and any command or SAD it holds

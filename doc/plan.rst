@@ -243,22 +243,35 @@ group, whether it spans the next group, top row, height) and toggles
 ``fetch_seq`` for each new patch. It keeps two capture buffers, and states
 the next patch as soon as the fetch has taken the previous request, so the
 fetch issues the rows of two patches back to back. From a request to its
-first row there are seven registers (request, slot, bank pins, SRAM, launch,
-lane, capture), so with one patch at a time an 11-row patch would take about
-18 cycles against 15 for the filter.
+first row there are eight registers (request, requester, address, bank pins,
+SRAM, launch, lane, capture), so with one patch at a time an 11-row patch
+would take about 19 cycles against 15 for the filter.
 
-The fetch keeps two slots per tile, one for each column group of its
-request, and each slot walks the rows in order, moving one bank on per row.
-Every bank reads, in each cycle, the lowest {row, list} among the slots
-waiting on it, and every slot that waits on exactly that row moves on with
-the same read, so a row read for one tile is multicast to every other tile
-that needs it at that moment. The tap takes the bank of each slot three
-cycles earlier from the fetch, so lane a and lane b carry the rows that the
-tile's slots read, 258 bits in all plus ``lane_seq``. Both lanes are 0 while
-the tile fetches nothing, so the lane registers of an idle tile never
-toggle. Each read also gives its column group, and the tap passes a row only
-with the group that the tile's slot wants, because the same bank holds other
-groups in other rows.
+The fetch keeps one requester per tile. A patch row of groups g and g+1 lies
+in two neighbouring banks, so the requester holds a mask of one or two banks
+and rotates it by one bank with every row. In each cycle a requester moves
+on when no other requester on either of its banks has a lower {row, list},
+and each bank reads the row of the requesters that move on. Requesters with
+the same key read the same address, so a row read for one tile is multicast
+to every other tile that needs it at that moment. Both banks of a row are
+read in the same cycle, so the arbitration compares 66 pairs of requesters,
+and the address registers are followed by a second stage next to the macros.
+The arbitration and the requesters form a loop of one cycle and are placed
+together in the middle of the strip.
+
+The fetch tells each tap, four cycles after a row's arbitration, the bank of
+group g and whether the row has a second group. Of two neighbouring banks
+one is even and one is odd, so the tap selects one even and one odd trunk
+lane (a six-way multiplexer each) and swaps them when group g lies in an odd
+bank. Lane a and lane b then carry the row that the tile's requester read,
+258 bits in all plus ``lane_seq``. Both lanes are 0 in every cycle without a
+row of the tile's own, so the lane registers of an idle tile never toggle.
+
+Reading both banks of a row together costs rate. On the workload run the
+requesters move on 7.4 times a cycle, the banks read 7.3 rows a cycle (61%
+busy), and the run gives 652 subblocks per 1,000 cycles. Two requesters per
+tile that moved on alone gave 690, at twice the arbitration and tap logic
+and with the arbitration loop 700 ps over the period when placed.
 
 Multicast is what makes the rate possible. A patch spans two column groups
 unless it starts in the first two columns of a group, so it needs up to 22

@@ -1,24 +1,19 @@
-// Lane tap in front of one tile: lane a from the trunk lane of the bank that
-// the tile's first slot read, lane b from the bank of its second slot, both 0
-// while the tile fetches nothing. The select comes from the reference fetch
-// and is registered here, so it names the banks of the tile's request at the
-// time the rows now on the trunk were read. A bank that served another
-// tile's row in that cycle may carry a different column group, so a lane is
-// valid only with the group that the tile wants (the request's group on lane
-// a, the next one on lane b). lane_seq tells the tile which of its requests
-// the lanes were tapped for.
+// Lane tap in front of one tile. The tile's patch row lies in two
+// neighbouring banks, one even and one odd, so the tap picks one even and
+// one odd trunk lane and swaps them when the row starts on an odd bank:
+// lane a carries the bank named by the fetch, lane b the next one. Both are
+// 0 in every cycle in which the tile took no row. lane_seq tells the tile
+// which of its requests the lanes were tapped for.
 module msd_lane_tap (
   input  logic                clk,
   input  logic                rst,
   input  logic                select_valid,
-  input  logic [3:0]          select_bank_a,
-  input  logic [3:0]          select_bank_b,
-  input  logic [3:0]          select_group,
+  input  logic [3:0]          select_bank,
+  input  logic                select_two,
   input  logic                select_seq,
   input  logic [11:0]         trunk_valid,
   input  logic [11:0]         trunk_list,
   input  logic [11:0][6:0]    trunk_row,
-  input  logic [11:0][3:0]    trunk_group,
   input  logic [11:0][119:0]  trunk_data,
   output logic                lane_seq,
   output logic                lane_a_valid,
@@ -31,83 +26,79 @@ module msd_lane_tap (
   output logic [119:0]        lane_b_data
 );
 
-  logic        select_valid_q;
-  logic [3:0]  select_bank_a_q;
-  logic [3:0]  select_bank_b_q;
-  logic [3:0]  group_a_q;
-  logic [3:0]  group_b_q;
-  logic        select_seq_q;
-  logic [3:0]  found_group_a;
-  logic [3:0]  found_group_b;
-  logic [11:0] select_a;
-  logic [11:0] select_b;
-  logic        valid_a;
-  logic        list_a;
-  logic [6:0]  row_a;
-  logic [119:0] data_a;
-  logic        valid_b;
-  logic        list_b;
-  logic [6:0]  row_b;
-  logic [119:0] data_b;
+  logic [5:0]   even_select;
+  logic [5:0]   odd_select;
+  logic [5:0]   even_select_q;
+  logic [5:0]   odd_select_q;
+  logic         swap_q;
+  logic         two_q;
+  logic         select_seq_q;
+  logic [2:0]   pair;
+  logic [2:0]   next_pair;
+  logic         even_valid;
+  logic         even_list;
+  logic [6:0]   even_row;
+  logic [119:0] even_data;
+  logic         odd_valid;
+  logic         odd_list;
+  logic [6:0]   odd_row;
+  logic [119:0] odd_data;
+
+  // bank pair selects, one-hot and all zero without a row
+  assign pair = 3'(select_bank >> 1);
+  assign next_pair = (pair == 3'd5) ? 3'd0 : pair + 3'd1;
+
+  for (genvar i = 0; i < 6; i++) begin : g_select
+    assign odd_select[i] = select_valid & (pair == 3'(i));
+    assign even_select[i] = select_valid & ((select_bank[0] ? next_pair : pair) == 3'(i));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_valid_q <= 1'b0;
-      select_bank_a_q <= 4'd0;
-      select_bank_b_q <= 4'd0;
-      group_a_q <= 4'd0;
-      group_b_q <= 4'd0;
+      even_select_q <= '0;
+      odd_select_q <= '0;
+      swap_q <= 1'b0;
+      two_q <= 1'b0;
       select_seq_q <= 1'b0;
     end else begin
-      select_valid_q <= select_valid;
-      select_bank_a_q <= select_bank_a;
-      select_bank_b_q <= select_bank_b;
-      group_a_q <= select_group;
-      group_b_q <= select_group + 4'd1;
+      even_select_q <= even_select;
+      odd_select_q <= odd_select;
+      swap_q <= select_bank[0];
+      two_q <= select_two;
       select_seq_q <= select_seq;
     end
   end
 
-  // one-hot selects, all zero when idle
-  for (genvar b = 0; b < 12; b++) begin : g_select
-    assign select_a[b] = select_valid_q & (select_bank_a_q == 4'(b));
-    assign select_b[b] = select_valid_q & (select_bank_b_q == 4'(b));
-  end
-
   // and-or multiplexers
   always_comb begin
-    valid_a = 1'b0;
-    list_a = 1'b0;
-    row_a = '0;
-    data_a = '0;
-    valid_b = 1'b0;
-    list_b = 1'b0;
-    row_b = '0;
-    data_b = '0;
-    found_group_a = '0;
-    found_group_b = '0;
-    for (int b = 0; b < 12; b++) begin
-      found_group_a = found_group_a | ({4{select_a[b]}} & trunk_group[b]);
-      found_group_b = found_group_b | ({4{select_b[b]}} & trunk_group[b]);
-      valid_a = valid_a | (select_a[b] & trunk_valid[b]);
-      list_a = list_a | (select_a[b] & trunk_list[b]);
-      row_a = row_a | ({7{select_a[b]}} & trunk_row[b]);
-      data_a = data_a | ({120{select_a[b]}} & trunk_data[b]);
-      valid_b = valid_b | (select_b[b] & trunk_valid[b]);
-      list_b = list_b | (select_b[b] & trunk_list[b]);
-      row_b = row_b | ({7{select_b[b]}} & trunk_row[b]);
-      data_b = data_b | ({120{select_b[b]}} & trunk_data[b]);
+    even_valid = 1'b0;
+    even_list = 1'b0;
+    even_row = '0;
+    even_data = '0;
+    odd_valid = 1'b0;
+    odd_list = 1'b0;
+    odd_row = '0;
+    odd_data = '0;
+    for (int i = 0; i < 6; i++) begin
+      even_valid = even_valid | (even_select_q[i] & trunk_valid[2 * i]);
+      even_list = even_list | (even_select_q[i] & trunk_list[2 * i]);
+      even_row = even_row | ({7{even_select_q[i]}} & trunk_row[2 * i]);
+      even_data = even_data | ({120{even_select_q[i]}} & trunk_data[2 * i]);
+      odd_valid = odd_valid | (odd_select_q[i] & trunk_valid[2 * i + 1]);
+      odd_list = odd_list | (odd_select_q[i] & trunk_list[2 * i + 1]);
+      odd_row = odd_row | ({7{odd_select_q[i]}} & trunk_row[2 * i + 1]);
+      odd_data = odd_data | ({120{odd_select_q[i]}} & trunk_data[2 * i + 1]);
     end
   end
 
   assign lane_seq = select_seq_q;
-  assign lane_a_valid = valid_a & (found_group_a == group_a_q);
-  assign lane_a_list = list_a;
-  assign lane_a_row = row_a;
-  assign lane_a_data = data_a;
-  assign lane_b_valid = valid_b & (found_group_b == group_b_q);
-  assign lane_b_list = list_b;
-  assign lane_b_row = row_b;
-  assign lane_b_data = data_b;
+  assign lane_a_valid = swap_q ? odd_valid : even_valid;
+  assign lane_a_list = swap_q ? odd_list : even_list;
+  assign lane_a_row = swap_q ? odd_row : even_row;
+  assign lane_a_data = swap_q ? odd_data : even_data;
+  assign lane_b_valid = two_q & (swap_q ? even_valid : odd_valid);
+  assign lane_b_list = swap_q ? even_list : odd_list;
+  assign lane_b_row = swap_q ? even_row : odd_row;
+  assign lane_b_data = swap_q ? even_data : odd_data;
 
 endmodule

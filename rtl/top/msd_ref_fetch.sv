@@ -1,28 +1,24 @@
 // Row scheduler and access control of the twelve reference banks.
 //
-// Every tile has two slots, one for each bank that its capture patch spans,
-// and each slot walks the patch rows in order. In every cycle each bank reads
-// the lowest {row, list} among the slots waiting on it, and every slot that
-// waits on exactly that row moves on, so tiles whose patches overlap share
-// the read. A loader write takes its bank for the cycle and holds the reads
-// of that bank back. Bank pins come straight from registers, and read_* marks
-// the cycle in which a read's data is on bank_rdata.
+// Every tile has one requester that walks the rows of its capture patch. A
+// patch row of column groups g and g+1 lies in two neighbouring banks, so
+// the requester wants one or two banks, kept as a mask that rotates by one
+// bank with every row (group g of row r lies in bank (g + r) mod 12). In
+// every cycle a requester moves on when no other requester on any of its
+// banks has a lower {row, list}, and the banks read the rows of the
+// requesters that move on. Requesters with the same key share the read. A
+// loader write takes its bank for the cycle and holds back every requester
+// on that bank.
 //
-// Column group g of window row r lies in bank (g + r) mod 12, so a slot
-// moves on to the next bank with every row, and a patch's reads spread over
-// all twelve banks. Each read also gives the column group it holds.
+// A tile may state its next patch while the requester still walks the
+// current one. The new request then waits and is loaded once the current
+// one is done, so reads run back to back. select_* tell each tile's lane
+// tap which rows it takes: after the tap's own register they line up with
+// the rows on the trunk.
 //
-// A tile may state its next patch while the slots still walk the current
-// one. The new request then waits and is loaded once both slots are done,
-// so reads run back to back. select_* tell each tile's lane tap which banks
-// the tile's two slots read from two cycles earlier, and which column group
-// lane a wants; after the tap's own register this lines up with the rows on
-// the trunk.
-//
-// The slots and the arbitration form a loop of one cycle over all 24 slots,
-// so nothing from a tile enters it directly. The request fields and the
-// valid bit come in through registers of their own, and the loop is fed only
-// by registers that the slots themselves load.
+// The requesters and the arbitration form a loop of one cycle, so nothing
+// from a tile enters it directly, and the bank pins come from a second
+// register stage that can stand next to the macros.
 module msd_ref_fetch (
   input  logic               clk,
   input  logic               rst,
@@ -46,20 +42,22 @@ module msd_ref_fetch (
   output logic [11:0]        read_valid,
   output logic [11:0]        read_list,
   output logic [11:0][6:0]   read_row,
-  output logic [11:0][3:0]   read_group,
   output logic [11:0]        select_valid,
-  output logic [11:0][3:0]   select_bank_a,
-  output logic [11:0][3:0]   select_bank_b,
-  output logic [11:0][3:0]   select_group,
+  output logic [11:0][3:0]   select_bank,
+  output logic [11:0]        select_two,
   output logic [11:0]        select_seq
 );
 
   localparam int TILES = 12;
   localparam int BANKS = 12;
-  localparam int SLOTS = 2 * TILES;
+  localparam int SELECT_STAGES = 3;
 
   function automatic logic [3:0] modulo12(input logic [4:0] value);
     return 4'(value % 5'd12);
+  endfunction
+
+  function automatic logic [11:0] bank_mask(input logic [3:0] bank);
+    return 12'(1) << bank;
   endfunction
 
   logic [TILES-1:0]             valid_in_q;
@@ -67,31 +65,32 @@ module msd_ref_fetch (
   logic [TILES-1:0]             valid_seen_q;
   logic [TILES-1:0]             seq_seen_q;
   logic [TILES-1:0]             start;
-  logic [TILES-1:0]             load;
-  logic [SLOTS-1:0]             slot_list;
-  logic [SLOTS-1:0][3:0]        slot_bank;
-  logic [SLOTS-1:0][6:0]        slot_row;
-  logic [SLOTS-1:0]             slot_request;
-  logic [SLOTS-1:0][SLOTS-1:0]  slot_beaten;
-  logic [SLOTS-1:0]             slot_lowest;
-  logic [SLOTS-1:0]             slot_write_hit;
-  logic [SLOTS-1:0]             slot_advance;
-  logic [BANKS-1:0]             bank_write;
-  logic [BANKS-1:0]             bank_wanted;
+  logic [TILES-1:0]             request;
+  logic [TILES-1:0][7:0]        key;
+  logic [TILES-1:0][BANKS-1:0]  mask;
+  logic [TILES-1:0][TILES-1:0]  beaten;
+  logic [TILES-1:0]             write_hit;
+  logic [TILES-1:0]             advance;
+  logic [BANKS-1:0]             write_select;
   logic [BANKS-1:0]             bank_read;
   logic [BANKS-1:0][7:0]        bank_read_addr;
   logic [BANKS-1:0]             read_q;
   logic [BANKS-1:0]             write_q;
   logic [BANKS-1:0][7:0]        addr_q;
   logic [119:0]                 wdata_q;
+  logic [BANKS-1:0]             pin_read_q;
+  logic [BANKS-1:0]             pin_write_q;
+  logic [BANKS-1:0][7:0]        pin_addr_q;
+  logic [119:0]                 pin_wdata_q;
   logic [BANKS-1:0]             read_valid_q;
-  logic [BANKS-1:0]             read_list_q;
-  logic [BANKS-1:0][6:0]        read_row_q;
-  logic [BANKS-1:0][3:0]        read_group_q;
   logic                         address_enable;
   logic                         address_gclk;
+  logic                         pin_enable;
+  logic                         pin_gclk;
   logic                         data_enable;
   logic                         data_gclk;
+  logic                         pin_data_enable;
+  logic                         pin_data_gclk;
 
   // tile requests
   always_ff @(posedge clk) begin
@@ -113,10 +112,13 @@ module msd_ref_fetch (
   // simply started once more.
   assign start = valid_in_q & (~valid_seen_q | (seq_in_q ^ seq_seen_q));
 
-  // slots, two per tile
+  assign write_select = write_valid ? bank_mask(write_bank) : '0;
+
+  // requesters, one per tile
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic            gate_enable;
     logic            gclk;
+    logic            load;
     logic            list_in_q;
     logic [3:0]      bank_in_q;
     logic            two_in_q;
@@ -126,20 +128,22 @@ module msd_ref_fetch (
     logic            seq_q;
     logic            pending_q;
     logic            loaded_q;
-    logic [1:0]      active_q;
-    logic [1:0][3:0] bank_q;
-    logic [3:0]      group_q;
-    logic [1:0][6:0] row_q;
-    logic [1:0][3:0] left_q;
+    logic            active_q;
+    logic            two_q;
+    logic [3:0]      bank_q;
+    logic [BANKS-1:0] mask_q;
+    logic [6:0]      row_q;
+    logic [3:0]      left_q;
     logic [3:0]      first_bank;
-    logic [1:0]      select_valid_q;
-    logic [1:0][3:0] select_bank_a_q;
-    logic [1:0][3:0] select_bank_b_q;
-    logic [1:0][3:0] select_group_q;
-    logic [1:0]      select_seq_q;
+    logic [3:0]      second_bank;
+    logic            two_groups;
+    logic [SELECT_STAGES-1:0]      select_valid_q;
+    logic [SELECT_STAGES-1:0][3:0] select_bank_q;
+    logic [SELECT_STAGES-1:0]      select_two_q;
+    logic [SELECT_STAGES-1:0]      select_seq_q;
 
     assign gate_enable = valid_in_q[t] | valid_seen_q[t] | pending_q | rst;
-    assign load[t] = (start[t] | pending_q) & ~|active_q;
+    assign load = (start[t] | pending_q) & ~active_q;
 
     msd_cgate u_gate (
       .clk     (clk),
@@ -158,7 +162,10 @@ module msd_ref_fetch (
       rows_in_q <= fetch_rows[t];
     end
 
+    // Group 11 is the window's last, so a patch there has no second bank.
     assign first_bank = modulo12(5'(bank_in_q) + 5'(row_in_q % 7'd12));
+    assign second_bank = (first_bank == 4'd11) ? 4'd0 : first_bank + 4'd1;
+    assign two_groups = two_in_q & (bank_in_q != 4'd11);
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -166,123 +173,108 @@ module msd_ref_fetch (
         seq_q <= 1'b0;
         pending_q <= 1'b0;
         loaded_q <= 1'b0;
-        active_q <= '0;
+        active_q <= 1'b0;
+        two_q <= 1'b0;
         bank_q <= '0;
-        group_q <= '0;
+        mask_q <= '0;
         row_q <= '0;
         left_q <= '0;
-      end else if (load[t]) begin
+      end else if (load) begin
         list_q <= list_in_q;
         seq_q <= seq_in_q[t];
         pending_q <= 1'b0;
         loaded_q <= 1'b1;
-        active_q[0] <= (rows_in_q != 4'd0);
-        active_q[1] <= two_in_q & (bank_in_q != 4'd11) & (rows_in_q != 4'd0);
-        group_q <= bank_in_q;
-        bank_q[0] <= first_bank;
-        bank_q[1] <= (first_bank == 4'd11) ? 4'd0 : first_bank + 4'd1;
-        row_q[0] <= row_in_q;
-        row_q[1] <= row_in_q;
-        left_q[0] <= rows_in_q;
-        left_q[1] <= rows_in_q;
+        active_q <= (rows_in_q != 4'd0);
+        two_q <= two_groups;
+        bank_q <= first_bank;
+        mask_q <= bank_mask(first_bank) | (two_groups ? bank_mask(second_bank) : '0);
+        row_q <= row_in_q;
+        left_q <= rows_in_q;
       end else begin
         if (start[t]) begin
           pending_q <= 1'b1;
         end
-        for (int lane = 0; lane < 2; lane++) begin
-          if (slot_advance[2 * t + lane]) begin
-            active_q[lane] <= (left_q[lane] != 4'd1);
-            bank_q[lane] <= (bank_q[lane] == 4'd11) ? 4'd0 : bank_q[lane] + 4'd1;
-            row_q[lane] <= row_q[lane] + 7'd1;
-            left_q[lane] <= left_q[lane] - 4'd1;
-          end
+        if (advance[t]) begin
+          active_q <= (left_q != 4'd1);
+          bank_q <= (bank_q == 4'd11) ? 4'd0 : bank_q + 4'd1;
+          mask_q <= {mask_q[BANKS-2:0], mask_q[BANKS-1]};
+          row_q <= row_q + 7'd1;
+          left_q <= left_q - 4'd1;
         end
       end
     end
 
-    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-      assign slot_list[2 * t + lane] = list_q;
-      assign slot_bank[2 * t + lane] = bank_q[lane];
-      assign slot_row[2 * t + lane] = row_q[lane];
-      assign slot_request[2 * t + lane] = active_q[lane] & valid_seen_q[t];
-    end
+    assign request[t] = active_q & valid_seen_q[t];
+    assign key[t] = {list_q, row_q};
+    assign mask[t] = mask_q;
+    assign write_hit[t] = |(mask_q & write_select);
 
-    // Tap select, two stages here and one in the tap, matching the read,
-    // bank and launch registers between a slot's read and the trunk.
+    // Tap select, three stages here and one in the tap, matching the
+    // address, pin and launch registers between a read and the trunk.
     always_ff @(posedge clk) begin
       if (rst) begin
         select_valid_q <= '0;
       end else begin
-        select_valid_q <= {select_valid_q[0], valid_seen_q[t] & loaded_q};
+        select_valid_q <= {select_valid_q[SELECT_STAGES-2:0], advance[t] & loaded_q};
       end
     end
 
     always_ff @(posedge clk) begin
-      select_bank_a_q <= {select_bank_a_q[0], bank_q[0]};
-      select_bank_b_q <= {select_bank_b_q[0], bank_q[1]};
-      select_group_q <= {select_group_q[0], group_q};
-      select_seq_q <= {select_seq_q[0], seq_q};
+      select_bank_q <= {select_bank_q[SELECT_STAGES-2:0], bank_q};
+      select_two_q <= {select_two_q[SELECT_STAGES-2:0], two_q};
+      select_seq_q <= {select_seq_q[SELECT_STAGES-2:0], seq_q};
     end
 
-    assign select_valid[t] = select_valid_q[1];
-    assign select_bank_a[t] = select_bank_a_q[1];
-    assign select_bank_b[t] = select_bank_b_q[1];
-    assign select_group[t] = select_group_q[1];
-    assign select_seq[t] = select_seq_q[1];
+    assign select_valid[t] = select_valid_q[SELECT_STAGES-1];
+    assign select_bank[t] = select_bank_q[SELECT_STAGES-1];
+    assign select_two[t] = select_two_q[SELECT_STAGES-1];
+    assign select_seq[t] = select_seq_q[SELECT_STAGES-1];
   end
 
-  // Lowest waiting row per bank, compared once per pair of slots. The two
-  // slots of one tile can meet on a bank too, when lane b runs a row behind
-  // lane a.
-  for (genvar s = 0; s < SLOTS; s++) begin : g_row
-    assign slot_beaten[s][s] = 1'b0;
-    for (genvar other = s + 1; other < SLOTS; other++) begin : g_pair
-      logic same_bank;
+  // Arbitration. A requester is beaten by any other one that shares a bank
+  // and has a lower key, and equal keys read the same address.
+  for (genvar t = 0; t < TILES; t++) begin : g_row
+    assign beaten[t][t] = 1'b0;
+    for (genvar other = t + 1; other < TILES; other++) begin : g_pair
+      logic overlap;
       logic first_lower;
       logic keys_equal;
 
-      assign same_bank = (slot_bank[s] == slot_bank[other]);
-      assign first_lower = {slot_row[s], slot_list[s]} < {slot_row[other], slot_list[other]};
-      assign keys_equal = {slot_row[s], slot_list[s]} == {slot_row[other], slot_list[other]};
-      assign slot_beaten[s][other] = slot_request[other] & same_bank & ~first_lower & ~keys_equal;
-      assign slot_beaten[other][s] = slot_request[s] & same_bank & first_lower;
+      assign overlap = |(mask[t] & mask[other]);
+      assign first_lower = {key[t][6:0], key[t][7]} < {key[other][6:0], key[other][7]};
+      assign keys_equal = key[t] == key[other];
+      assign beaten[t][other] = request[other] & overlap & ~first_lower & ~keys_equal;
+      assign beaten[other][t] = request[t] & overlap & first_lower;
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_lowest[s] = slot_request[s] & ~(|slot_beaten[s]);
-    assign slot_write_hit[s] = write_valid & (write_bank == slot_bank[s]);
-    assign slot_advance[s] = slot_lowest[s] & ~slot_write_hit[s];
+  for (genvar t = 0; t < TILES; t++) begin : g_advance
+    assign advance[t] = request[t] & ~(|beaten[t]) & ~write_hit[t];
   end
 
-  // Every lowest slot of a bank holds the same address, so an OR of them
-  // gives the read address.
+  // Every requester that moves on holds the same key on each of its banks,
+  // so an OR of them gives the read address.
   always_comb begin
-    bank_wanted = '0;
+    bank_read = '0;
     bank_read_addr = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (slot_lowest[s] & (slot_bank[s] == 4'(b))) begin
-          bank_wanted[b] = 1'b1;
-          bank_read_addr[b] = bank_read_addr[b] | {slot_list[s], slot_row[s]};
+      for (int t = 0; t < TILES; t++) begin
+        if (advance[t] & mask[t][b]) begin
+          bank_read[b] = 1'b1;
+          bank_read_addr[b] = bank_read_addr[b] | key[t];
         end
       end
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_write[b] = write_valid & (write_bank == 4'(b));
-    assign bank_read[b] = bank_wanted[b] & ~bank_write[b];
-  end
-
-  // bank pins
+  // address registers
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= '0;
       write_q <= '0;
     end else begin
-      read_q <= bank_read;
-      write_q <= bank_write;
+      read_q <= bank_read & ~{BANKS{window_load_start}};
+      write_q <= write_select;
     end
   end
 
@@ -297,7 +289,7 @@ module msd_ref_fetch (
 
   always_ff @(posedge address_gclk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_write[b]) begin
+      if (write_select[b]) begin
         addr_q[b] <= write_addr;
       end else if (bank_read[b]) begin
         addr_q[b] <= bank_read_addr[b];
@@ -318,17 +310,53 @@ module msd_ref_fetch (
     wdata_q <= write_data;
   end
 
-  assign bank_ce = read_q | write_q;
-  assign bank_we = write_q;
-  assign bank_addr = addr_q;
-  assign bank_wdata = {8'd0, wdata_q};
+  // bank pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_read_q <= '0;
+      pin_write_q <= '0;
+    end else begin
+      pin_read_q <= read_q & ~{BANKS{window_load_start}};
+      pin_write_q <= write_q;
+    end
+  end
+
+  assign pin_enable = (|(read_q | write_q)) | rst;
+  assign pin_data_enable = (|write_q) | rst;
+
+  msd_cgate u_pin_gate (
+    .clk     (clk),
+    .en      (pin_enable),
+    .test_en (scan_en),
+    .gclk    (pin_gclk)
+  );
+
+  always_ff @(posedge pin_gclk) begin
+    pin_addr_q <= addr_q;
+  end
+
+  msd_cgate u_pin_data_gate (
+    .clk     (clk),
+    .en      (pin_data_enable),
+    .test_en (scan_en),
+    .gclk    (pin_data_gclk)
+  );
+
+  always_ff @(posedge pin_data_gclk) begin
+    pin_wdata_q <= wdata_q;
+  end
+
+  assign bank_ce = pin_read_q | pin_write_q;
+  assign bank_we = pin_write_q;
+  assign bank_addr = pin_addr_q;
+  assign bank_wdata = {8'd0, pin_wdata_q};
 
   // read data cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q <= '0;
     end else begin
-      read_valid_q <= read_q & ~{BANKS{window_load_start}};
+      read_valid_q <= pin_read_q & ~{BANKS{window_load_start}};
     end
   end
 
@@ -338,7 +366,7 @@ module msd_ref_fetch (
     logic       list_q;
     logic [6:0] row_q;
 
-    assign gate_enable = read_q[b] | rst;
+    assign gate_enable = pin_read_q[b] | rst;
 
     msd_cgate u_gate (
       .clk     (clk),
@@ -347,28 +375,21 @@ module msd_ref_fetch (
       .gclk    (gclk)
     );
 
-    logic [3:0] group_q;
-
     always_ff @(posedge gclk) begin
-      list_q <= addr_q[b][7];
-      row_q <= addr_q[b][6:0];
-      group_q <= modulo12(5'd12 + 5'(b) - 5'(addr_q[b][6:0] % 7'd12));
+      list_q <= pin_addr_q[b][7];
+      row_q <= pin_addr_q[b][6:0];
     end
 
-    assign read_list_q[b] = list_q;
-    assign read_row_q[b] = row_q;
-    assign read_group_q[b] = group_q;
+    assign read_list[b] = list_q;
+    assign read_row[b] = row_q;
 
     always_ff @(posedge clk) begin
       if (~rst) begin
-        bank_read_or_write : assert (~(read_q[b] & write_q[b]));
+        bank_read_or_write : assert (~(pin_read_q[b] & pin_write_q[b]));
       end
     end
   end
 
   assign read_valid = read_valid_q;
-  assign read_list = read_list_q;
-  assign read_row = read_row_q;
-  assign read_group = read_group_q;
 
 endmodule

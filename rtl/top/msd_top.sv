@@ -258,9 +258,8 @@ module msd_top (
   logic [TILES-1:0][3:0]     fetch_rows;
   logic [TILES-1:0]          fetch_seq;
   logic [TILES-1:0]          select_valid;
-  logic [TILES-1:0][3:0]     select_bank_a;
-  logic [TILES-1:0][3:0]     select_bank_b;
-  logic [TILES-1:0][3:0]     select_group;
+  logic [TILES-1:0][3:0]     select_bank;
+  logic [TILES-1:0]          select_two;
   logic [TILES-1:0]          select_seq;
   logic [BANKS-1:0]          ref_bank_ce;
   logic [BANKS-1:0]          ref_bank_we;
@@ -270,7 +269,6 @@ module msd_top (
   logic [BANKS-1:0]          bank_read_valid;
   logic [BANKS-1:0]          bank_read_list;
   logic [BANKS-1:0][6:0]     bank_read_row;
-  logic [BANKS-1:0][3:0]     bank_read_group;
 
   msd_ref_fetch u_ref_fetch (
     .clk               (clk),
@@ -295,11 +293,9 @@ module msd_top (
     .read_valid        (bank_read_valid),
     .read_list         (bank_read_list),
     .read_row          (bank_read_row),
-    .read_group        (bank_read_group),
     .select_valid      (select_valid),
-    .select_bank_a     (select_bank_a),
-    .select_bank_b     (select_bank_b),
-    .select_group      (select_group),
+    .select_bank       (select_bank),
+    .select_two        (select_two),
     .select_seq        (select_seq)
   );
 
@@ -334,7 +330,6 @@ module msd_top (
   logic [BANKS-1:0]          trunk_valid;
   logic [BANKS-1:0]          trunk_list;
   logic [BANKS-1:0][6:0]     trunk_row;
-  logic [BANKS-1:0][3:0]     trunk_group;
   logic [BANKS-1:0][119:0]   trunk_data;
 
   msd_trunk u_trunk (
@@ -345,12 +340,10 @@ module msd_top (
     .read_valid        (bank_read_valid),
     .read_list         (bank_read_list),
     .read_row          (bank_read_row),
-    .read_group        (bank_read_group),
     .bank_rdata        (ref_bank_rdata),
     .lane_valid        (trunk_valid),
     .lane_list         (trunk_list),
     .lane_row          (trunk_row),
-    .lane_group        (trunk_group),
     .lane_data         (trunk_data)
   );
 
@@ -703,14 +696,12 @@ module msd_top (
       .clk          (clk),
       .rst          (rst),
       .select_valid (select_valid[t]),
-      .select_bank_a (select_bank_a[t]),
-      .select_bank_b (select_bank_b[t]),
-      .select_group (select_group[t]),
+      .select_bank  (select_bank[t]),
+      .select_two   (select_two[t]),
       .select_seq   (select_seq[t]),
       .trunk_valid  (trunk_valid),
       .trunk_list   (trunk_list),
       .trunk_row    (trunk_row),
-      .trunk_group  (trunk_group),
       .trunk_data   (trunk_data),
       .lane_seq     (lane_seq[t]),
       .lane_a_valid (lane_a_valid[t]),

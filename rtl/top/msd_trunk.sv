@@ -12,21 +12,18 @@ module msd_trunk (
   input  logic [11:0]         read_valid,
   input  logic [11:0]         read_list,
   input  logic [11:0][6:0]    read_row,
-  input  logic [11:0][3:0]    read_group,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0][127:0]  bank_rdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic [11:0]         lane_valid,
   output logic [11:0]         lane_list,
   output logic [11:0][6:0]    lane_row,
-  output logic [11:0][3:0]    lane_group,
   output logic [11:0][119:0]  lane_data
 );
 
   logic [11:0]        valid_q;
   logic [11:0]        list_q;
   logic [11:0][6:0]   row_q;
-  logic [11:0][3:0]   group_q;
   logic [11:0][119:0] data_q;
   logic [11:0]        read_valid_previous_q;
 
@@ -49,7 +46,6 @@ module msd_trunk (
     logic         gclk;
     logic         lane_list_q;
     logic [6:0]   lane_row_q;
-    logic [3:0]   lane_group_q;
     logic [119:0] lane_data_q;
 
     assign gate_enable = read_valid[b] | rst;
@@ -64,13 +60,11 @@ module msd_trunk (
     always_ff @(posedge gclk) begin
       lane_list_q <= read_list[b];
       lane_row_q <= read_row[b];
-      lane_group_q <= read_group[b];
       lane_data_q <= bank_rdata[b][119:0];
     end
 
     assign list_q[b] = lane_list_q;
     assign row_q[b] = lane_row_q;
-    assign group_q[b] = lane_group_q;
     assign data_q[b] = lane_data_q;
 
     // lane valid only after a read
@@ -84,7 +78,6 @@ module msd_trunk (
   assign lane_valid = valid_q;
   assign lane_list = list_q;
   assign lane_row = row_q;
-  assign lane_group = group_q;
   assign lane_data = data_q;
 
 endmodule

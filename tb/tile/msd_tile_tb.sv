@@ -91,12 +91,10 @@ module msd_tile_tb;
   logic [11:0]        trunk_valid = '0;
   logic [11:0]        trunk_list = '0;
   logic [11:0][6:0]   trunk_row = '0;
-  logic [11:0][3:0]   trunk_group = '0;
   logic [11:0][119:0] trunk_data = '0;
   logic               select_valid = 1'b0;
-  logic [3:0]         select_bank_a = '0;
-  logic [3:0]         select_bank_b = '0;
-  logic [3:0]         select_group = '0;
+  logic [3:0]         select_bank = '0;
+  logic               select_two = 1'b0;
   logic               select_seq = 1'b0;
 
   // Tile clock gate, as the top drives it
@@ -114,14 +112,12 @@ module msd_tile_tb;
     .clk           (clk),
     .rst           (~rst_n),
     .select_valid  (select_valid),
-    .select_bank_a (select_bank_a),
-    .select_bank_b (select_bank_b),
-    .select_group  (select_group),
+    .select_bank   (select_bank),
+    .select_two    (select_two),
     .select_seq    (select_seq),
     .trunk_valid   (trunk_valid),
     .trunk_list    (trunk_list),
     .trunk_row     (trunk_row),
-    .trunk_group   (trunk_group),
     .trunk_data    (trunk_data),
     .lane_seq      (lane_seq),
     .lane_a_valid (lane_a_valid),
@@ -504,12 +500,13 @@ module msd_tile_tb;
   //
   // The fetch of one tile as the top builds it. A new request is seen on the
   // registered fetch_valid and fetch_seq, and it is loaded from fetch_* once
-  // both slots of the previous one are done. Each slot walks its rows one
-  // bank on per row, because group g of row r lies in bank (g + r) mod 12.
-  // Other tiles are drawn at random: a slot of theirs on a lower row of the
-  // same bank, or a loader write, holds a slot back, and banks that the tile
-  // does not wait on read rows for others. A read reaches the trunk two edges
-  // after its bank pins, and the tap select follows it through as many.
+  // both slots of the previous one are done. The two slots walk the rows
+  // together, one bank on per row, because group g of row r lies in bank
+  // (g + r) mod 12. Other tiles are drawn at random: a requester of theirs on
+  // a lower row of either bank, or a loader write, holds the row back, and
+  // banks that the tile does not wait on read rows for others. A read
+  // reaches the trunk two edges after its bank pins, and the tap select
+  // follows it through as many, valid only for the tile's own rows.
   logic        fetch_valid_in_q = 1'b0;
   logic        fetch_seq_in_q = 1'b0;
   logic        fetch_valid_seen_q = 1'b0;
@@ -524,9 +521,9 @@ module msd_tile_tb;
   logic [6:0]  slot_row [0:1];
   logic [3:0]  slot_left [0:1];
   logic        select_valid_q = 1'b0;
-  logic [3:0]  select_bank_a_q = '0;
-  logic [3:0]  select_bank_b_q = '0;
-  logic [3:0]  select_group_q = '0;
+  logic [3:0]  select_bank_q = '0;
+  logic        select_two_q = 1'b0;
+  logic        slot_two = 1'b0;
   logic        select_seq_q = 1'b0;
   logic [11:0] pin_read = '0;
   logic [11:0] pin_list = '0;
@@ -546,6 +543,7 @@ module msd_tile_tb;
     logic [1:0] advance;
     int         own;
     bit         read;
+    bit         stall_row;
     logic       read_list;
     int         read_row;
     int         near;
@@ -560,6 +558,7 @@ module msd_tile_tb;
       slot_list = 1'b0;
       slot_seq = 1'b0;
       slot_group = '0;
+      slot_two = 1'b0;
       slot_active = '0;
       for (int lane = 0; lane < 2; lane++) begin
         slot_bank[lane] = '0;
@@ -573,30 +572,20 @@ module msd_tile_tb;
       // Only the valid of the tap select is reset. The rest keeps shifting
       // and takes the slots' reset values.
       select_valid <= 1'b0;
-      select_bank_a <= select_bank_a_q;
-      select_bank_b <= select_bank_b_q;
-      select_group <= select_group_q;
+      select_bank <= select_bank_q;
+      select_two <= select_two_q;
       select_seq <= select_seq_q;
       select_valid_q = 1'b0;
-      select_bank_a_q = slot_bank[0];
-      select_bank_b_q = slot_bank[1];
-      select_group_q = slot_group;
+      select_bank_q = slot_bank[0];
+      select_two_q = slot_two;
       select_seq_q = slot_seq;
     end
     else begin
       start = fetch_valid_in_q & (~fetch_valid_seen_q | (fetch_seq_in_q ^ fetch_seq_seen_q));
       load = (start | request_pending) & ~|slot_active;
       request = slot_active & {2{fetch_valid_in_q}};
-      // The tile's own slots meet on a bank when lane b runs a row behind lane a.
-      if (request == 2'b11 && slot_bank[0] == slot_bank[1]) begin
-        if (slot_row[0] < slot_row[1]) begin
-          request[1] = 1'b0;
-        end
-        else begin
-          request[0] = 1'b0;
-        end
-        stalled_reads++;
-      end
+      // Both banks of a row are read in the same cycle or not at all
+      stall_row = request != 2'b00 && trunk_below(100) < stall_percent;
 
       // launch registers
       for (int b = 0; b < 12; b++) begin
@@ -604,7 +593,6 @@ module msd_tile_tb;
           trunk_valid[b] <= 1'b1;
           trunk_list[b] <= data_list[b];
           trunk_row[b] <= data_row[b];
-          trunk_group[b] <= bank_group(b, data_row[b]);
           trunk_data[b] <= window_mem[1 + 1536 * int'(data_list[b]) + 12 * int'(data_row[b]) + int'(bank_group(b, data_row[b]))];
         end
         else begin
@@ -612,7 +600,6 @@ module msd_tile_tb;
           if (trunk_below(100) < garbage_percent) begin
             trunk_list[b] <= trunk_below(2) == 1;
             trunk_row[b] <= 7'(trunk_below(128));
-            trunk_group[b] <= 4'(trunk_below(16));
             trunk_data[b] <= {trunk_random, next_random(trunk_random), trunk_random ^ 32'h5A5A_A5A5, 24'(trunk_below(1 << 24))};
           end
         end
@@ -627,15 +614,9 @@ module msd_tile_tb;
 
       // tap select, the second stage here and the third in the tap
       select_valid <= select_valid_q;
-      select_bank_a <= select_bank_a_q;
-      select_bank_b <= select_bank_b_q;
-      select_group <= select_group_q;
+      select_bank <= select_bank_q;
+      select_two <= select_two_q;
       select_seq <= select_seq_q;
-      select_valid_q = fetch_valid_in_q & request_loaded;
-      select_bank_a_q = slot_bank[0];
-      select_bank_b_q = slot_bank[1];
-      select_group_q = slot_group;
-      select_seq_q = slot_seq;
 
       // bank pins
       advance = '0;
@@ -650,7 +631,7 @@ module msd_tile_tb;
         read = 1'b0;
         read_list = 1'b0;
         read_row = 0;
-        if (own >= 0 && trunk_below(100) < stall_percent) begin
+        if (own >= 0 && stall_row) begin
           stalled_reads++;
           if ((slot_row[own] != 7'd0 || slot_list) && trunk_below(3) != 0) begin
             other_reads++;
@@ -693,6 +674,12 @@ module msd_tile_tb;
         pin_row[b] = 7'(read_row);
       end
 
+      // The tap takes rows only in a cycle in which the tile's own were read
+      select_valid_q = fetch_valid_in_q & request_loaded & |advance;
+      select_bank_q = slot_bank[0];
+      select_two_q = slot_two;
+      select_seq_q = slot_seq;
+
       // slots
       if (load) begin
         request_pending = 1'b0;
@@ -702,6 +689,7 @@ module msd_tile_tb;
         slot_group = fetch_bank;
         slot_active[0] = fetch_rows != 4'd0;
         slot_active[1] = fetch_two & (fetch_bank != 4'd11) & (fetch_rows != 4'd0);
+        slot_two = fetch_two & (fetch_bank != 4'd11);
         slot_bank[0] = 4'((int'(fetch_bank) + int'(fetch_row) % 12) % 12);
         slot_bank[1] = slot_bank[0] == 4'd11 ? 4'd0 : slot_bank[0] + 4'd1;
         slot_row[0] = fetch_row;
