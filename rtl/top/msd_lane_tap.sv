@@ -3,10 +3,11 @@
 // one odd trunk lane and swaps them when the row starts on an odd bank:
 // lane a carries the bank named by the fetch, lane b the next one. Both are
 // 0 in every cycle in which the tile took no row. lane_seq tells the tile
-// which of its requests the lanes were tapped for.
+// which of its requests the lanes were tapped for. The select registers have
+// no reset of their own: they take the fetch's reset values one edge after
+// the fetch, well within the 16 cycles that the core reset lasts.
 module msd_lane_tap (
   input  logic                clk,
-  input  logic                rst,
   input  logic                select_valid,
   input  logic [3:0]          select_bank,
   input  logic                select_two,
@@ -54,19 +55,11 @@ module msd_lane_tap (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      even_select_q <= '0;
-      odd_select_q <= '0;
-      swap_q <= 1'b0;
-      two_q <= 1'b0;
-      select_seq_q <= 1'b0;
-    end else begin
-      even_select_q <= even_select;
-      odd_select_q <= odd_select;
-      swap_q <= select_bank[0];
-      two_q <= select_two;
-      select_seq_q <= select_seq;
-    end
+    even_select_q <= even_select;
+    odd_select_q <= odd_select;
+    swap_q <= select_bank[0];
+    two_q <= select_two;
+    select_seq_q <= select_seq;
   end
 
   // and-or multiplexers

@@ -694,7 +694,6 @@ module msd_top (
 
     msd_lane_tap u_tap (
       .clk          (clk),
-      .rst          (rst),
       .select_valid (select_valid[t]),
       .select_bank  (select_bank[t]),
       .select_two   (select_two[t]),

@@ -57,15 +57,18 @@ module msd_trunk (
       .gclk    (gclk)
     );
 
+    // The lane is stored inverted. The library's flops have only an
+    // inverting output, so the taps are then driven by the flop itself and
+    // not by one inverter that all twelve taps share across the die.
     always_ff @(posedge gclk) begin
-      lane_list_q <= read_list[b];
-      lane_row_q <= read_row[b];
-      lane_data_q <= bank_rdata[b][119:0];
+      lane_list_q <= ~read_list[b];
+      lane_row_q <= ~read_row[b];
+      lane_data_q <= ~bank_rdata[b][119:0];
     end
 
-    assign list_q[b] = lane_list_q;
-    assign row_q[b] = lane_row_q;
-    assign data_q[b] = lane_data_q;
+    assign list_q[b] = ~lane_list_q;
+    assign row_q[b] = ~lane_row_q;
+    assign data_q[b] = ~lane_data_q;
 
     // lane valid only after a read
     always_ff @(posedge clk) begin

@@ -110,7 +110,6 @@ module msd_tile_tb;
 
   msd_lane_tap u_tap (
     .clk           (clk),
-    .rst           (~rst_n),
     .select_valid  (select_valid),
     .select_bank   (select_bank),
     .select_two    (select_two),
