@@ -12,6 +12,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_AS
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) OPENROAD_THREADS=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
+# Inputs of each level, hashed by scripts/stage_inputs.sh. The top's flow
+# reads the tile's views, so the tile's inputs count for the top as well.
+TILE_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv flow/common/* flow/msd_tile/* constraints/msd_tile.*))
+TOP_INPUTS  := $(TILE_INPUTS) $(sort $(wildcard rtl/top/*.sv flow/msd_top/* constraints/msd_top.*))
+
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
@@ -26,9 +31,11 @@ design-checks:
 
 # Tile
 tile-synth:
+	scripts/stage_inputs.sh msd_tile $(WORK) $(TILE_INPUTS)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk synth
 
 tile-place:
+	scripts/stage_inputs.sh msd_tile $(WORK) $(TILE_INPUTS)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk place
 
 # One session a corner, because with both corners loaded the fast view
@@ -43,9 +50,11 @@ tile-abstract: tile-place
 
 # Top
 top-synth:
+	scripts/stage_inputs.sh msd_top $(WORK) $(TOP_INPUTS)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk $(TOP_OUT)/1_2_yosys.v
 
 top-place: tile-abstract
+	scripts/stage_inputs.sh msd_top $(WORK) $(TOP_INPUTS)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk place
 
 # Global route of the placed top, before the clock tree, with pictures of

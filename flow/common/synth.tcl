@@ -23,14 +23,20 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# Logic maps to LVT only; repair moves critical cells to SLVT later
+# Logic maps to LVT only; repair moves critical cells to SLVT later. With
+# MSD_ABC_SCRIPT set to yosys, ABC runs Yosys's own script, whose mapper
+# takes the wide and-or cells.
 set lvt_args ""
 foreach lib $::env(LIB_FILES) {
   if {[string match *_LVT_* $lib] || ![string match *asap7sc7p5t* $lib]} {
     append lvt_args "-liberty $lib "
   }
 }
-abc -script $abc_script {*}$lvt_args {*}$lib_dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+set abc_script_args [list -script $abc_script]
+if {[env_var_or_empty MSD_ABC_SCRIPT] eq "yosys"} {
+  set abc_script_args {}
+}
+abc {*}$abc_script_args {*}$lvt_args {*}$lib_dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
 # Hardened tiles are built with their defaults, and the timer's netlist
 # reader takes no parameter list on an instance

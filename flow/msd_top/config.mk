@@ -17,10 +17,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Synthesis
 export SYNTH_SCRIPT   = $(MSD_FLOW)/common/synth.tcl
 export SYNTH_ARGS     = -noabc
-# The area script's mapping placed the tile 117 ps better than the speed
-# script's, in 5% less area. The buffers that either script adds are all
-# removed by timing-driven global placement.
+# Yosys's own ABC script maps the trunk's multiplexers and the control to
+# wide and-or cells: 66,290 cells against 80,471 with the flow's area script,
+# and placed 260 ps better (runs/2026-12-23-top-regions.rst)
 export ABC_AREA       = 1
+export MSD_ABC_SCRIPT = yosys
 export ADDER_MAP_FILE =
 export MSD_CLOCKGATE ?= 0
 export CORNER         = WC

@@ -52,8 +52,10 @@ set ordered [concat [lrange $references 0 5] $sources [lrange $references 6 11]]
 set sram_master [[$block findInst [lindex $ordered 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
-set pin_channel 12.0
-set pair_gap 4.0
+# Each pin channel takes the 532 data, address and control pins of two
+# macros on M4, and their wires leave it on M3, M5 and M7
+set pin_channel 20.0
+set pair_gap 8.0
 set pair_width [expr {2 * $sram_width + $pin_channel}]
 set band_width [expr {7 * $pair_width + 6 * $pair_gap}]
 set x [expr {($core_x0 + $core_x1 - $band_width) / 2.0}]
@@ -66,3 +68,5 @@ foreach {west east} $ordered {
   keep_out $east 2.0
   set x [expr {$x + $pair_width + $pair_gap}]
 }
+
+source [file join [file dirname [info script]] regions.tcl]

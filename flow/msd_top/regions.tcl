@@ -1,0 +1,156 @@
+# Placement regions from the data flow
+#
+# Left to itself, the placer pulls each lane tap toward the trunk registers
+# beside the SRAM block, and the taps' lanes then run back along the strip
+# to their tiles. Each tap is held in the strip right above its own tile,
+# and the reference fetch, whose arbitration is a one-cycle loop over all
+# tiles, is held together in the middle of the strip. The netlist is flat,
+# so a unit's gates are found as the fan-in cone of its registers or of the
+# tile pins that it drives, and only the unit's own registers join it.
+set block [ord::get_db_block]
+
+proc bounds {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Gates of the cone ahead of the given instance pins, up to registers,
+# blocks and ports, with the registers whose names start with prefix
+proc cone_of {iterms prefix} {
+  set names [dict create]
+  set seen [dict create]
+  set queue $iterms
+  while {[llength $queue] > 0} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+          dict set names [$inst getName] 1
+        }
+        continue
+      }
+      dict set names [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# A region's box lies on the rows and sites, or cells at its edges fail the
+# detailed placer's region check
+set first_row [lindex [$block getRows] 0]
+set row_origin [$first_row getOrigin]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+
+proc on_sites {value origin step round} {
+  set units [expr {([ord::microns_to_dbu $value] - $origin) / double($step)}]
+  return [expr {$origin + int($round eq "up" ? ceil($units) : floor($units)) * $step}]
+}
+
+proc region_for {name x0 y0 x1 y1 names} {
+  global row_origin site_width row_height
+  set block [ord::get_db_block]
+  set names [lsort -unique $names]
+  set region [odb::dbRegion_create $block $name]
+  lassign $row_origin origin_x origin_y
+  odb::dbBox_create $region [on_sites $x0 $origin_x $site_width up] [on_sites $y0 $origin_y $row_height up] \
+    [on_sites $x1 $origin_x $site_width down] [on_sites $y1 $origin_y $row_height down]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst_name $names {
+    $group addInst [$block findInst $inst_name]
+  }
+  if {[llength $names] == 0} {
+    error "region $name is empty"
+  }
+  puts "region $name: [llength $names] instances in ($x0 $y0) ($x1 $y1)"
+}
+
+# Strip between the tile row and the SRAM band
+set tile_top [lindex [bounds u_tile_0] 3]
+set sram_bottom [lindex [bounds u_ref_bank_0.u_ram] 1]
+set strip_y0 [expr {$tile_top + 5.0}]
+set strip_y1 [expr {$sram_bottom - 3.0}]
+set tap_y1 [expr {$strip_y0 + 10.0}]
+
+# Cones of the taps and of the fetch's requesters and arbitration
+set cones [dict create]
+for {set t 0} {$t < 12} {incr t} {
+  set pins {}
+  foreach iterm [[$block findInst u_tile_$t] getITerms] {
+    if {[string match lane_* [[$iterm getMTerm] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  dict set cones tap_$t [cone_of $pins "g_tile\[$t\].u_tap."]
+}
+
+# The bank pin registers stay free, so that they can stand between the
+# fetch and the macros.
+set pins {}
+set names_fetch {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string first u_ref_fetch. $name] != 0 || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[string match u_ref_fetch.pin_* $name] || [string match u_ref_fetch.g_read* $name]} {
+    continue
+  }
+  lappend names_fetch [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+}
+dict set cones fetch [concat $names_fetch [cone_of $pins u_ref_fetch.]]
+
+# Gates in more than one cone, such as the trunk's inverters and the reset
+# tree, belong to none
+set count [dict create]
+dict for {name members} $cones {
+  foreach member [lsort -unique $members] {
+    dict incr count $member
+  }
+}
+proc own_members {members} {
+  upvar count count
+  set own {}
+  foreach member $members {
+    if {[dict get $count $member] == 1} {
+      lappend own $member
+    }
+  }
+  return $own
+}
+
+# Taps above their tiles
+for {set t 0} {$t < 12} {incr t} {
+  lassign [bounds u_tile_$t] x0 y0 x1 y1
+  region_for tap_$t [expr {$x0 + 4.0}] $strip_y0 [expr {$x1 - 4.0}] $tap_y1 [own_members [dict get $cones tap_$t]]
+}
+
+# Fetch in the middle, above the taps
+set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
+region_for fetch [expr {$middle - 100.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 100.0}] $strip_y1 \
+  [own_members [dict get $cones fetch]]
