@@ -44,26 +44,47 @@ foreach name $tiles {
   set x [expr {$x + $tile_width + $row_gap}]
 }
 
-# SRAM band along the north edge: reference banks 0 to 5, the source
-# banks, then reference banks 6 to 11, as facing pairs with a pin channel
+# SRAM band along the north edge: reference banks 0 to 5 as facing pairs,
+# the source banks on both sides of the control area in the middle, then
+# reference banks 6 to 11. Each pair faces a pin channel, and the source
+# banks face the control area, where the source reads are used.
 set references [lsearch -all -inline [instances_of fakeram_256x128] *u_ref_bank_*]
 set sources [lsearch -all -inline [instances_of fakeram_256x128] *u_src_bank_*]
-set ordered [concat [lrange $references 0 5] $sources [lrange $references 6 11]]
-set sram_master [[$block findInst [lindex $ordered 0]] getMaster]
+set sram_master [[$block findInst [lindex $references 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
 # Each pin channel takes the 532 data, address and control pins of two
 # macros on M4, and their wires leave it on M3, M5 and M7. At 20 um the
 # first global route overflowed most in the channels' lower half, with the
 # trunk's launch registers placed there too.
 set pin_channel 30.0
 set pair_gap 14.0
+set control_width 200.0
 set pair_width [expr {2 * $sram_width + $pin_channel}]
-set band_width [expr {7 * $pair_width + 6 * $pair_gap}]
+set band_width [expr {6 * $pair_width + 2 * $sram_width + $control_width + 6 * $pair_gap}]
 set x [expr {($core_x0 + $core_x1 - $band_width) / 2.0}]
 set y [on_grid [expr {$core_y1 - $sram_height}] 2.16]
-foreach {west east} $ordered {
-  # The west macro is mirrored so that both pin edges face the channel
+
+# The west macro of a pair is mirrored, so that both pin edges face the channel
+set pairs_west [lrange $references 0 5]
+set pairs_east [lrange $references 6 11]
+foreach {west east} $pairs_west {
+  place_macro -macro_name $west -location [list [on_grid $x 0.432] $y] -orientation MY
+  place_macro -macro_name $east -location [list [on_grid [expr {$x + $sram_width + $pin_channel}] 0.432] $y] -orientation R0
+  keep_out $west 2.0
+  keep_out $east 2.0
+  set x [expr {$x + $pair_width + $pair_gap}]
+}
+place_macro -macro_name [lindex $sources 0] -location [list [on_grid $x 0.432] $y] -orientation MY
+keep_out [lindex $sources 0] 2.0
+set control_x0 [expr {$x + $sram_width}]
+set x [expr {$control_x0 + $control_width}]
+set control_x1 $x
+place_macro -macro_name [lindex $sources 1] -location [list [on_grid $x 0.432] $y] -orientation R0
+keep_out [lindex $sources 1] 2.0
+set x [expr {$x + $sram_width + $pair_gap}]
+foreach {west east} $pairs_east {
   place_macro -macro_name $west -location [list [on_grid $x 0.432] $y] -orientation MY
   place_macro -macro_name $east -location [list [on_grid [expr {$x + $sram_width + $pin_channel}] 0.432] $y] -orientation R0
   keep_out $west 2.0

@@ -1,4 +1,4 @@
-# Top pins by side: loads north, candidates and decisions south, the rest west
+# Top pins by side: loads, candidates and decisions north, the rest west
 proc pins_matching {patterns} {
   set names {}
   foreach term [[ord::get_db_block] getBTerms] {
@@ -21,12 +21,19 @@ set height [ord::dbu_to_microns [$die dy]]
 set corner 10.0
 set up "$corner-[expr {$height - $corner}]"
 
-# The loaders' ports stand beside the SRAM block, reference west and source
-# east, and the candidate and decision ports in the middle of the south
-# edge, under the channel between tiles 5 and 6, so that each port register
-# can sit next to its pin
-set middle [expr {$width / 2.0}]
-set_io_pin_constraint -pin_names [pins_matching {ref_*}] -region top:[expr {$middle - 420.0}]-[expr {$middle - 275.0}]
-set_io_pin_constraint -pin_names [pins_matching {src_*}] -region top:[expr {$middle + 275.0}]-[expr {$middle + 420.0}]
-set_io_pin_constraint -pin_names [pins_matching {cand_* dec_*}] -region bottom:[expr {$middle - 150.0}]-[expr {$middle + 150.0}]
+# The candidate and decision ports stand on the north edge above the
+# control area between the source banks, and the loaders' ports beside the
+# SRAM band, reference west and source east, so that each port register can
+# sit next to its pin
+proc macro_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+set band_x0 [lindex [macro_box u_ref_bank_0.u_ram] 0]
+set band_x1 [lindex [macro_box u_ref_bank_11.u_ram] 1]
+set control_x0 [lindex [macro_box u_src_bank_0.u_ram] 1]
+set control_x1 [lindex [macro_box u_src_bank_1.u_ram] 0]
+set_io_pin_constraint -pin_names [pins_matching {cand_* dec_*}] -region top:[expr {$control_x0 + 10.0}]-[expr {$control_x1 - 10.0}]
+set_io_pin_constraint -pin_names [pins_matching {ref_*}] -region top:[expr {$band_x0 - 160.0}]-[expr {$band_x0 - 15.0}]
+set_io_pin_constraint -pin_names [pins_matching {src_*}] -region top:[expr {$band_x1 + 15.0}]-[expr {$band_x1 + 160.0}]
 set_io_pin_constraint -pin_names [pins_matching {reg_* clk rst_n scan_*}] -region left:$up

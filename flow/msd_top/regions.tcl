@@ -4,7 +4,9 @@
 # beside the SRAM block, and the taps' lanes then run back along the strip
 # to their tiles. Each tap is held in the strip right above its own tile,
 # and the reference fetch, whose arbitration is a one-cycle loop over all
-# tiles, is held together in the middle of the strip. The netlist is flat,
+# tiles, is held together in the middle of the strip. The control units
+# (intake, vector derivation, dispatch, cost, decision output, registers)
+# are held in the control area between the source banks, above the fetch. The netlist is flat,
 # so a unit's gates are found as the fan-in cone of its registers or of the
 # tile pins that it drives, and only the unit's own registers join it.
 set block [ord::get_db_block]
@@ -125,6 +127,32 @@ foreach inst [$block getInsts] {
 }
 dict set cones fetch [concat $names_fetch [cone_of $pins u_ref_fetch.]]
 
+# Control units
+set pins {}
+set names_control {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set member 0
+  foreach prefix {u_intake. u_vec_derive. u_dispatch. u_cost. u_dec_out. u_regs. u_src_read.} {
+    if {[string first $prefix $name] == 0} {
+      set member 1
+    }
+  }
+  if {!$member} {
+    continue
+  }
+  lappend names_control [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+}
+dict set cones control [concat $names_control [cone_of $pins none.]]
+
 # Gates in more than one cone, such as the trunk's inverters and the reset
 # tree, belong to none
 set count [dict create]
@@ -154,3 +182,10 @@ for {set t 0} {$t < 12} {incr t} {
 set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
 region_for fetch [expr {$middle - 100.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 100.0}] $strip_y1 \
   [own_members [dict get $cones fetch]]
+
+# Control between the source banks, above the fetch
+set control_x0 [lindex [bounds u_src_bank_0.u_ram] 2]
+set control_x1 [lindex [bounds u_src_bank_1.u_ram] 0]
+set core_y1 [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+region_for control [expr {$control_x0 + 3.0}] [expr {$sram_bottom + 1.0}] [expr {$control_x1 - 3.0}] [expr {$core_y1 - 1.0}] \
+  [own_members [dict get $cones control]]
