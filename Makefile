@@ -89,3 +89,102 @@ floorplan-bad: tile-place
 
 clean:
 	rm -rf $(WORK)
+
+# Own target checks, for the targets that the sign-off command does not
+# measure. They read the placed databases by default; point the CHECK_
+# variables at the final ones (CHECK_STAGE=final) once they exist.
+CHECKS           := $(PROJECT)/build/checks
+CHECK_STAGE      ?= place
+CHECK_TILE_ODB   ?= $(TILE_OUT)/3_place.odb
+CHECK_TOP_ODB    ?= $(TOP_OUT)/3_place.odb
+CHECK_TILE_SPEF  ?=
+CHECK_TOP_SPEF   ?=
+CHECK_TILE_SYNTH ?= $(TILE_OUT)/1_2_yosys.v
+CHECK_TOP_SYNTH  ?= $(TOP_OUT)/1_2_yosys.v
+CHECK_NETLISTS   := $(CHECKS)/netlists
+CHECK_BENCH      := $(CHECKS)/bench/obj/bench
+BENCH_SOURCES    := designs/msd_top.json $(wildcard rtl/*/*.sv tb/*.sv tb/cells/*.sv tb/latency/*.sv tb/power/*.sv)
+
+.PHONY: own-checks check-netlists check-utilization check-utilization-bad check-slvt check-slvt-bad \
+        check-clock-gating check-clock-gating-bad check-power check-power-bad check-abort-latency \
+        check-abort-latency-bad check-fourstate check-fourstate-bad
+
+own-checks: check-utilization check-utilization-bad check-slvt check-slvt-bad check-clock-gating \
+            check-clock-gating-bad check-power check-power-bad check-abort-latency check-abort-latency-bad \
+            check-fourstate check-fourstate-bad
+
+check-netlists:
+	test -f $(CHECK_TILE_ODB) && test -f $(CHECK_TOP_ODB)
+	mkdir -p $(CHECK_NETLISTS)
+	MSD_ODB=$(CHECK_TILE_ODB) MSD_NETLIST=$(CHECK_NETLISTS)/msd_tile.v \
+	  openroad -exit -no_init scripts/checks/write_netlist.tcl > $(CHECK_NETLISTS)/write.log 2>&1
+	MSD_ODB=$(CHECK_TOP_ODB) MSD_NETLIST=$(CHECK_NETLISTS)/msd_top.v \
+	  openroad -exit -no_init scripts/checks/write_netlist.tcl >> $(CHECK_NETLISTS)/write.log 2>&1
+
+$(CHECK_BENCH): $(BENCH_SOURCES) scripts/checks/bench_build.sh
+	scripts/checks/bench_build.sh $(CHECKS)/bench
+
+# Tile utilization
+check-utilization:
+	MSD_STAGE=$(CHECK_STAGE) MSD_DESIGN=$(CHECK_TILE_ODB) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/checks/tile_utilization.tcl
+
+check-utilization-bad:
+	mkdir -p $(CHECKS)/bad
+	! MSD_STAGE=place MSD_DESIGN=tests/cases/checks/tile_sparse.def \
+	  openroad -exit -no_init scripts/checks/tile_utilization.tcl > $(CHECKS)/bad/utilization.log 2>&1
+	grep "^FAIL tile utilization" $(CHECKS)/bad/utilization.log
+
+# SLVT share and clock-gated flops, over both levels
+check-slvt: check-netlists
+	python3 scripts/checks/slvt_share.py --tile $(CHECK_NETLISTS)/msd_tile.v --top $(CHECK_NETLISTS)/msd_top.v
+
+check-slvt-bad:
+	mkdir -p $(CHECKS)/bad
+	! python3 scripts/checks/slvt_share.py --tile tests/cases/checks/slvt_heavy/msd_tile.v \
+	  --top tests/cases/checks/slvt_heavy/msd_top.v > $(CHECKS)/bad/slvt.log 2>&1
+	grep "^FAIL SLVT share" $(CHECKS)/bad/slvt.log
+
+check-clock-gating: check-netlists
+	python3 scripts/checks/clock_gating.py --tile $(CHECK_NETLISTS)/msd_tile.v --top $(CHECK_NETLISTS)/msd_top.v
+
+check-clock-gating-bad:
+	mkdir -p $(CHECKS)/bad
+	! python3 scripts/checks/clock_gating.py --tile tests/cases/checks/ungated/msd_tile.v \
+	  --top tests/cases/checks/ungated/msd_top.v > $(CHECKS)/bad/clock_gating.log 2>&1
+	grep "^FAIL .* of flops behind clock gates" $(CHECKS)/bad/clock_gating.log
+
+# Power of the idle, partial-load and workload runs, and the idle tiles' lanes
+check-power: $(CHECK_BENCH)
+	scripts/checks/power_check.sh $(CHECK_BENCH) $(CHECK_TILE_ODB) $(CHECK_TOP_ODB) $(CHECKS)/power \
+	  $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
+
+# The idle case with the clock gate override set in CTRL
+check-power-bad: $(CHECK_BENCH)
+	mkdir -p $(CHECKS)/bad
+	! MSD_IDLE_CASE=checks/gates_open/idle scripts/checks/power_check.sh $(CHECK_BENCH) \
+	  $(CHECK_TILE_ODB) $(CHECK_TOP_ODB) $(CHECKS)/bad/power $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) \
+	  > $(CHECKS)/bad/power.log 2>&1
+	grep "^FAIL idle power" $(CHECKS)/bad/power.log
+
+# Abort latency over every bench run
+check-abort-latency: $(CHECK_BENCH)
+	scripts/checks/abort_latency.sh $(CHECK_BENCH) $(CHECKS)/latency
+
+# The cost unit with the fault of review finding R7 put back
+check-abort-latency-bad:
+	mkdir -p $(CHECKS)/bad
+	scripts/checks/bench_build.sh $(CHECKS)/bad/bench tests/cases/checks/abort_waits_for_sad.patch
+	! scripts/checks/abort_latency.sh $(CHECKS)/bad/bench/obj/bench $(CHECKS)/bad/latency \
+	  > $(CHECKS)/bad/latency.log 2>&1
+	grep "^FAIL abort latency\|^FAIL run .*monitor failed" $(CHECKS)/bad/latency.log
+
+# Four-state netlist run
+check-fourstate:
+	scripts/checks/fourstate_check.sh $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH) $(CHECKS)/fourstate
+
+check-fourstate-bad:
+	mkdir -p $(CHECKS)/bad
+	! scripts/checks/fourstate_check.sh $(CHECK_TILE_SYNTH) tests/cases/checks/fourstate_x/msd_top.v \
+	  $(CHECKS)/bad/fourstate > $(CHECKS)/bad/fourstate.log 2>&1
+	grep "^ERROR .* cand_ready x" $(CHECKS)/bad/fourstate.log
