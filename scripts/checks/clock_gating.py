@@ -3,6 +3,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
 from netlist import fail, read_liberty, read_netlist, top_module
@@ -101,9 +102,9 @@ def main():
     copies = 0
     gated = top_sources["gate"]
     flops = top_flops
-    for cell, name, pins in top.instances:
-        if cell != "msd_tile":
-            continue
+    tiles = [(name, pins) for cell, name, pins in top.instances if cell == "msd_tile"]
+    tiles.sort(key=lambda tile: int(re.sub(r"\D", "", tile[0]) or 0))
+    for name, pins in tiles:
         copies += 1
         clock = pins.get("clk")
         if not isinstance(clock, str):

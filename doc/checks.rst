@@ -1,0 +1,180 @@
+Own target checks
+=================
+
+The sign-off command leaves a few targets of the specification unmeasured:
+the tile utilization, the SLVT share, the share of clock-gated flops, the
+idle and partial-load power, the abort latency, and the four-state run of the
+netlists after reset. Each of them has a short script under
+``scripts/checks/`` that reads the design's databases, netlists or bench
+output, prints its figure and exits non-zero when the bar is missed or when
+an input is missing or cannot be read. Each one also has a case under
+``tests/cases/checks/`` that it must reject.
+
+``make own-checks`` runs every check and every must-fail case. Each check has
+its own target as well.
+
+==========================  ==============================================  ================================
+target                      what it measures                                bar
+==========================  ==============================================  ================================
+``check-utilization``       standard-cell area of the tile over its core    57 to 63% placed, 65 to 75%
+                            area, fillers and decaps left out                routed
+``check-slvt``              SLVT cells over all standard cells, tile cells  at most 35%
+                            counted once for every tile instance
+``check-clock-gating``      flops whose clock pin is reached from a clock   at least 92%
+                            gate through buffers and inverters only
+``check-power``             standard-cell power of the ``idle`` and         idle at most 15%, partial at
+                            ``partial`` runs against the ``workload`` run,  most 50% of full load, no lane
+                            and the lane registers of tiles 4 to 11 in the  register bit toggling
+                            ``partial`` run
+``check-abort-latency``     cycles from a cost passing the best to every    at most 7 cycles, at least one
+                            tile holding that candidate's abort             abort measured
+``check-fourstate``         ``ref_ready``, ``src_ready``, ``cand_ready``,   0 or 1 on every clock edge
+                            ``dec_valid`` and ``reg_ack`` in a four-state
+                            run of the synthesized netlists
+==========================  ==============================================  ================================
+
+The checks read the placed databases (``3_place.odb``) and the synthesized
+netlists by default. ``CHECK_TILE_ODB``, ``CHECK_TOP_ODB``,
+``CHECK_TILE_SYNTH``, ``CHECK_TOP_SYNTH``, ``CHECK_TILE_SPEF`` and
+``CHECK_TOP_SPEF`` point them at other ones, and ``CHECK_STAGE=final``
+selects the routed utilization bar. For example::
+
+    make check-utilization CHECK_STAGE=final CHECK_TILE_ODB=build/flow/results/asap7/msd_tile/base/6_final.odb
+
+Utilization
+-----------
+
+The specification sets 60% as the placed utilization of the tile and expects
+clock tree, hold buffers and repair to add 8 to 24% of cell area, which puts
+the routed tile between 65% and 75%. It gives no tolerance for the placed
+figure, so we hold it to 57 to 63%. The flow replaces the flops with scan
+flops after placement, so until then every ``DFFHQNx`` counts with the area
+of its ``SDFHx`` twin. The check prints the plain figure as well.
+
+SLVT share and clock gating
+---------------------------
+
+Both read the Verilog netlists that ``check-netlists`` writes from the
+databases, so the instance names are the databases' own. The SLVT share
+counts standard cells by their threshold suffix (``_SL``, ``_L``, ``_R``) and
+leaves out taps, fillers, decaps and macros. For clock gating, every flop's
+clock net is followed back through buffers and inverters, classed from the
+kit's Liberty, to a clock gate, an input pin or other logic. A tile whose
+``clk`` pin comes from a gate in the top counts with all its flops gated,
+and otherwise only with the flops behind its own unit gates.
+
+Power
+-----
+
+Activity comes from the RTL testbench, built with ``tb/power/`` and
+``tb/latency/`` bound in. Each of the ``idle``, ``partial`` and ``workload``
+runs goes twice. The first pass finds the window, and the second writes a
+SAIF of that window and ends the run at its end.
+
+=============  ===========================================================
+run            window
+=============  ===========================================================
+``idle``       ``idle_start_ns`` to ``idle_end_ns`` as the bench prints them
+``partial``    first accepted beat on any input port to the last accepted
+               decision
+``workload``   the same, so reference and source loads are included
+=============  ===========================================================
+
+The flops of each netlist are annotated by their register names, the clock
+gate outputs by the gates' own outputs in the bench, the input ports by the
+ports, and the SRAM and tile outputs in the top by their pins. The remaining
+nets take propagated activity. Each tile instance is annotated from its own
+scope (``u_tile_0`` to ``u_tile_11``), and the total is the top's standard
+cells plus the twelve tiles. Power is at the typical corner, with parasitics
+estimated from placement unless a SPEF is given, and SRAMs and tiles as
+macros left out.
+
+No clock is defined in the power session. A defined clock gives every pin
+behind a clock gate the full clock rate in OpenSTA, so the gated clocks and
+the tile clock pins take their toggle rates from the bench instead. The
+absolute figures are therefore estimates, and only the ratios are judged.
+
+A bit that is 1 when the dump starts is counted as one toggle in Verilator's
+SAIF. The scripts drop that toggle for a bit that stays high through the
+whole window.
+
+The ``partial`` case runs 8x8 CUs only, which use tiles 0 to 3. Tiles 4 to
+11 must take no command, and no lane register of their patch store
+(``u_patch.lane_*``) may toggle in the window.
+
+Abort latency
+-------------
+
+``tb/latency/msd_abort_monitor.sv`` is bound into ``msd_top``. It keeps its
+own running cost per tag from the SADs at the tile outputs, so the count
+starts in the cycle in which a tile registers the SAD that takes a cost past
+the best, or in which a lower best is registered while a cost is already
+above it. It ends in the cycle in which every tile's aborted flag for that tag
+is set. A candidate that passes the best and then retires, or is never
+aborted, is an error. The check runs every bench run of ``designs/msd_top.json``
+and takes the maximum.
+
+Four-state run
+--------------
+
+Cell models are built at run time from the kit's Liberty with Yosys. The
+clock gate has no function there, so ``tb/fourstate/ICGx1_ASAP7_75t_R.v``
+models it, and ``tb/fakeram_256x128.sv`` models the SRAMs. The testbench
+holds both resets for 24 ``clk`` cycles with every input idle, releases them
+and runs 400 idle cycles. A reset closes its ports at the second edge of
+their clock, so the core outputs are checked from the fourth ``clk`` edge
+and ``reg_ack`` from the third ``reg_clk`` edge on.
+
+Cases that must fail
+--------------------
+
+===========================  ============================================  ========================
+target                       case                                          expected failure
+===========================  ============================================  ========================
+``check-utilization-bad``    ``tile_sparse.def``, four cells in a          utilization 0.7%
+                             10.8 x 10.8 um core
+``check-slvt-bad``           ``slvt_heavy/``, a tile of three SLVT         SLVT share 66.7%
+                             inverters and one flop
+``check-clock-gating-bad``   ``ungated/``, one gated flop of five and      18.2% gated
+                             tiles clocked from the pin
+``check-power-bad``          ``gates_open/``, the ``idle`` case with       idle power over 15%
+                             ``CTRL[8]``, the clock gate override, set
+``check-abort-latency-bad``  ``abort_waits_for_sad.patch``, a cost unit    latency 17 cycles
+                             that compares a cost with the best only
+                             when a SAD for it arrives (design review,
+                             R7)
+``check-fourstate-bad``      ``fourstate_x/``, a top whose                 ``cand_ready`` unknown
+                             ``cand_ready`` comes from a flop without
+                             reset
+===========================  ============================================  ========================
+
+Results
+-------
+
+Figures on the placed databases and synthesized netlists of commit 08ac131,
+at placement and before scan replacement and clock tree.
+
+=====================  ==================================  ===================
+check                  figure                              result
+=====================  ==================================  ===================
+utilization            59.9% with scan twins, 54.4%        pass
+                       plain
+SLVT share             104 of 673,744 cells, 0.02%         pass
+clock gating           105,769 of 114,517 flops, 92.4%     pass, narrowly
+idle power             27.8 of 327.3 mW, 8.5%              pass (estimate)
+partial-load power     105.4 of 327.3 mW, 32.2%            pass (estimate)
+idle tiles' lanes      0 bits toggling in tiles 4 to 11    pass
+abort latency          5 cycles, 183 aborts in 12 runs     pass
+four-state run         0 unknown of 510 checked edges      pass
+=====================  ==================================  ===================
+
+The clock-gating figure rests on the per-tile gates. Inside the tile 7,859 of
+8,587 flops sit behind unit gates (91.5%), and in the top only 2,725 of
+11,473 (23.8%), because 8,678 flops run on ``clk`` directly. The routed tile
+will add no flops, but more ungated flops in the top would take the share
+under 92%.
+
+The power figures rest on placement parasitics, on the typical corner and on
+RTL activity, so they are estimates until the routed netlists and their
+SPEF are used. The ``workload`` window includes the loads, in which the tiles
+are idle, so its average is lower than that of evaluation alone.
