@@ -151,8 +151,9 @@ target                       case                                          expec
 Results
 -------
 
-Figures on the placed databases and synthesized netlists of commit 08ac131,
-at placement and before scan replacement and clock tree.
+Figures on the RTL of commit 08ac131, from the synthesized netlists and
+placed databases that the flow built from it, before scan replacement and
+clock tree. The bench runs are those of the same commit.
 
 =====================  ==================================  ===================
 check                  figure                              result
