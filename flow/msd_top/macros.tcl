@@ -54,16 +54,7 @@ set sram_master [[$block findInst [lindex $references 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# Each pin channel takes the 532 data, address and control pins of two
-# macros on M4, and their wires leave it on M3, M5 and M7. At 20 um the
-# first global route overflowed most in the channels' lower half, with the
-# trunk's launch registers placed there too.
-set pin_channel 30.0
-set pair_gap 14.0
-set control_width 200.0
-set pair_width [expr {2 * $sram_width + $pin_channel}]
-set band_width [expr {6 * $pair_width + 2 * $sram_width + $control_width + 6 * $pair_gap}]
-set x [expr {($core_x0 + $core_x1 - $band_width) / 2.0}]
+source [file join [file dirname [info script]] band.tcl]
 set y [on_grid [expr {$core_y1 - $sram_height}] 2.16]
 
 # The west macro of a pair is mirrored, so that both pin edges face the channel

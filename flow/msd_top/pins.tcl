@@ -25,14 +25,11 @@ set up "$corner-[expr {$height - $corner}]"
 # control area between the source banks, and the loaders' ports beside the
 # SRAM band, reference west and source east, so that each port register can
 # sit next to its pin
-proc macro_box {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-}
-set band_x0 [lindex [macro_box u_ref_bank_0.u_ram] 0]
-set band_x1 [lindex [macro_box u_ref_bank_11.u_ram] 1]
-set control_x0 [lindex [macro_box u_src_bank_0.u_ram] 1]
-set control_x1 [lindex [macro_box u_src_bank_1.u_ram] 0]
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+source [file join [file dirname [info script]] band.tcl]
 set_io_pin_constraint -pin_names [pins_matching {cand_* dec_*}] -region top:[expr {$control_x0 + 10.0}]-[expr {$control_x1 - 10.0}]
 set_io_pin_constraint -pin_names [pins_matching {ref_*}] -region top:[expr {$band_x0 - 160.0}]-[expr {$band_x0 - 15.0}]
 set_io_pin_constraint -pin_names [pins_matching {src_*}] -region top:[expr {$band_x1 + 15.0}]-[expr {$band_x1 + 160.0}]
