@@ -442,6 +442,7 @@ module msd_top (
   msd_vec_derive u_vec_derive (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cu_end         (cu_end),
     .cu_width_code  (cu_width_code),
     .cu_height_code (cu_height_code),

@@ -1,15 +1,16 @@
 // Subblock vectors and patch descriptors for one candidate at a time.
-// A short setup pipeline turns a candidate's control point vectors into a
-// base vector and per-step increments for each list (affine model of the VVC
-// standard, with its fallback to the CU-centre vector), and a walker visits
-// the 4x4 subblocks in raster order, adding the increments instead of
-// multiplying. Subblock-temporal vectors are read from the intake's vector
-// queue, one 8x8 entry for four subblocks. Every subblock then gets its
-// rounded and clipped vector, patch origin, bank split and range check, one
-// descriptor per cycle, and the whole output pipeline holds on a stall.
+// The setup works through the lists of an affine candidate one after the
+// other, three cycles a list, and leaves a base vector and per-step
+// increments (or the CU-centre vector on fallback) in a parameter register
+// while the walker is still busy with the previous candidate. The walker
+// visits the 4x4 subblocks in raster order and sends one item per list into
+// a three-stage output pipeline, which rounds, clips and places the patch
+// and assembles the descriptor. A bi-predicted subblock therefore takes two
+// cycles, which is still twice as fast as the tiles can use it.
 module msd_vec_derive (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         cu_end,
 
   input  logic [1:0]   cu_width_code,
@@ -54,252 +55,216 @@ module msd_vec_derive (
   output logic         out_of_range
 );
 
-  localparam int AW = 32;
+  // Vectors carry seven fraction bits below 1/16 sample. Outside fallback
+  // every gradient is below 2^14, so a subblock vector fits 26 bits and a
+  // step (four gradients) 17 bits.
+  localparam int VW = 26;
+  localparam int SW = 17;
 
   logic stall;
   logic walker_take;
-  logic setup_advance;
 
   assign stall = out_valid & ~out_ready;
 
-  // Setup pipeline
-  logic [6:1] setup_valid;
-  logic [3:0] setup_index [6:1];
-  logic       setup_temporal [6:1];
-  logic [1:0] setup_pred [6:1];
-  logic       setup_six [6:1];
-  logic [107:0] setup_cpmv [1:0];
+  // Setup control
+  logic       param_valid;
+  logic [3:0] param_index;
+  logic       param_temporal;
+  logic [1:0] param_pred;
+  logic       grad_valid;
+  logic       size_valid;
+  logic       setup_list;
+  logic       setup_start;
+  logic       setup_next_list;
+  logic       setup_done;
+  logic       cand_bi;
 
-  assign setup_advance = ~setup_valid[6] | walker_take;
-  assign cand_ready = setup_advance & ~cu_end;
+  assign cand_bi = cand_pred == 2'b11;
+  assign setup_start = cand_valid & ~param_valid & ~grad_valid & ~size_valid & ~cu_end;
+  assign setup_next_list = size_valid & (param_pred == 2'b11) & ~setup_list;
+  assign setup_done = size_valid & ~setup_next_list;
+  assign cand_ready = ~cu_end & ((setup_start & (cand_temporal | ~cand_bi)) | setup_next_list);
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin
-      setup_valid <= '0;
-    end else if (setup_advance) begin
-      setup_valid <= {setup_valid[5:1], cand_valid};
+      param_valid <= 1'b0;
+      grad_valid <= 1'b0;
+      size_valid <= 1'b0;
+    end else begin
+      grad_valid <= (setup_start & ~cand_temporal) | setup_next_list;
+      size_valid <= grad_valid;
+      if (walker_take) begin
+        param_valid <= 1'b0;
+      end else if ((setup_start & cand_temporal) | setup_done) begin
+        param_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup_advance) begin
-      setup_index[1] <= cand_index;
-      setup_temporal[1] <= cand_temporal;
-      setup_pred[1] <= cand_pred;
-      setup_six[1] <= cand_six;
-      setup_cpmv[0] <= cand_cpmv_l0;
-      setup_cpmv[1] <= cand_cpmv_l1;
-      for (int s = 2; s <= 6; s++) begin
-        setup_index[s] <= setup_index[s-1];
-        setup_temporal[s] <= setup_temporal[s-1];
-        setup_pred[s] <= setup_pred[s-1];
-        setup_six[s] <= setup_six[s-1];
-      end
+    if (setup_start) begin
+      param_index <= cand_index;
+      param_temporal <= cand_temporal;
+      param_pred <= cand_pred;
+      setup_list <= cand_pred == 2'b10;
+    end else if (setup_next_list) begin
+      setup_list <= 1'b1;
     end
   end
 
-  logic [2:0] width_shift;
-  logic [2:0] height_shift;
-  logic [2:0] half_width_shift;
-  logic [2:0] half_height_shift;
+  // Gradients of one list
+  logic [107:0]       cpmv;
+  logic               grad_list;
+  logic signed [17:0] cp0h;
+  logic signed [17:0] cp0v;
+  logic signed [18:0] diff1h;
+  logic signed [18:0] diff1v;
+  logic signed [18:0] diff2h;
+  logic signed [18:0] diff2v;
+  logic [2:0]         width_shift;
+  logic [2:0]         height_shift;
+  logic signed [22:0] grad_hx;
+  logic signed [22:0] grad_vx;
+  logic signed [22:0] grad_hy;
+  logic signed [22:0] grad_vy;
+  logic signed [17:0] grad_cp0h;
+  logic signed [17:0] grad_cp0v;
 
+  assign grad_list = setup_next_list | (cand_pred == 2'b10);
+  assign cpmv = grad_list ? cand_cpmv_l1 : cand_cpmv_l0;
+  assign cp0h = cpmv[17:0];
+  assign cp0v = cpmv[35:18];
+  assign diff1h = 19'(signed'(cpmv[53:36])) - 19'(cp0h);
+  assign diff1v = 19'(signed'(cpmv[71:54])) - 19'(cp0v);
+  assign diff2h = 19'(signed'(cpmv[89:72])) - 19'(cp0h);
+  assign diff2v = 19'(signed'(cpmv[107:90])) - 19'(cp0v);
   assign width_shift = 3'd4 - {1'b0, cu_width_code};
   assign height_shift = 3'd4 - {1'b0, cu_height_code};
+
+  always_ff @(posedge clk) begin
+    if ((setup_start & ~cand_temporal) | setup_next_list) begin
+      grad_hx <= 23'(diff1h) <<< width_shift;
+      grad_vx <= 23'(diff1v) <<< width_shift;
+      if (cand_six) begin
+        grad_hy <= 23'(diff2h) <<< height_shift;
+        grad_vy <= 23'(diff2v) <<< height_shift;
+      end else begin
+        grad_hy <= -(23'(diff1v) <<< width_shift);
+        grad_vy <= 23'(diff1h) <<< width_shift;
+      end
+      grad_cp0h <= cp0h;
+      grad_cp0v <= cp0v;
+    end
+  end
+
+  // Reference block sizes
+  // A size only matters up to 16 samples beyond the minimum, so each
+  // saturates at 31 and the fallback outcome is unchanged.
+  function automatic logic [4:0] saturate(input logic [23:9] samples);
+    if (samples[23:14] != '0) begin
+      return 5'd31;
+    end
+    return samples[13:9];
+  endfunction
+
+  function automatic logic [22:0] magnitude(input logic signed [23:0] value);
+    return value[23] ? 23'(-value) : value[22:0];
+  endfunction
+
+  logic signed [23:0] spread_a;
+  logic signed [23:0] spread_d;
+  logic [22:0]        abs_a;
+  logic [22:0]        abs_b;
+  logic [22:0]        abs_c;
+  logic [22:0]        abs_d;
+  logic [4:0]         size_0;
+  logic [4:0]         size_1;
+  logic [4:0]         size_2;
+  logic [4:0]         size_3;
+  logic signed [VW-1:0] normal_h;
+  logic signed [VW-1:0] normal_v;
+  logic signed [29:0] centre_h;
+  logic signed [29:0] centre_v;
+  logic [2:0]         half_width_shift;
+  logic [2:0]         half_height_shift;
+
+  assign spread_a = 24'(grad_hx) + 24'sd2048;
+  assign spread_d = 24'(grad_vy) + 24'sd2048;
+  assign abs_a = magnitude(spread_a);
+  assign abs_b = magnitude(24'(grad_hy));
+  assign abs_c = magnitude(24'(grad_vx));
+  assign abs_d = magnitude(spread_d);
   assign half_width_shift = 3'd2 + {1'b0, cu_width_code};
   assign half_height_shift = 3'd2 + {1'b0, cu_height_code};
 
-  logic signed [AW-1:0] param_base_h [1:0];
-  logic signed [AW-1:0] param_base_v [1:0];
-  logic signed [AW-1:0] param_step_xh [1:0];
-  logic signed [AW-1:0] param_step_xv [1:0];
-  logic signed [AW-1:0] param_step_yh [1:0];
-  logic signed [AW-1:0] param_step_yv [1:0];
-
-  for (genvar l = 0; l < 2; l++) begin : g_list
-    logic signed [17:0] cp0h;
-    logic signed [17:0] cp0v;
-    logic signed [17:0] cp1h;
-    logic signed [17:0] cp1v;
-    logic signed [17:0] cp2h;
-    logic signed [17:0] cp2v;
-    logic signed [18:0] diff1h;
-    logic signed [18:0] diff1v;
-    logic signed [18:0] diff2h;
-    logic signed [18:0] diff2v;
-
-    assign cp0h = setup_cpmv[l][17:0];
-    assign cp0v = setup_cpmv[l][35:18];
-    assign cp1h = setup_cpmv[l][53:36];
-    assign cp1v = setup_cpmv[l][71:54];
-    assign cp2h = setup_cpmv[l][89:72];
-    assign cp2v = setup_cpmv[l][107:90];
-    assign diff1h = 19'(cp1h) - 19'(cp0h);
-    assign diff1v = 19'(cp1v) - 19'(cp0v);
-    assign diff2h = 19'(cp2h) - 19'(cp0h);
-    assign diff2v = 19'(cp2v) - 19'(cp0v);
-
-    // Stage 2: gradients
-    logic signed [24:0] hor_x2;
-    logic signed [24:0] ver_x2;
-    logic signed [24:0] hor_y2;
-    logic signed [24:0] ver_y2;
-    logic signed [17:0] cp0h2;
-    logic signed [17:0] cp0v2;
-
-    always_ff @(posedge clk) begin
-      if (setup_advance) begin
-        hor_x2 <= 25'(diff1h) <<< width_shift;
-        ver_x2 <= 25'(diff1v) <<< width_shift;
-        if (setup_six[1]) begin
-          hor_y2 <= 25'(diff2h) <<< height_shift;
-          ver_y2 <= 25'(diff2v) <<< height_shift;
-        end else begin
-          hor_y2 <= -(25'(diff1v) <<< width_shift);
-          ver_y2 <= 25'(diff1h) <<< width_shift;
-        end
-        cp0h2 <= cp0h;
-        cp0v2 <= cp0v;
+  always_ff @(posedge clk) begin
+    if (grad_valid) begin
+      if (param_pred == 2'b11) begin
+        size_0 <= saturate(15'((24'(abs_a) + 24'(abs_b)) >> 9));
+        size_1 <= saturate(15'((24'(abs_c) + 24'(abs_d)) >> 9));
+      end else begin
+        size_0 <= saturate({1'b0, abs_a[22:9]});
+        size_1 <= saturate({1'b0, abs_c[22:9]});
       end
+      size_2 <= saturate({1'b0, abs_b[22:9]});
+      size_3 <= saturate({1'b0, abs_d[22:9]});
     end
+  end
 
-    // Stage 3: spread magnitudes and first half of the base vectors
-    logic signed [25:0] spread_a;
-    logic signed [25:0] spread_e;
-    logic [25:0] abs_a3;
-    logic [25:0] abs_b3;
-    logic [25:0] abs_d3;
-    logic [25:0] abs_e3;
-    logic signed [AW-1:0] normal_h3;
-    logic signed [AW-1:0] normal_v3;
-    logic signed [AW-1:0] centre_h3;
-    logic signed [AW-1:0] centre_v3;
-    logic signed [24:0] hor_x3;
-    logic signed [24:0] ver_x3;
-    logic signed [24:0] hor_y3;
-    logic signed [24:0] ver_y3;
+  assign normal_h = (VW'(grad_cp0h) <<< 7) + (VW'(grad_hx) <<< 1) + (VW'(grad_hy) <<< 1);
+  assign normal_v = (VW'(grad_cp0v) <<< 7) + (VW'(grad_vx) <<< 1) + (VW'(grad_vy) <<< 1);
+  assign centre_h = (30'(grad_cp0h) <<< 7) + (30'(grad_hx) <<< half_width_shift) + (30'(grad_hy) <<< half_height_shift);
+  assign centre_v = (30'(grad_cp0v) <<< 7) + (30'(grad_vx) <<< half_width_shift) + (30'(grad_vy) <<< half_height_shift);
 
-    assign spread_a = 26'(hor_x2) + 26'sd2048;
-    assign spread_e = 26'(ver_y2) + 26'sd2048;
-
-    always_ff @(posedge clk) begin
-      if (setup_advance) begin
-        abs_a3 <= spread_a[25] ? 26'(-spread_a) : 26'(spread_a);
-        abs_b3 <= hor_y2[24] ? 26'(-26'(hor_y2)) : 26'(hor_y2);
-        abs_d3 <= ver_x2[24] ? 26'(-26'(ver_x2)) : 26'(ver_x2);
-        abs_e3 <= spread_e[25] ? 26'(-spread_e) : 26'(spread_e);
-        normal_h3 <= (AW'(cp0h2) <<< 7) + (AW'(hor_x2) <<< 1);
-        normal_v3 <= (AW'(cp0v2) <<< 7) + (AW'(ver_x2) <<< 1);
-        centre_h3 <= (AW'(cp0h2) <<< 7) + (AW'(hor_x2) <<< half_width_shift);
-        centre_v3 <= (AW'(cp0v2) <<< 7) + (AW'(ver_x2) <<< half_width_shift);
-        hor_x3 <= hor_x2;
-        ver_x3 <= ver_x2;
-        hor_y3 <= hor_y2;
-        ver_y3 <= ver_y2;
-      end
+  // Fallback, normal base and centre vector, parameter write
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic signed [17:0] round_clip(input logic signed [29:0] value);
+    logic [29:0]        sum;
+    logic signed [22:0] rounded;
+    sum = value + 30'd63 + 30'(value[29]);
+    rounded = sum[29:7];
+    if (rounded > 23'sd131071) begin
+      return 18'sd131071;
     end
-
-    // Stage 4: reference block sizes in whole samples, and base vectors
-    // verilator lint_off UNUSEDSIGNAL
-    logic [26:0] sum_w;
-    logic [26:0] sum_h;
-    // verilator lint_on UNUSEDSIGNAL
-    logic [4:0] block_w4;
-    logic [4:0] block_h4;
-    logic [4:0] block_wh;
-    logic [4:0] block_hh;
-    logic [4:0] block_wv;
-    logic [4:0] block_hv;
-    logic signed [AW-1:0] normal_h4;
-    logic signed [AW-1:0] normal_v4;
-    logic signed [AW-1:0] centre_h4;
-    logic signed [AW-1:0] centre_v4;
-    logic signed [24:0] hor_x4;
-    logic signed [24:0] ver_x4;
-    logic signed [24:0] hor_y4;
-    logic signed [24:0] ver_y4;
-
-    // Bits [8:0] of the sums fall below one sample and are not needed.
-    assign sum_w = 27'(abs_a3) + 27'(abs_b3);
-    assign sum_h = 27'(abs_d3) + 27'(abs_e3);
-
-    // The bounding box only matters up to 16 samples beyond the minimum,
-    // so each term saturates at 31.
-    function automatic logic [4:0] saturate(input logic [17:0] samples);
-      if (samples[17:5] != '0) begin
-        return 5'd31;
-      end
-      return samples[4:0];
-    endfunction
-
-    always_ff @(posedge clk) begin
-      if (setup_advance) begin
-        block_w4 <= saturate(sum_w[26:9]);
-        block_h4 <= saturate(sum_h[26:9]);
-        block_wh <= saturate({1'b0, abs_a3[25:9]});
-        block_hh <= saturate({1'b0, abs_d3[25:9]});
-        block_wv <= saturate({1'b0, abs_b3[25:9]});
-        block_hv <= saturate({1'b0, abs_e3[25:9]});
-        normal_h4 <= normal_h3 + (AW'(hor_y3) <<< 1);
-        normal_v4 <= normal_v3 + (AW'(ver_y3) <<< 1);
-        centre_h4 <= centre_h3 + (AW'(hor_y3) <<< half_height_shift);
-        centre_v4 <= centre_v3 + (AW'(ver_y3) <<< half_height_shift);
-        hor_x4 <= hor_x3;
-        ver_x4 <= ver_x3;
-        hor_y4 <= hor_y3;
-        ver_y4 <= ver_y3;
-      end
+    if (rounded < -23'sd131072) begin
+      return -18'sd131072;
     end
+    return rounded[17:0];
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
-    // Stage 5: block area products
-    logic [11:0] area_4;
-    logic [11:0] area_h;
-    logic [11:0] area_v;
-    logic signed [AW-1:0] normal_h5;
-    logic signed [AW-1:0] normal_v5;
-    logic signed [AW-1:0] centre_h5;
-    logic signed [AW-1:0] centre_v5;
-    logic signed [24:0] hor_x5;
-    logic signed [24:0] ver_x5;
-    logic signed [24:0] hor_y5;
-    logic signed [24:0] ver_y5;
+  logic [10:0] area_0;
+  logic [10:0] area_1;
+  logic        fallback;
 
-    always_ff @(posedge clk) begin
-      if (setup_advance) begin
-        area_4 <= (12'(block_w4) + 12'd9) * (12'(block_h4) + 12'd9);
-        area_h <= (12'(block_wh) + 12'd9) * (12'(block_hh) + 12'd9);
-        area_v <= (12'(block_wv) + 12'd9) * (12'(block_hv) + 12'd9);
-        normal_h5 <= normal_h4;
-        normal_v5 <= normal_v4;
-        centre_h5 <= centre_h4;
-        centre_v5 <= centre_v4;
-        hor_x5 <= hor_x4;
-        ver_x5 <= ver_x4;
-        hor_y5 <= hor_y4;
-        ver_y5 <= ver_y4;
-      end
-    end
+  assign area_0 = (11'(size_0) + 11'd9) * (11'(size_1) + 11'd9);
+  assign area_1 = (11'(size_2) + 11'd9) * (11'(size_3) + 11'd9);
+  assign fallback = (param_pred == 2'b11) ? (area_0 > 11'd225) : ((area_0 > 11'd165) | (area_1 > 11'd165));
 
-    // Stage 6: fallback decision and walker parameters
-    logic fallback;
+  logic signed [VW-1:0] param_base_h [1:0];
+  logic signed [VW-1:0] param_base_v [1:0];
+  logic signed [SW-1:0] param_step_xh [1:0];
+  logic signed [SW-1:0] param_step_xv [1:0];
+  logic signed [SW-1:0] param_step_yh [1:0];
+  logic signed [SW-1:0] param_step_yv [1:0];
 
-    assign fallback = (setup_pred[5] == 2'b11) ? (area_4 > 12'd225) : ((area_h > 12'd165) | (area_v > 12'd165));
-
-    always_ff @(posedge clk) begin
-      if (setup_advance) begin
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (size_valid & (setup_list == 1'(l))) begin
         if (fallback) begin
-          param_base_h[l] <= centre_h5;
-          param_base_v[l] <= centre_v5;
+          param_base_h[l] <= VW'(round_clip(centre_h)) <<< 7;
+          param_base_v[l] <= VW'(round_clip(centre_v)) <<< 7;
           param_step_xh[l] <= '0;
           param_step_xv[l] <= '0;
           param_step_yh[l] <= '0;
           param_step_yv[l] <= '0;
         end else begin
-          param_base_h[l] <= normal_h5;
-          param_base_v[l] <= normal_v5;
-          param_step_xh[l] <= AW'(hor_x5) <<< 2;
-          param_step_xv[l] <= AW'(ver_x5) <<< 2;
-          param_step_yh[l] <= AW'(hor_y5) <<< 2;
-          param_step_yv[l] <= AW'(ver_y5) <<< 2;
+          param_base_h[l] <= normal_h;
+          param_base_v[l] <= normal_v;
+          param_step_xh[l] <= SW'(grad_hx) <<< 2;
+          param_step_xv[l] <= SW'(grad_vx) <<< 2;
+          param_step_yh[l] <= SW'(grad_hy) <<< 2;
+          param_step_yv[l] <= SW'(grad_vy) <<< 2;
         end
       end
     end
@@ -311,44 +276,54 @@ module msd_vec_derive (
   logic [3:0] walk_index;
   logic       walk_temporal;
   logic [1:0] walk_pred;
-  logic       walk_six;
+  logic       walk_phase;
   logic [3:0] walk_x;
   logic [3:0] walk_y;
   logic [6:0] walk_vectors_left;
-  logic signed [AW-1:0] acc_h [1:0];
-  logic signed [AW-1:0] acc_v [1:0];
-  logic signed [AW-1:0] row_h [1:0];
-  logic signed [AW-1:0] row_v [1:0];
-  logic signed [AW-1:0] step_xh [1:0];
-  logic signed [AW-1:0] step_xv [1:0];
-  logic signed [AW-1:0] step_yh [1:0];
-  logic signed [AW-1:0] step_yv [1:0];
+  logic signed [VW-1:0] acc_h [1:0];
+  logic signed [VW-1:0] acc_v [1:0];
+  logic signed [VW-1:0] row_h [1:0];
+  logic signed [VW-1:0] row_v [1:0];
+  logic signed [SW-1:0] step_xh [1:0];
+  logic signed [SW-1:0] step_xv [1:0];
+  logic signed [SW-1:0] step_yh [1:0];
+  logic signed [SW-1:0] step_yv [1:0];
 
   logic [3:0] last_x;
   logic [3:0] last_y;
+  logic       walk_bi;
   logic       row_end;
   logic       walk_last;
   logic       vector_ready;
   logic       emit;
+  logic       advance;
+  logic       item_list;
+  logic       item_first;
+  logic       item_complete;
   logic       drop_hit;
   logic       drop_done;
   logic       finish;
 
   assign last_x = (4'd2 << cu_width_code) - 4'd1;
   assign last_y = (4'd2 << cu_height_code) - 4'd1;
+  assign walk_bi = walk_pred == 2'b11;
   assign row_end = walk_x == last_x;
   assign walk_last = row_end & (walk_y == last_y);
+  assign item_list = walk_bi ? walk_phase : walk_pred[1];
+  assign item_first = ~walk_phase;
+  assign item_complete = ~walk_bi | walk_phase;
 
   assign tv_offset = walk_y[0] ? 3'd0 : walk_x[3:1];
   assign vector_ready = ~walk_temporal | (tv_count > {2'b00, tv_offset});
   assign drop_hit = drop_valid & walk_active & (drop_index == walk_index);
 
   assign emit = walk_active & ~walk_dropping & ~drop_hit & vector_ready & ~stall;
+  assign advance = emit & item_complete;
   assign drop_done = walk_dropping & (walk_vectors_left == 7'd0);
-  assign finish = (emit & walk_last) | (drop_hit & ~walk_temporal) | drop_done;
-  assign walker_take = setup_valid[6] & ~stall & (~walk_active | finish) & ~cu_end;
+  assign finish = (advance & walk_last) | (drop_hit & ~walk_temporal) | drop_done;
+  assign walker_take = param_valid & ~stall & (~walk_active | finish) & ~cu_end;
 
-  assign tv_pop = walk_temporal & walk_active & ~stall & ~cu_end & (walk_dropping ? ((walk_vectors_left != 7'd0) & (tv_count != 5'd0)) : (emit & walk_y[0] & walk_x[0]));
+  assign tv_pop = walk_temporal & walk_active & ~stall & ~cu_end & (walk_dropping ? ((walk_vectors_left != 7'd0) & (tv_count != 5'd0)) : (advance & walk_y[0] & walk_x[0]));
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin
@@ -365,13 +340,24 @@ module msd_vec_derive (
     end
   end
 
+  // One adder per component: along the row from the last subblock, or down
+  // from the start of the row.
+  logic signed [VW-1:0] next_h [1:0];
+  logic signed [VW-1:0] next_v [1:0];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      next_h[l] = (row_end ? row_h[l] : acc_h[l]) + VW'(row_end ? step_yh[l] : step_xh[l]);
+      next_v[l] = (row_end ? row_v[l] : acc_v[l]) + VW'(row_end ? step_yv[l] : step_xv[l]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (walker_take) begin
-      walk_index <= setup_index[6];
-      walk_temporal <= setup_temporal[6];
-      walk_pred <= setup_pred[6];
-      // every affine subblock takes the six-tap filter, four- or six-parameter
-      walk_six <= ~setup_temporal[6];
+      walk_index <= param_index;
+      walk_temporal <= param_temporal;
+      walk_pred <= param_pred;
+      walk_phase <= 1'b0;
       walk_x <= '0;
       walk_y <= '0;
       walk_vectors_left <= 7'd1 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
@@ -389,210 +375,194 @@ module msd_vec_derive (
       if (tv_pop) begin
         walk_vectors_left <= walk_vectors_left - 7'd1;
       end
-      if (emit) begin
+      if (emit & walk_bi) begin
+        walk_phase <= ~walk_phase;
+      end
+      if (advance) begin
+        walk_x <= row_end ? 4'd0 : walk_x + 4'd1;
         if (row_end) begin
-          walk_x <= '0;
           walk_y <= walk_y + 4'd1;
-          for (int l = 0; l < 2; l++) begin
-            row_h[l] <= row_h[l] + step_yh[l];
-            row_v[l] <= row_v[l] + step_yv[l];
-            acc_h[l] <= row_h[l] + step_yh[l];
-            acc_v[l] <= row_v[l] + step_yv[l];
-          end
-        end else begin
-          walk_x <= walk_x + 4'd1;
-          for (int l = 0; l < 2; l++) begin
-            acc_h[l] <= acc_h[l] + step_xh[l];
-            acc_v[l] <= acc_v[l] + step_xv[l];
+        end
+        for (int l = 0; l < 2; l++) begin
+          acc_h[l] <= next_h[l];
+          acc_v[l] <= next_v[l];
+          if (row_end) begin
+            row_h[l] <= next_h[l];
+            row_v[l] <= next_v[l];
           end
         end
       end
     end
   end
 
-  // Output pipeline: R (vectors), C (rounded), M (clipped), X (origin),
-  // T (range and bank compare), O (descriptor)
-  logic [5:0] pipe_valid;
+  // Output pipeline, one list a cycle: V (rounded and clipped vector),
+  // P (patch origin, window and bank compares), O (descriptor)
+  logic gclk;
 
-  always_ff @(posedge clk) begin
-    if (rst | cu_end) begin
-      pipe_valid <= '0;
-    end else if (~stall) begin
-      pipe_valid <= {pipe_valid[4:0], emit};
-    end
-  end
+  msd_cgate u_gate (
+    .clk     (clk),
+    .en      (~stall | rst | cu_end),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
 
-  assign out_valid = pipe_valid[5];
+  logic [1:0] pipe_valid;
+  logic       o_valid;
 
-  logic [3:0] meta_index [5:0];
-  logic [7:0] meta_subblock [5:0];
-  logic       meta_last [5:0];
-  logic [1:0] meta_pred [5:0];
-  logic       meta_six [5:0];
-  logic       meta_temporal [1:0];
-  logic [3:0] meta_x [1:0];
-  logic [3:0] meta_y [1:0];
+  // Stage V
+  logic signed [VW-1:0] item_h;
+  logic signed [VW-1:0] item_v;
+  logic signed [17:0]   item_tv_h;
+  logic signed [17:0]   item_tv_v;
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      meta_index[0] <= walk_index;
-      meta_subblock[0] <= 8'({4'd0, walk_y} << (3'd1 + {1'b0, cu_width_code})) | {4'd0, walk_x};
-      meta_last[0] <= walk_last;
-      meta_pred[0] <= walk_pred;
-      meta_six[0] <= walk_six;
-      meta_temporal[0] <= walk_temporal;
-      meta_x[0] <= walk_x;
-      meta_y[0] <= walk_y;
-      for (int s = 1; s < 6; s++) begin
-        meta_index[s] <= meta_index[s-1];
-        meta_subblock[s] <= meta_subblock[s-1];
-        meta_last[s] <= meta_last[s-1];
-        meta_pred[s] <= meta_pred[s-1];
-        meta_six[s] <= meta_six[s-1];
-      end
-      meta_temporal[1] <= meta_temporal[0];
-      meta_x[1] <= meta_x[0];
-      meta_y[1] <= meta_y[0];
-    end
-  end
-
-  // Stage R
-  logic signed [AW-1:0] r_acc [3:0];
-  logic [71:0] r_vector;
-
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      r_acc[0] <= acc_h[0];
-      r_acc[1] <= acc_v[0];
-      r_acc[2] <= acc_h[1];
-      r_acc[3] <= acc_v[1];
-      r_vector <= tv_vector;
-    end
-  end
-
-  // Stage C: rounding (x + 64 - (x >= 0)) >> 7
-  logic signed [AW-8:0] c_round [3:0];
-  logic [71:0] c_vector;
-  logic signed [AW-1:0] rounded [3:0];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      rounded[k] = r_acc[k] + AW'(63) + AW'(r_acc[k][AW-1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      for (int k = 0; k < 4; k++) begin
-        c_round[k] <= rounded[k][AW-1:7];
-      end
-      c_vector <= r_vector;
-    end
-  end
-
-  // Stage M: clip to 18 bits, subblock-temporal bypass
-  logic signed [17:0] m_mv [3:0];
-  logic signed [9:0]  m_base_x;
-  logic signed [9:0]  m_base_y;
-
-  function automatic logic signed [17:0] clip18(input logic signed [AW-8:0] value);
-    if (value > (AW-7)'(131071)) begin
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic signed [17:0] round_clip_walk(input logic signed [VW-1:0] value);
+    logic [VW-1:0]        sum;
+    logic signed [VW-8:0] rounded;
+    sum = value + VW'(63) + VW'(value[VW-1]);
+    rounded = sum[VW-1:7];
+    if (rounded > 19'sd131071) begin
       return 18'sd131071;
     end
-    if (value < -(AW-7)'(131072)) begin
+    if (rounded < -19'sd131072) begin
       return -18'sd131072;
     end
-    return value[17:0];
+    return rounded[17:0];
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      for (int k = 0; k < 4; k++) begin
-        m_mv[k] <= meta_temporal[1] ? c_vector[18*k +: 18] : clip18(c_round[k]);
-      end
-      m_base_x <= 10'({2'b00, cu_left}) + 10'({meta_x[1], 2'b00}) - (meta_six[1] ? 10'sd2 : 10'sd3);
-      m_base_y <= 10'({3'b000, cu_top}) + 10'({meta_y[1], 2'b00}) - (meta_six[1] ? 10'sd2 : 10'sd3);
+  assign item_h = acc_h[item_list];
+  assign item_v = acc_v[item_list];
+  assign item_tv_h = item_list ? tv_vector[53:36] : tv_vector[17:0];
+  assign item_tv_v = item_list ? tv_vector[71:54] : tv_vector[35:18];
+
+  logic signed [17:0] v_mv_h;
+  logic signed [17:0] v_mv_v;
+  logic [3:0]         v_index;
+  logic [7:0]         v_subblock;
+  logic               v_last;
+  logic [1:0]         v_pred;
+  logic               v_six;
+  logic               v_list;
+  logic               v_first;
+  logic               v_complete;
+  logic [3:0]         v_x;
+  logic [3:0]         v_y;
+
+  always_ff @(posedge gclk) begin
+    v_mv_h <= walk_temporal ? item_tv_h : round_clip_walk(item_h);
+    v_mv_v <= walk_temporal ? item_tv_v : round_clip_walk(item_v);
+    v_index <= walk_index;
+    v_subblock <= 8'({4'd0, walk_y} << (3'd1 + {1'b0, cu_width_code})) | {4'd0, walk_x};
+    v_last <= walk_last;
+    v_pred <= walk_pred;
+    // every affine subblock takes the six-tap filter, four- or six-parameter
+    v_six <= ~walk_temporal;
+    v_list <= item_list;
+    v_first <= item_first;
+    v_complete <= item_complete;
+    v_x <= walk_x;
+    v_y <= walk_y;
+  end
+
+  // Stage P
+  logic signed [14:0] column;
+  logic signed [14:0] row;
+
+  assign column = 15'({2'b00, cu_left}) + 15'({v_x, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_h >>> 4);
+  assign row = 15'({3'b000, cu_top}) + 15'({v_y, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_v >>> 4);
+
+  logic         p_outside;
+  logic [11:1]  p_above;
+  logic [7:0]   p_column;
+  logic [6:0]   p_row;
+  logic [3:0]   p_fx;
+  logic [3:0]   p_fy;
+  logic [3:0]   p_index;
+  logic [7:0]   p_subblock;
+  logic         p_last;
+  logic [1:0]   p_pred;
+  logic         p_six;
+  logic         p_list;
+  logic         p_first;
+  logic         p_complete;
+
+  always_ff @(posedge gclk) begin
+    p_outside <= (column < 15'sd0) | (column > (v_six ? 15'sd135 : 15'sd133)) | (row < 15'sd0) | (row > (v_six ? 15'sd119 : 15'sd117));
+    for (int k = 1; k < 12; k++) begin
+      p_above[k] <= column[7:0] >= 8'(12 * k);
+    end
+    p_column <= column[7:0];
+    p_row <= row[6:0];
+    p_fx <= v_mv_h[3:0];
+    p_fy <= v_mv_v[3:0];
+    p_index <= v_index;
+    p_subblock <= v_subblock;
+    p_last <= v_last;
+    p_pred <= v_pred;
+    p_six <= v_six;
+    p_list <= v_list;
+    p_first <= v_first;
+    p_complete <= v_complete;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst | cu_end) begin
+      pipe_valid <= '0;
+      o_valid <= 1'b0;
+    end else begin
+      pipe_valid <= {pipe_valid[0], emit};
+      o_valid <= pipe_valid[1] & p_complete;
     end
   end
 
-  // Stage X: integer patch origin and phase
-  logic signed [14:0] x_col [1:0];
-  logic signed [14:0] x_row [1:0];
-  logic [3:0] x_fx [1:0];
-  logic [3:0] x_fy [1:0];
+  assign out_valid = o_valid;
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      for (int l = 0; l < 2; l++) begin
-        x_col[l] <= 15'(m_base_x) + 15'(m_mv[2*l] >>> 4);
-        x_row[l] <= 15'(m_base_y) + 15'(m_mv[2*l+1] >>> 4);
-        x_fx[l] <= m_mv[2*l][3:0];
-        x_fy[l] <= m_mv[2*l+1][3:0];
+  // Stage O
+  logic [3:0] bank;
+
+  always_comb begin
+    bank = 4'd0;
+    for (int k = 1; k < 12; k++) begin
+      if (p_above[k]) begin
+        bank = 4'(k);
       end
     end
   end
 
-  // Stage T: window check and bank thresholds
-  logic [1:0]  t_outside;
-  logic [11:1] t_above [1:0];
-  logic [7:0]  t_col [1:0];
-  logic [6:0]  t_row [1:0];
-  logic [3:0]  t_fx [1:0];
-  logic [3:0]  t_fy [1:0];
-
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      for (int l = 0; l < 2; l++) begin
-        t_outside[l] <= (x_col[l] < 15'sd0) | (x_col[l] > (meta_six[3] ? 15'sd135 : 15'sd133)) | (x_row[l] < 15'sd0) | (x_row[l] > (meta_six[3] ? 15'sd119 : 15'sd117));
-        for (int k = 1; k < 12; k++) begin
-          t_above[l][k] <= x_col[l][7:0] >= 8'(12 * k);
-        end
-        t_col[l] <= x_col[l][7:0];
-        t_row[l] <= x_row[l][6:0];
-        t_fx[l] <= x_fx[l];
-        t_fy[l] <= x_fy[l];
-      end
-    end
-  end
-
-  // Stage O: bank and offset
-  logic [3:0] bank [1:0];
   logic [3:0] o_bank [1:0];
   logic [3:0] o_off [1:0];
   logic [6:0] o_row [1:0];
   logic [3:0] o_fx [1:0];
   logic [3:0] o_fy [1:0];
   logic       o_outside;
+  logic [3:0] o_index;
+  logic [7:0] o_subblock;
+  logic       o_last;
+  logic [1:0] o_pred;
+  logic       o_six;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      bank[l] = 4'd0;
-      for (int k = 1; k < 12; k++) begin
-        if (t_above[l][k]) begin
-          bank[l] = 4'(k);
-        end
-      end
+  always_ff @(posedge gclk) begin
+    if (pipe_valid[1]) begin
+      o_bank[p_list] <= bank;
+      o_off[p_list] <= 4'(p_column - 8'(bank * 4'd12));
+      o_row[p_list] <= p_row;
+      o_fx[p_list] <= p_fx;
+      o_fy[p_list] <= p_fy;
+      o_outside <= (o_outside & ~p_first) | p_outside;
     end
+    o_index <= p_index;
+    o_subblock <= p_subblock;
+    o_last <= p_last;
+    o_pred <= p_pred;
+    o_six <= p_six;
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      for (int l = 0; l < 2; l++) begin
-        o_bank[l] <= bank[l];
-        o_off[l] <= 4'(t_col[l] - 8'(bank[l] * 4'd12));
-        o_row[l] <= t_row[l];
-        o_fx[l] <= t_fx[l];
-        o_fy[l] <= t_fy[l];
-      end
-      o_outside <= (meta_pred[4][0] & t_outside[0]) | (meta_pred[4][1] & t_outside[1]);
-    end
-  end
-
-  assign out_index = meta_index[5];
-  assign out_subblock = meta_subblock[5];
-  assign out_last = meta_last[5];
-  assign out_pred = meta_pred[5];
-  assign out_six_tap = meta_six[5];
+  assign out_index = o_index;
+  assign out_subblock = o_subblock;
+  assign out_last = o_last;
+  assign out_pred = o_pred;
+  assign out_six_tap = o_six;
   assign out_l0_bank = o_bank[0];
   assign out_l0_off = o_off[0];
   assign out_l0_row = o_row[0];
