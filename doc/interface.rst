@@ -270,8 +270,10 @@ Where requests meet
 * A THRESHOLD write during a CU affects only CUs whose evaluation starts after
   the write has completed.
 * A counter read returns its value at one ``clk`` edge between the request
-  and the acknowledge. A write that clears a counter in the same edge as an
-  increment leaves it at 0.
+  and the acknowledge. A counter takes in an event up to three ``clk``
+  cycles after it happens, because the events are registered on their way
+  from the units to the register block. A write that clears a counter in the
+  same edge as an increment leaves it at 0.
 * A load beat offered while the load ports are closed waits. A reference
   header offered while a source load is in progress waits until the source
   load ends, and then until the decision.

@@ -17,7 +17,6 @@ module msd_cost (
   input  logic               cu_valid,
   input  logic [1:0]         cu_width_code,
   input  logic [1:0]         cu_height_code,
-  input  logic [5:0]         cu_qp,
   input  logic [3:0]         cu_count,
   input  logic [7:0]         cu_id,
   input  logic               source_done,
@@ -26,8 +25,7 @@ module msd_cost (
   output logic               cu_end,
   output logic               cu_busy,
 
-  // threshold table read
-  output logic [5:0]         threshold_qp,
+  // threshold table entry of the CU's QP
   input  logic [11:0]        threshold_entry,
 
   // dispatch
@@ -75,8 +73,11 @@ module msd_cost (
   logic [7:0]              cu_id_q;
   logic [8:0]              nsub_q;
   logic [3:0]              size_shift_q;
-  logic [5:0]              qp_q;
+  logic                    threshold_wait_q;
   logic                    threshold_load_q;
+  logic [11:0]             entry_q;
+  logic                    skip_enable_q;
+  logic                    abort_enable_q;
   logic [20:0]             threshold_q;
   logic [4:0]              retire_ptr_q;
   logic [15:0]             resolved_q;
@@ -147,11 +148,13 @@ module msd_cost (
   always_ff @(posedge clk) begin
     if (rst) begin
       cu_start_q <= 1'b0;
+      threshold_wait_q <= 1'b0;
       threshold_load_q <= 1'b0;
       source_ready_q <= 1'b0;
     end else begin
       cu_start_q <= cu_start_next;
-      threshold_load_q <= cu_start_q;
+      threshold_wait_q <= cu_start_q;
+      threshold_load_q <= threshold_wait_q;
       if (source_done) begin
         source_ready_q <= 1'b1;
       end else if (cu_start_next) begin
@@ -166,19 +169,23 @@ module msd_cost (
       cu_id_q <= cu_id;
       nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
       size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
-      qp_q <= cu_qp;
     end
   end
 
-  // Threshold sampled at CU start. The table entry is registered in the
-  // register block, so it reflects qp_q one cycle after qp_q is loaded.
+  // The register block sits at the west end, so its outputs are registered
+  // here first. The table entry of the CU's QP, read at the start, arrives
+  // two cycles later.
+  always_ff @(posedge clk) begin
+    entry_q <= threshold_entry;
+    skip_enable_q <= skip_enable;
+    abort_enable_q <= abort_enable;
+  end
+
   always_ff @(posedge clk) begin
     if (threshold_load_q) begin
-      threshold_q <= {9'd0, threshold_entry} << size_shift_q;
+      threshold_q <= {9'd0, entry_q} << size_shift_q;
     end
   end
-
-  assign threshold_qp = qp_q;
 
   // tile SAD capture, work outstanding only
   always_ff @(posedge clk) begin
@@ -280,7 +287,7 @@ module msd_cost (
     // bit 24 is set exactly when cost + sum > best
     assign over = {3'd0, cost_q[g]} + {7'd0, sum_s_q[g]} + {7'd0, sum_c_q[g]} + {3'b011, ~best_cost_q};
     assign exceed[g] = over[COST_WIDTH+2] & best_valid_q;
-    assign cost_abort[g] = exceed[g] & abort_enable & active_q[g] & ~stop_q[g] & cu_active_q;
+    assign cost_abort[g] = exceed[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
     assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
     assign start_hit[g] = start_valid & (start_tag == 2'(g));
     assign range_hit[g] = range_valid & (range_tag == 2'(g)) & active_q[g] & ~stop_q[g] & ~cost_abort[g];
@@ -295,7 +302,7 @@ module msd_cost (
   assign retire = cu_active_q & (retire_ptr_q != cand_total_q) & ~retire_resolved & retire_here
                   & ~cost_abort[retire_tag];
   assign retire_lower = ~best_valid_q | (retire_cost < best_cost_q);
-  assign retire_skip = retire & skip_enable & (retire_cost < COST_WIDTH'(threshold_q));
+  assign retire_skip = retire & skip_enable_q & (retire_cost < COST_WIDTH'(threshold_q));
   assign retire_onehot = {3'd0, retire} << retire_tag;
   assign flush = retire_skip;
   assign decide = cu_active_q & (retire_ptr_q == cand_total_q);

@@ -8,6 +8,7 @@
 module msd_regs (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // crossing from the register port
   input  logic               cross_req,
@@ -93,6 +94,39 @@ module msd_regs (
   assign threshold_select = (addr_q[15:8] == 8'h01);
   assign counter_area = (addr_q[15:8] == 8'h02) & (addr_q[7:5] == 3'd0);
 
+  // Status, counter events and the CU's QP come from units near the middle
+  // of the tile row, so each is registered here first. A counter therefore
+  // counts an event one cycle after the unit reports it.
+  logic               cu_busy_q;
+  logic               load_open_q;
+  logic               queue_not_empty_q;
+  logic [5:0]         qp_q;
+  logic [5:0][3:0]    step_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_q <= '0;
+    end else begin
+      step_q <= counter_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cu_busy_q <= status_cu_busy;
+    load_open_q <= status_load_open;
+    queue_not_empty_q <= status_queue_not_empty;
+    qp_q <= threshold_qp;
+  end
+
+  // One table read serves the register port during an access and the CU's
+  // QP otherwise. Accesses are many cycles apart, so the entry held over an
+  // access cycle never misses a write.
+  logic [5:0]  table_index;
+  logic [11:0] table_value;
+
+  assign table_index = access_q ? addr_q[7:2] : qp_q;
+  assign table_value = threshold_q[table_index];
+
   // read multiplexer
   always_comb begin
     read_value = 32'd0;
@@ -103,10 +137,10 @@ module msd_regs (
       read_value = {23'd0, ctrl_q[2], 6'd0, ctrl_q[1:0]};
     end
     if (addr_q[15:2] == 14'h0002) begin
-      read_value = {29'd0, status_queue_not_empty, status_load_open, status_cu_busy};
+      read_value = {29'd0, queue_not_empty_q, load_open_q, cu_busy_q};
     end
     if (threshold_select) begin
-      read_value = {20'd0, threshold_q[addr_q[7:2]]};
+      read_value = {20'd0, table_value};
     end
     for (int k = 0; k < 6; k++) begin
       if (counter_area & (addr_q[4:2] == 3'(k))) begin
@@ -130,21 +164,33 @@ module msd_regs (
     end
   end
 
-  // threshold table, reset value 4 * (q + 4)
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 64; q++) begin
+  // threshold table, reset value 4 * (q + 4), a clock gate per entry
+  for (genvar q = 0; q < 64; q++) begin : g_threshold
+    logic        gclk;
+    logic [11:0] entry_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (rst | (write & threshold_select & (addr_q[7:2] == 6'(q)))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (rst) begin
-        threshold_q[q] <= 12'(4 * (q + 4));
-      end else if (write & threshold_select & (addr_q[7:2] == 6'(q))) begin
-        threshold_q[q] <= wdata_q[11:0];
+        entry_q <= 12'(4 * (q + 4));
+      end else begin
+        entry_q <= wdata_q[11:0];
       end
     end
+
+    assign threshold_q[q] = entry_q;
   end
 
-  // The table sits at the west end and the cost unit near the middle of the
-  // row, so the entry is registered here and the wire gets a cycle each way.
   always_ff @(posedge clk) begin
-    threshold_entry_q <= threshold_q[threshold_qp];
+    if (~access_q) begin
+      threshold_entry_q <= table_value;
+    end
   end
 
   assign threshold_entry = threshold_entry_q;
@@ -164,7 +210,7 @@ module msd_regs (
       end else if (write & counter_area & (addr_q[4:2] == 3'(k))) begin
         counter_q[k] <= 32'd0;
       end else begin
-        counter_q[k] <= counter_q[k] + {28'd0, counter_step[k]};
+        counter_q[k] <= counter_q[k] + {28'd0, step_q[k]};
       end
     end
   end

@@ -1,12 +1,15 @@
-// Reset synchronisers of both domains and the tiles' reset copies.
+// Reset synchronisers of both domains and the reset copies of the units and tiles.
 //
 // Each pin is synchronised for assertion and release, and the internal reset
-// follows the synchroniser output one edge later. The handshake output flops
+// follows the synchroniser output one edge later. Every unit and every tile
+// has its own copy of that last stage, so that each copy can be placed next to
+// the logic it resets. The handshake output flops
 // must close at the second edge after a pin falls, so every port has a first
 // stage of its own whose output goes to the port flop's input, and the port
 // flop acts as the second stage. A first stage feeds exactly one port flop.
 module msd_reset #(
-  parameter int TILES = 12
+  parameter int TILES = 12,
+  parameter int UNITS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,10 +20,12 @@ module msd_reset #(
   output logic             cand_close,
   output logic             dec_close,
   output logic             rst,
+  output logic [UNITS-1:0] unit_rst,
   output logic             ack_close,
   output logic             reg_open,
   output logic             reg_core_open,
   output logic             reg_rst,
+  output logic [TILES-1:0] tile_rst,
   output logic [TILES-1:0] tile_rst_n
 );
 
@@ -28,7 +33,9 @@ module msd_reset #(
   logic             reg_open_sync;
   logic             core_in_reg_sync;
   logic             rst_q;
+  logic [UNITS-1:0] unit_rst_q;
   logic             reg_rst_q;
+  logic [TILES-1:0] tile_rst_q;
   logic [TILES-1:0] tile_rst_n_q;
 
   msd_sync #(.WIDTH(1)) u_core_sync (
@@ -95,11 +102,24 @@ module msd_reset #(
     rst_q <= ~core_open_sync;
   end
 
-  // one copy per tile, placed next to it
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst_q[u] <= ~core_open_sync;
+    end
+  end
+
+  // The tile's pin copy lags its reset copy by one edge, as the tile's
+  // reset is an ordinary synchronous input.
   for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      tile_rst_n_q[t] <= ~rst_q;
+      tile_rst_q[t] <= ~core_open_sync;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_rst_n_q[t] <= ~tile_rst_q[t];
     end
   end
 
@@ -113,6 +133,8 @@ module msd_reset #(
   assign dec_close = dec_stage_q;
   assign ack_close = ack_reg_stage_q | ack_core_stage_q;
   assign rst = rst_q;
+  assign unit_rst = unit_rst_q;
+  assign tile_rst = tile_rst_q;
   assign reg_open = reg_open_sync;
   assign reg_core_open = core_in_reg_sync;
   assign reg_rst = reg_rst_q;

@@ -44,6 +44,20 @@ module msd_top (
   localparam int BANKS = 12;
 
   // Resets
+  // Each unit has its own copy of the core reset, placed next to it
+  localparam int RST_INTAKE     = 0;
+  localparam int RST_VECTOR     = 1;
+  localparam int RST_DISPATCH   = 2;
+  localparam int RST_COST       = 3;
+  localparam int RST_DECISION   = 4;
+  localparam int RST_REGS       = 5;
+  localparam int RST_REF_LOADER = 6;
+  localparam int RST_SRC_LOADER = 7;
+  localparam int RST_SRC_READ   = 8;
+  localparam int RST_FETCH      = 9;
+  localparam int RST_BROADCAST  = 10;
+  localparam int RESET_UNITS    = 11;
+
   logic             ref_close;
   logic             src_close;
   logic             cand_close;
@@ -53,9 +67,11 @@ module msd_top (
   logic             reg_open;
   logic             reg_core_open;
   logic             reg_rst;
+  logic [RESET_UNITS-1:0] unit_rst;
+  logic [TILES-1:0] tile_rst;
   logic [TILES-1:0] tile_rst_n;
 
-  msd_reset #(.TILES(TILES)) u_reset (
+  msd_reset #(.TILES(TILES), .UNITS(RESET_UNITS)) u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
@@ -65,10 +81,12 @@ module msd_top (
     .cand_close    (cand_close),
     .dec_close     (dec_close),
     .rst           (rst),
+    .unit_rst      (unit_rst),
     .ack_close     (ack_close),
     .reg_open      (reg_open),
     .reg_core_open (reg_core_open),
     .reg_rst       (reg_rst),
+    .tile_rst      (tile_rst),
     .tile_rst_n    (tile_rst_n)
   );
 
@@ -106,7 +124,7 @@ module msd_top (
   logic        cu_busy;
   logic        load_open;
   logic        queue_not_empty;
-  logic [5:0]  threshold_qp;
+  logic [5:0]  cu_qp;
   logic [11:0] threshold_entry;
   logic        decision_written;
   logic        written_skip;
@@ -117,7 +135,8 @@ module msd_top (
 
   msd_regs u_regs (
     .clk                    (clk),
-    .rst                    (rst),
+    .rst                    (unit_rst[RST_REGS]),
+    .scan_en                (scan_en),
     .cross_req              (cross_req),
     .cross_we               (cross_we),
     .cross_addr             (cross_addr),
@@ -130,7 +149,7 @@ module msd_top (
     .status_cu_busy         (cu_busy),
     .status_load_open       (load_open),
     .status_queue_not_empty (queue_not_empty),
-    .threshold_qp           (threshold_qp),
+    .threshold_qp           (cu_qp),
     .threshold_entry        (threshold_entry),
     .decision_written       (decision_written),
     .written_skip           (written_skip),
@@ -156,7 +175,7 @@ module msd_top (
 
   msd_ref_loader u_ref_loader (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[RST_REF_LOADER]),
     .scan_en           (scan_en),
     .port_close        (ref_close),
     .load_open_next    (load_open_next),
@@ -180,7 +199,7 @@ module msd_top (
 
   msd_src_loader u_src_loader (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (unit_rst[RST_SRC_LOADER]),
     .scan_en          (scan_en),
     .port_close       (src_close),
     .decision_written (decision_written),
@@ -213,7 +232,7 @@ module msd_top (
 
   msd_src_read u_src_read (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (unit_rst[RST_SRC_READ]),
     .read_valid  (block_read_valid),
     .read_block  (block_read_index),
     .block_valid (block_valid),
@@ -274,7 +293,7 @@ module msd_top (
 
   msd_ref_fetch u_ref_fetch (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[RST_FETCH]),
     .scan_en           (scan_en),
     .fetch_valid       (fetch_valid),
     .fetch_list        (fetch_list),
@@ -360,7 +379,6 @@ module msd_top (
   logic         cu_valid;
   logic [1:0]   cu_width_code;
   logic [1:0]   cu_height_code;
-  logic [5:0]   cu_qp;
   logic [3:0]   cu_count;
   logic [7:0]   cu_left;
   logic [6:0]   cu_top;
@@ -387,7 +405,7 @@ module msd_top (
 
   msd_intake u_intake (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (unit_rst[RST_INTAKE]),
     .port_close     (cand_close),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
@@ -441,7 +459,7 @@ module msd_top (
 
   msd_vec_derive u_vec_derive (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (unit_rst[RST_VECTOR]),
     .scan_en        (scan_en),
     .cu_end         (cu_end),
     .cu_width_code  (cu_width_code),
@@ -525,7 +543,7 @@ module msd_top (
 
   msd_dispatch u_dispatch (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[RST_DISPATCH]),
     .cu_end          (cu_end),
     .cu_width_code   (cu_width_code),
     .cu_height_code  (cu_height_code),
@@ -586,13 +604,12 @@ module msd_top (
 
   msd_cost u_cost (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[RST_COST]),
     .skip_enable     (skip_enable),
     .abort_enable    (abort_enable),
     .cu_valid        (cu_valid),
     .cu_width_code   (cu_width_code),
     .cu_height_code  (cu_height_code),
-    .cu_qp           (cu_qp),
     .cu_count        (cu_count),
     .cu_id           (cu_id),
     .source_done     (source_done),
@@ -600,7 +617,6 @@ module msd_top (
     .cu_start        (cu_start),
     .cu_end          (cu_end),
     .cu_busy         (cu_busy),
-    .threshold_qp    (threshold_qp),
     .threshold_entry (threshold_entry),
     .start_valid     (start_valid),
     .start_tag       (start_tag),
@@ -628,7 +644,7 @@ module msd_top (
 
   msd_dec_out u_dec_out (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (unit_rst[RST_DECISION]),
     .port_close       (dec_close),
     .in_valid         (decision_valid),
     .in_ready         (decision_ready),
@@ -653,7 +669,7 @@ module msd_top (
   logic       tile_abort_flush_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[RST_BROADCAST]) begin
       tile_start_valid_q <= 1'b0;
       tile_abort_valid_q <= 1'b0;
       tile_abort_flush_q <= 1'b0;
@@ -690,7 +706,7 @@ module msd_top (
     // The tile's reset copy lags the core reset, so its low level also holds
     // the gate open until the tile has taken the reset.
     always_ff @(posedge clk) begin
-      gate_enable_q <= tile_work[t] | tile_busy[t] | rst | ~tile_rst_n[t] | broadcast_recent | gate_override;
+      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | gate_override;
     end
 
     msd_cgate u_gate (
