@@ -6,11 +6,15 @@
 // that vector derivation reads by offset and pops one 8x8 entry at a time.
 // After cu_end the rest of the CU is parsed and thrown away at one beat per
 // cycle, so the next CU header is found by counting, never by searching.
+// A queued vector keeps only its phase and its whole-sample part saturated to
+// 9 bits, because a patch further out than 255 samples is outside the window
+// either way.
 module msd_intake #(
   parameter int VECTOR_DEPTH = 10
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         port_close,
 
   input  logic         cand_valid,
@@ -40,7 +44,7 @@ module msd_intake #(
 
   output logic [4:0]   tv_count,
   input  logic [2:0]   tv_offset,
-  output logic [71:0]  tv_vector,
+  output logic [51:0]  tv_vector,
   input  logic         tv_pop
 );
 
@@ -84,10 +88,25 @@ module msd_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_write) begin
-      beat[beat_read ^ beat_count[0]] <= cand_data;
+  // While cand_ready is high the write slot is free, so it takes cand_data
+  // whether or not a beat is offered. This keeps cand_valid off the 256 data
+  // flops and their clock gates.
+  for (genvar k = 0; k < 2; k++) begin : g_beat
+    logic         gclk;
+    logic [127:0] beat_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (cand_ready & ((beat_read ^ beat_count[0]) == 1'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      beat_q <= cand_data;
     end
+
+    assign beat[k] = beat_q;
   end
 
   // Parser
@@ -232,21 +251,54 @@ module msd_intake #(
       end else begin
         next_pred <= head[110:109];
         next_six <= head[108];
-        if (head[110:109] == 2'b10) begin
-          next_cpmv_l1 <= head[107:0];
-        end else begin
-          next_cpmv_l0 <= head[107:0];
-        end
       end
-    end else if ((state == PARSE_SECOND) & take) begin
-      next_cpmv_l1 <= head[107:0];
     end
+  end
+
+  // control point registers
+  logic affine_first;
+  logic cpmv_gclk [1:0];
+
+  assign affine_first = (state == PARSE_CAND) & take & (beat_type != 3'd3);
+
+  msd_cgate u_cpmv_l0_gate (
+    .clk     (clk),
+    .en      (affine_first & (head[110:109] != 2'b10)),
+    .test_en (scan_en),
+    .gclk    (cpmv_gclk[0])
+  );
+
+  msd_cgate u_cpmv_l1_gate (
+    .clk     (clk),
+    .en      ((affine_first & (head[110:109] == 2'b10)) | ((state == PARSE_SECOND) & take)),
+    .test_en (scan_en),
+    .gclk    (cpmv_gclk[1])
+  );
+
+  always_ff @(posedge cpmv_gclk[0]) begin
+    next_cpmv_l0 <= head[107:0];
+  end
+
+  always_ff @(posedge cpmv_gclk[1]) begin
+    next_cpmv_l1 <= head[107:0];
   end
 
   assign next_valid = held & held_complete & cu_running;
 
   // Subblock-temporal vector queue
-  logic [71:0] vector_entry [VECTOR_DEPTH];
+  function automatic logic [12:0] compress(input logic signed [17:0] vector);
+    logic signed [13:0] whole;
+    whole = vector[17:4];
+    if (whole > 14'sd255) begin
+      return {9'd255, vector[3:0]};
+    end
+    if (whole < -14'sd256) begin
+      return {-9'sd256, vector[3:0]};
+    end
+    return {whole[8:0], vector[3:0]};
+  endfunction
+
+  logic [51:0] vector_entry [VECTOR_DEPTH];
   logic [3:0]  vector_write_pointer;
   logic [3:0]  vector_read_pointer;
   logic [4:0]  vector_read_sum;
@@ -273,10 +325,22 @@ module msd_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_write) begin
-      vector_entry[vector_write_pointer] <= head[71:0];
+  for (genvar k = 0; k < VECTOR_DEPTH; k++) begin : g_vector
+    logic        gclk;
+    logic [51:0] entry_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (vector_write & (vector_write_pointer == 4'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= {compress(head[71:54]), compress(head[53:36]), compress(head[35:18]), compress(head[17:0])};
     end
+
+    assign vector_entry[k] = entry_q;
   end
 
 endmodule

@@ -393,7 +393,7 @@ module msd_top (
   logic [107:0] cand_next_cpmv_l1;
   logic [4:0]   vector_count;
   logic [2:0]   vector_offset;
-  logic [71:0]  vector_entry;
+  logic [51:0]  vector_entry;
   logic         vector_pop;
 
   // Intake's CU running flag and the cost unit's stopped tags are used
@@ -406,6 +406,7 @@ module msd_top (
   msd_intake u_intake (
     .clk            (clk),
     .rst            (unit_rst[RST_INTAKE]),
+    .scan_en        (scan_en),
     .port_close     (cand_close),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),

@@ -29,7 +29,7 @@ module msd_vec_derive (
 
   input  logic [4:0]   tv_count,
   output logic [2:0]   tv_offset,
-  input  logic [71:0]  tv_vector,
+  input  logic [51:0]  tv_vector,
   output logic         tv_pop,
 
   input  logic         drop_valid,
@@ -433,8 +433,9 @@ module msd_vec_derive (
 
   assign item_h = acc_h[item_list];
   assign item_v = acc_v[item_list];
-  assign item_tv_h = item_list ? tv_vector[53:36] : tv_vector[17:0];
-  assign item_tv_v = item_list ? tv_vector[71:54] : tv_vector[35:18];
+  // queued vectors carry a 9-bit whole-sample part and the phase
+  assign item_tv_h = 18'(signed'(item_list ? tv_vector[38:26] : tv_vector[12:0]));
+  assign item_tv_v = 18'(signed'(item_list ? tv_vector[51:39] : tv_vector[25:13]));
 
   logic signed [17:0] v_mv_h;
   logic signed [17:0] v_mv_v;
