@@ -9,6 +9,7 @@
 module msd_dispatch (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                cu_end,
   input  logic [1:0]          cu_width_code,
   input  logic [1:0]          cu_height_code,
@@ -123,10 +124,22 @@ module msd_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_write) begin
-      entry[entry_read ^ entry_count[0]] <= {in_index, in_subblock, in_last, in_pred, in_six_tap, in_l0, in_l1, in_out_of_range};
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic          gclk;
+    logic [DW-1:0] entry_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (in_write & ((entry_read ^ entry_count[0]) == 1'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= {in_index, in_subblock, in_last, in_pred, in_six_tap, in_l0, in_l1, in_out_of_range};
     end
+
+    assign entry[k] = entry_q;
   end
 
   // Candidate state and selection
@@ -244,74 +257,102 @@ module msd_dispatch (
     end
   end
 
-  // Holding queue and command register
-  logic [CW-1:0]  h_word [1:0];
-  logic [3:0]     h_tile [1:0];
-  logic [159:0]   h_src [1:0];
-  logic           h_read;
-  logic [1:0]     h_dead;
+  // Command slots
+  // A source block is written once, into the next of three slots, in the
+  // cycle after its read, and the oldest slot drives the command bus.
+  // Entries leave in order, so the slots form a ring: the command register
+  // (c) is the slot at slot_read while c_valid is high and the holding queue
+  // (h) the h_count slots after it. An entry hit by an abort stays in place,
+  // marked dead, and leaves through c as an empty slot.
+  logic [CW-1:0]  slot_word [2:0];
+  logic [3:0]     slot_tile [2:0];
+  logic [159:0]   slot_src [2:0];
+  logic [2:0]     slot_dead;
+  logic [1:0]     slot_read;
+  logic [1:0]     slot_write;
+  logic [1:0]     h_head;
   logic [3:0]     c_tile;
   logic [CW-1:0]  c_word;
   logic [1:0]     c_tag;
   logic           c_taken;
   logic           c_free;
+  logic           c_gone;
   logic           c_load_h;
   logic           c_load_f;
   logic           f_land;
   logic           h_push;
-  logic [CW-1:0]  load_word;
-  logic [3:0]     load_tile;
   logic [1:0]     load_tag;
+  logic [3:0]     load_tile;
   logic           load_live;
 
+  function automatic logic [1:0] ring_next(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  assign c_word = slot_word[slot_read];
+  assign c_tile = slot_tile[slot_read];
+  assign cmd_src = slot_src[slot_read];
   assign c_tag = c_word[CW-1 -: 2];
   assign c_taken = |(cmd_valid & cmd_ready);
   assign c_free = ~c_valid | c_taken;
+  assign c_gone = c_valid & (c_free | kill[c_tag]);
+  assign h_head = c_valid ? ring_next(slot_read) : slot_read;
   assign f_land = f_valid & ~kill[f_tag];
   assign c_load_h = c_free & (h_count != 2'd0);
   assign c_load_f = c_free & (h_count == 2'd0) & f_land;
   assign h_push = f_land & ~c_load_f;
 
-  assign load_word = c_load_h ? h_word[h_read] : f_word;
-  assign load_tile = c_load_h ? h_tile[h_read] : f_tile;
-  assign load_tag = load_word[CW-1 -: 2];
-  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & h_dead[h_read]);
-
-  // An entry hit by an abort stays in place, marked dead, and leaves
-  // through the command register as an empty slot.
-  // A push goes behind the entries held before the edge, also when the head
-  // leaves in the same cycle.
-  logic h_slot;
-
-  assign h_slot = h_read ^ h_count[0];
+  assign load_tag = c_load_h ? slot_word[h_head][CW-1 -: 2] : f_tag;
+  assign load_tile = c_load_h ? slot_tile[h_head] : f_tile;
+  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & slot_dead[h_head]);
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin
       h_count <= '0;
-      h_read <= 1'b0;
+      slot_read <= '0;
+      slot_write <= '0;
     end else begin
       h_count <= h_count + {1'b0, h_push} - {1'b0, c_load_h};
-      if (c_load_h) begin
-        h_read <= ~h_read;
+      if (c_gone & c_load_h & ~load_live) begin
+        slot_read <= ring_next(ring_next(slot_read));
+      end else if (c_gone | (c_load_h & ~load_live)) begin
+        slot_read <= ring_next(slot_read);
+      end
+      if (f_land) begin
+        slot_write <= ring_next(slot_write);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (h_push & (h_slot == 1'(k))) begin
-        h_dead[k] <= 1'b0;
-      end else if (kill[h_word[k][CW-1 -: 2]]) begin
-        h_dead[k] <= 1'b1;
-      end
-    end
-  end
+  for (genvar k = 0; k < 3; k++) begin : g_slot
+    logic          gclk;
+    logic [CW-1:0] word_q;
+    logic [3:0]    tile_q;
+    logic [159:0]  src_q;
 
-  always_ff @(posedge clk) begin
-    if (h_push) begin
-      h_word[h_slot] <= f_word;
-      h_tile[h_slot] <= f_tile;
-      h_src[h_slot] <= block_data;
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (f_valid & (slot_write == 2'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word_q <= f_word;
+      tile_q <= f_tile;
+      src_q <= block_data;
+    end
+
+    assign slot_word[k] = word_q;
+    assign slot_tile[k] = tile_q;
+    assign slot_src[k] = src_q;
+
+    always_ff @(posedge clk) begin
+      if (f_valid & (slot_write == 2'(k))) begin
+        slot_dead[k] <= 1'b0;
+      end else if (kill[slot_word[k][CW-1 -: 2]]) begin
+        slot_dead[k] <= 1'b1;
+      end
     end
   end
 
@@ -329,14 +370,6 @@ module msd_dispatch (
       end else begin
         cmd_valid <= 12'(1) << c_tile;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c_load_h | c_load_f) begin
-      c_word <= load_word;
-      c_tile <= load_tile;
-      cmd_src <= c_load_h ? h_src[h_read] : block_data;
     end
   end
 

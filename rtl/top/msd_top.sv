@@ -545,6 +545,7 @@ module msd_top (
   msd_dispatch u_dispatch (
     .clk             (clk),
     .rst             (unit_rst[RST_DISPATCH]),
+    .scan_en         (scan_en),
     .cu_end          (cu_end),
     .cu_width_code   (cu_width_code),
     .cu_height_code  (cu_height_code),
