@@ -280,12 +280,34 @@ module msd_cost (
 
   // accumulate and compare
   for (genvar g = 0; g < 4; g++) begin : g_accumulate
+    logic [COST_WIDTH+2:0] cost_wide;
+    logic [COST_WIDTH+2:0] sum_s_wide;
+    logic [COST_WIDTH+2:0] sum_c_wide;
+    logic [COST_WIDTH+2:0] best_term;
+    logic [COST_WIDTH+2:0] row1_s;
+    logic [COST_WIDTH+2:0] row1_c;
+    logic [COST_WIDTH+2:0] row2_s;
+    logic [COST_WIDTH+2:0] row2_c;
     logic [COST_WIDTH+2:0] over;
 
-    assign cost_next[g] = cost_q[g] + COST_WIDTH'(sum_s_q[g]) + COST_WIDTH'(sum_c_q[g]);
+    // cost + sum in one carry-save row, shared by the new cost and the compare
+    assign cost_wide = {3'd0, cost_q[g]};
+    assign sum_s_wide = {7'd0, sum_s_q[g]};
+    assign sum_c_wide = {7'd0, sum_c_q[g]};
+    assign best_term = {3'b011, ~best_cost_q};
+    assign row1_s = cost_wide ^ sum_s_wide ^ sum_c_wide;
+    assign row1_c = {(cost_wide[COST_WIDTH+1:0] & sum_s_wide[COST_WIDTH+1:0])
+                     | (cost_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0])
+                     | (sum_s_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0]), 1'b0};
+    assign row2_s = row1_s ^ row1_c ^ best_term;
+    assign row2_c = {(row1_s[COST_WIDTH+1:0] & row1_c[COST_WIDTH+1:0])
+                     | (row1_s[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0])
+                     | (row1_c[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0]), 1'b0};
+
+    assign cost_next[g] = COST_WIDTH'(row1_s + row1_c);
 
     // bit 24 is set exactly when cost + sum > best
-    assign over = {3'd0, cost_q[g]} + {7'd0, sum_s_q[g]} + {7'd0, sum_c_q[g]} + {3'b011, ~best_cost_q};
+    assign over = row2_s + row2_c;
     assign exceed[g] = over[COST_WIDTH+2] & best_valid_q;
     assign cost_abort[g] = exceed[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
     assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
