@@ -6,6 +6,7 @@
 module msd_dec_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         port_close,
   input  logic         in_valid,
   output logic         in_ready,
@@ -62,16 +63,30 @@ module msd_dec_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (write_slot[k]) begin
-        word_q[k] <= in_word;
-      end else if (pop) begin
-        if (k < 3) begin
-          word_q[k] <= word_q[k+1];
-        end
-      end
+  // An entry is clocked only when it takes a decision or moves down
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    logic        gclk;
+    logic [35:0] shift_in;
+    logic [35:0] entry_q;
+
+    if (k < 3) begin : g_shift
+      assign shift_in = word_q[k+1];
+    end else begin : g_last
+      assign shift_in = word_q[k];
     end
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (write_slot[k] | pop),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= write_slot[k] ? in_word : shift_in;
+    end
+
+    assign word_q[k] = entry_q;
   end
 
   assign decision_written = written_q;

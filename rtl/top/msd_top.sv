@@ -647,6 +647,7 @@ module msd_top (
   msd_dec_out u_dec_out (
     .clk              (clk),
     .rst              (unit_rst[RST_DECISION]),
+    .scan_en          (scan_en),
     .port_close       (dec_close),
     .in_valid         (decision_valid),
     .in_ready         (decision_ready),
