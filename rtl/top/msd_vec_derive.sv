@@ -1,6 +1,6 @@
 // Subblock vectors and patch descriptors for one candidate at a time.
 // The setup works through the lists of an affine candidate one after the
-// other, three cycles a list, and leaves a base vector and per-step
+// other, four cycles a list, and leaves a base vector and per-step
 // increments (or the CU-centre vector on fallback) in a parameter register
 // while the walker is still busy with the previous candidate. The walker
 // visits the 4x4 subblocks in raster order and sends one item per list into
@@ -73,6 +73,7 @@ module msd_vec_derive (
   logic [1:0] param_pred;
   logic       grad_valid;
   logic       size_valid;
+  logic       fallback_valid;
   logic       setup_list;
   logic       setup_start;
   logic       setup_next_list;
@@ -80,9 +81,9 @@ module msd_vec_derive (
   logic       cand_bi;
 
   assign cand_bi = cand_pred == 2'b11;
-  assign setup_start = cand_valid & ~param_valid & ~grad_valid & ~size_valid & ~cu_end;
-  assign setup_next_list = size_valid & (param_pred == 2'b11) & ~setup_list;
-  assign setup_done = size_valid & ~setup_next_list;
+  assign setup_start = cand_valid & ~param_valid & ~grad_valid & ~size_valid & ~fallback_valid & ~cu_end;
+  assign setup_next_list = fallback_valid & (param_pred == 2'b11) & ~setup_list;
+  assign setup_done = fallback_valid & ~setup_next_list;
   assign cand_ready = ~cu_end & ((setup_start & (cand_temporal | ~cand_bi)) | setup_next_list);
 
   always_ff @(posedge clk) begin
@@ -90,9 +91,11 @@ module msd_vec_derive (
       param_valid <= 1'b0;
       grad_valid <= 1'b0;
       size_valid <= 1'b0;
+      fallback_valid <= 1'b0;
     end else begin
       grad_valid <= (setup_start & ~cand_temporal) | setup_next_list;
       size_valid <= grad_valid;
+      fallback_valid <= size_valid;
       if (walker_take) begin
         param_valid <= 1'b0;
       end else if ((setup_start & cand_temporal) | setup_done) begin
@@ -211,12 +214,35 @@ module msd_vec_derive (
     end
   end
 
-  assign normal_h = (VW'(grad_cp0h) <<< 7) + (VW'(grad_hx) <<< 1) + (VW'(grad_hy) <<< 1);
-  assign normal_v = (VW'(grad_cp0v) <<< 7) + (VW'(grad_vx) <<< 1) + (VW'(grad_vy) <<< 1);
-  assign centre_h = (30'(grad_cp0h) <<< 7) + (30'(grad_hx) <<< half_width_shift) + (30'(grad_hy) <<< half_height_shift);
-  assign centre_v = (30'(grad_cp0v) <<< 7) + (30'(grad_vx) <<< half_width_shift) + (30'(grad_vy) <<< half_height_shift);
+  // Fallback decision
+  logic [10:0] area_0;
+  logic [10:0] area_1;
+  logic        fallback;
+  logic        fallback_q;
 
-  // Fallback, normal base and centre vector, parameter write
+  assign area_0 = (11'(size_0) + 11'd9) * (11'(size_1) + 11'd9);
+  assign area_1 = (11'(size_2) + 11'd9) * (11'(size_3) + 11'd9);
+  assign fallback = (param_pred == 2'b11) ? (area_0 > 11'd225) : ((area_0 > 11'd165) | (area_1 > 11'd165));
+
+  always_ff @(posedge clk) begin
+    if (size_valid) begin
+      fallback_q <= fallback;
+    end
+  end
+
+  // Base vector and parameter write
+  // The first subblock's centre (2, 2) and the CU centre differ only in the
+  // shifts, so one adder serves both.
+  logic [2:0] base_x_shift;
+  logic [2:0] base_y_shift;
+
+  assign base_x_shift = fallback_q ? half_width_shift : 3'd1;
+  assign base_y_shift = fallback_q ? half_height_shift : 3'd1;
+  assign centre_h = (30'(grad_cp0h) <<< 7) + (30'(grad_hx) <<< base_x_shift) + (30'(grad_hy) <<< base_y_shift);
+  assign centre_v = (30'(grad_cp0v) <<< 7) + (30'(grad_vx) <<< base_x_shift) + (30'(grad_vy) <<< base_y_shift);
+  assign normal_h = centre_h[VW-1:0];
+  assign normal_v = centre_v[VW-1:0];
+
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic signed [17:0] round_clip(input logic signed [29:0] value);
     logic [29:0]        sum;
@@ -233,14 +259,6 @@ module msd_vec_derive (
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  logic [10:0] area_0;
-  logic [10:0] area_1;
-  logic        fallback;
-
-  assign area_0 = (11'(size_0) + 11'd9) * (11'(size_1) + 11'd9);
-  assign area_1 = (11'(size_2) + 11'd9) * (11'(size_3) + 11'd9);
-  assign fallback = (param_pred == 2'b11) ? (area_0 > 11'd225) : ((area_0 > 11'd165) | (area_1 > 11'd165));
-
   logic signed [VW-1:0] param_base_h [1:0];
   logic signed [VW-1:0] param_base_v [1:0];
   logic signed [SW-1:0] param_step_xh [1:0];
@@ -250,8 +268,8 @@ module msd_vec_derive (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (size_valid & (setup_list == 1'(l))) begin
-        if (fallback) begin
+      if (fallback_valid & (setup_list == 1'(l))) begin
+        if (fallback_q) begin
           param_base_h[l] <= VW'(round_clip(centre_h)) <<< 7;
           param_base_v[l] <= VW'(round_clip(centre_v)) <<< 7;
           param_step_xh[l] <= '0;
@@ -342,15 +360,12 @@ module msd_vec_derive (
 
   // One adder per component: along the row from the last subblock, or down
   // from the start of the row.
-  logic signed [VW-1:0] next_h [1:0];
-  logic signed [VW-1:0] next_v [1:0];
+  // Only the item's list moves, so one adder pair serves both lists.
+  logic signed [VW-1:0] next_h;
+  logic signed [VW-1:0] next_v;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      next_h[l] = (row_end ? row_h[l] : acc_h[l]) + VW'(row_end ? step_yh[l] : step_xh[l]);
-      next_v[l] = (row_end ? row_v[l] : acc_v[l]) + VW'(row_end ? step_yv[l] : step_xv[l]);
-    end
-  end
+  assign next_h = (row_end ? row_h[item_list] : acc_h[item_list]) + VW'(row_end ? step_yh[item_list] : step_xh[item_list]);
+  assign next_v = (row_end ? row_v[item_list] : acc_v[item_list]) + VW'(row_end ? step_yv[item_list] : step_xv[item_list]);
 
   always_ff @(posedge clk) begin
     if (walker_take) begin
@@ -383,13 +398,13 @@ module msd_vec_derive (
         if (row_end) begin
           walk_y <= walk_y + 4'd1;
         end
-        for (int l = 0; l < 2; l++) begin
-          acc_h[l] <= next_h[l];
-          acc_v[l] <= next_v[l];
-          if (row_end) begin
-            row_h[l] <= next_h[l];
-            row_v[l] <= next_v[l];
-          end
+      end
+      if (emit) begin
+        acc_h[item_list] <= next_h;
+        acc_v[item_list] <= next_v;
+        if (row_end) begin
+          row_h[item_list] <= next_h;
+          row_v[item_list] <= next_v;
         end
       end
     end
