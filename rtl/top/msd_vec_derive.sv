@@ -93,7 +93,7 @@ module msd_vec_derive (
       size_valid <= 1'b0;
       fallback_valid <= 1'b0;
     end else begin
-      grad_valid <= (setup_start & ~cand_temporal) | setup_next_list;
+      grad_valid <= grad_load;
       size_valid <= grad_valid;
       fallback_valid <= size_valid;
       if (walker_take) begin
@@ -144,20 +144,30 @@ module msd_vec_derive (
   assign width_shift = 3'd4 - {1'b0, cu_width_code};
   assign height_shift = 3'd4 - {1'b0, cu_height_code};
 
-  always_ff @(posedge clk) begin
-    if ((setup_start & ~cand_temporal) | setup_next_list) begin
-      grad_hx <= 23'(diff1h) <<< width_shift;
-      grad_vx <= 23'(diff1v) <<< width_shift;
-      if (cand_six) begin
-        grad_hy <= 23'(diff2h) <<< height_shift;
-        grad_vy <= 23'(diff2v) <<< height_shift;
-      end else begin
-        grad_hy <= -(23'(diff1v) <<< width_shift);
-        grad_vy <= 23'(diff1h) <<< width_shift;
-      end
-      grad_cp0h <= cp0h;
-      grad_cp0v <= cp0v;
+  logic grad_load;
+  logic grad_gclk;
+
+  assign grad_load = (setup_start & ~cand_temporal) | setup_next_list;
+
+  msd_cgate u_grad_gate (
+    .clk     (clk),
+    .en      (grad_load),
+    .test_en (scan_en),
+    .gclk    (grad_gclk)
+  );
+
+  always_ff @(posedge grad_gclk) begin
+    grad_hx <= 23'(diff1h) <<< width_shift;
+    grad_vx <= 23'(diff1v) <<< width_shift;
+    if (cand_six) begin
+      grad_hy <= 23'(diff2h) <<< height_shift;
+      grad_vy <= 23'(diff2v) <<< height_shift;
+    end else begin
+      grad_hy <= -(23'(diff1v) <<< width_shift);
+      grad_vy <= 23'(diff1h) <<< width_shift;
     end
+    grad_cp0h <= cp0h;
+    grad_cp0v <= cp0v;
   end
 
   // Reference block sizes
@@ -266,26 +276,46 @@ module msd_vec_derive (
   logic signed [SW-1:0] param_step_yh [1:0];
   logic signed [SW-1:0] param_step_yv [1:0];
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (fallback_valid & (setup_list == 1'(l))) begin
-        if (fallback_q) begin
-          param_base_h[l] <= VW'(round_clip(centre_h)) <<< 7;
-          param_base_v[l] <= VW'(round_clip(centre_v)) <<< 7;
-          param_step_xh[l] <= '0;
-          param_step_xv[l] <= '0;
-          param_step_yh[l] <= '0;
-          param_step_yv[l] <= '0;
-        end else begin
-          param_base_h[l] <= normal_h;
-          param_base_v[l] <= normal_v;
-          param_step_xh[l] <= SW'(grad_hx) <<< 2;
-          param_step_xv[l] <= SW'(grad_vx) <<< 2;
-          param_step_yh[l] <= SW'(grad_hy) <<< 2;
-          param_step_yv[l] <= SW'(grad_vy) <<< 2;
-        end
+  for (genvar l = 0; l < 2; l++) begin : g_param
+    logic                 gclk;
+    logic signed [VW-1:0] base_h_q;
+    logic signed [VW-1:0] base_v_q;
+    logic signed [SW-1:0] step_xh_q;
+    logic signed [SW-1:0] step_xv_q;
+    logic signed [SW-1:0] step_yh_q;
+    logic signed [SW-1:0] step_yv_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (fallback_valid & (setup_list == 1'(l))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (fallback_q) begin
+        base_h_q <= VW'(round_clip(centre_h)) <<< 7;
+        base_v_q <= VW'(round_clip(centre_v)) <<< 7;
+        step_xh_q <= '0;
+        step_xv_q <= '0;
+        step_yh_q <= '0;
+        step_yv_q <= '0;
+      end else begin
+        base_h_q <= normal_h;
+        base_v_q <= normal_v;
+        step_xh_q <= SW'(grad_hx) <<< 2;
+        step_xv_q <= SW'(grad_vx) <<< 2;
+        step_yh_q <= SW'(grad_hy) <<< 2;
+        step_yv_q <= SW'(grad_vy) <<< 2;
       end
     end
+
+    assign param_base_h[l] = base_h_q;
+    assign param_base_v[l] = base_v_q;
+    assign param_step_xh[l] = step_xh_q;
+    assign param_step_xv[l] = step_xv_q;
+    assign param_step_yh[l] = step_yh_q;
+    assign param_step_yv[l] = step_yv_q;
   end
 
   // Walker
@@ -376,16 +406,6 @@ module msd_vec_derive (
       walk_x <= '0;
       walk_y <= '0;
       walk_vectors_left <= 7'd1 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
-      for (int l = 0; l < 2; l++) begin
-        acc_h[l] <= param_base_h[l];
-        acc_v[l] <= param_base_v[l];
-        row_h[l] <= param_base_h[l];
-        row_v[l] <= param_base_v[l];
-        step_xh[l] <= param_step_xh[l];
-        step_xv[l] <= param_step_xv[l];
-        step_yh[l] <= param_step_yh[l];
-        step_yv[l] <= param_step_yv[l];
-      end
     end else begin
       if (tv_pop) begin
         walk_vectors_left <= walk_vectors_left - 7'd1;
@@ -399,15 +419,69 @@ module msd_vec_derive (
           walk_y <= walk_y + 4'd1;
         end
       end
-      if (emit) begin
-        acc_h[item_list] <= next_h;
-        acc_v[item_list] <= next_v;
-        if (row_end) begin
-          row_h[item_list] <= next_h;
-          row_v[item_list] <= next_v;
-        end
-      end
     end
+  end
+
+  // Walker vectors, clocked only when they load or move
+  for (genvar l = 0; l < 2; l++) begin : g_walk
+    logic                 acc_gclk;
+    logic                 row_gclk;
+    logic                 step_gclk;
+    logic signed [VW-1:0] acc_h_q;
+    logic signed [VW-1:0] acc_v_q;
+    logic signed [VW-1:0] row_h_q;
+    logic signed [VW-1:0] row_v_q;
+    logic signed [SW-1:0] step_xh_q;
+    logic signed [SW-1:0] step_xv_q;
+    logic signed [SW-1:0] step_yh_q;
+    logic signed [SW-1:0] step_yv_q;
+
+    msd_cgate u_acc_gate (
+      .clk     (clk),
+      .en      (walker_take | (emit & (item_list == 1'(l)))),
+      .test_en (scan_en),
+      .gclk    (acc_gclk)
+    );
+
+    msd_cgate u_row_gate (
+      .clk     (clk),
+      .en      (walker_take | (emit & row_end & (item_list == 1'(l)))),
+      .test_en (scan_en),
+      .gclk    (row_gclk)
+    );
+
+    msd_cgate u_step_gate (
+      .clk     (clk),
+      .en      (walker_take),
+      .test_en (scan_en),
+      .gclk    (step_gclk)
+    );
+
+    always_ff @(posedge acc_gclk) begin
+      acc_h_q <= walker_take ? param_base_h[l] : next_h;
+      acc_v_q <= walker_take ? param_base_v[l] : next_v;
+    end
+
+    always_ff @(posedge row_gclk) begin
+      row_h_q <= walker_take ? param_base_h[l] : next_h;
+      row_v_q <= walker_take ? param_base_v[l] : next_v;
+    end
+
+    always_ff @(posedge step_gclk) begin
+      step_xh_q <= param_step_xh[l];
+      step_xv_q <= param_step_xv[l];
+      step_yh_q <= param_step_yh[l];
+      step_yv_q <= param_step_yv[l];
+    end
+
+    assign acc_h[l] = acc_h_q;
+    assign acc_v[l] = acc_v_q;
+    assign row_h[l] = row_h_q;
+    assign row_v[l] = row_v_q;
+    assign step_xh[l] = step_xh_q;
+    assign step_xv[l] = step_xv_q;
+    assign step_yh[l] = step_yh_q;
+    assign step_yv[l] = step_yv_q;
   end
 
   // Output pipeline, one list a cycle: V (rounded and clipped vector),
