@@ -10,6 +10,7 @@
 module msd_cost (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               skip_enable,
   input  logic               abort_enable,
 
@@ -163,13 +164,20 @@ module msd_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cu_start_next) begin
-      cand_total_q <= {1'b0, cu_count} + 5'd1;
-      cu_id_q <= cu_id;
-      nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
-      size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
-    end
+  logic cu_gclk;
+
+  msd_cgate u_cu_gate (
+    .clk     (clk),
+    .en      (cu_start_next),
+    .test_en (scan_en),
+    .gclk    (cu_gclk)
+  );
+
+  always_ff @(posedge cu_gclk) begin
+    cand_total_q <= {1'b0, cu_count} + 5'd1;
+    cu_id_q <= cu_id;
+    nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
+    size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
   end
 
   // The register block sits at the west end, so its outputs are registered
@@ -181,10 +189,17 @@ module msd_cost (
     abort_enable_q <= abort_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (threshold_load_q) begin
-      threshold_q <= {9'd0, entry_q} << size_shift_q;
-    end
+  logic threshold_gclk;
+
+  msd_cgate u_threshold_gate (
+    .clk     (clk),
+    .en      (threshold_load_q),
+    .test_en (scan_en),
+    .gclk    (threshold_gclk)
+  );
+
+  always_ff @(posedge threshold_gclk) begin
+    threshold_q <= {9'd0, entry_q} << size_shift_q;
   end
 
   // tile SAD capture, work outstanding only
@@ -380,13 +395,23 @@ module msd_cost (
       best_cost_q <= retire_cost;
       best_index_q <= retire_ptr_q[3:0];
     end
-    if (decide) begin
-      dec_word_q[7:0] <= cu_id_q;
-      dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
-      dec_word_q[12] <= skip_q;
-      dec_word_q[13] <= ~best_valid_q;
-      dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
-    end
+  end
+
+  logic decision_gclk;
+
+  msd_cgate u_decision_gate (
+    .clk     (clk),
+    .en      (decide),
+    .test_en (scan_en),
+    .gclk    (decision_gclk)
+  );
+
+  always_ff @(posedge decision_gclk) begin
+    dec_word_q[7:0] <= cu_id_q;
+    dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
+    dec_word_q[12] <= skip_q;
+    dec_word_q[13] <= ~best_valid_q;
+    dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
   end
 
   // abort broadcast, one tag per cycle

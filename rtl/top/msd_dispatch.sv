@@ -243,11 +243,18 @@ module msd_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_issue) begin
-      f_tile <= issue_tile;
-      f_word <= {head_index[1:0], head_pred, head_six, head_l0, head_l1};
-    end
+  logic f_gclk;
+
+  msd_cgate u_issue_gate (
+    .clk     (clk),
+    .en      (do_issue),
+    .test_en (scan_en),
+    .gclk    (f_gclk)
+  );
+
+  always_ff @(posedge f_gclk) begin
+    f_tile <= issue_tile;
+    f_word <= {head_index[1:0], head_pred, head_six, head_l0, head_l1};
   end
 
   // Loads are closed during evaluation, so a block read is never refused.

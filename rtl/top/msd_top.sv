@@ -607,6 +607,7 @@ module msd_top (
   msd_cost u_cost (
     .clk             (clk),
     .rst             (unit_rst[RST_COST]),
+    .scan_en         (scan_en),
     .skip_enable     (skip_enable),
     .abort_enable    (abort_enable),
     .cu_valid        (cu_valid),
