@@ -264,26 +264,23 @@ module msd_dispatch (
     end
   end
 
-  // Command slots
-  // A source block is written once, into the next of three slots, in the
-  // cycle after its read, and the oldest slot drives the command bus.
-  // Entries leave in order, so the slots form a ring: the command register
-  // (c) is the slot at slot_read while c_valid is high and the holding queue
-  // (h) the h_count slots after it. An entry hit by an abort stays in place,
-  // marked dead, and leaves through c as an empty slot.
-  logic [CW-1:0]  slot_word [2:0];
-  logic [3:0]     slot_tile [2:0];
-  logic [159:0]   slot_src [2:0];
-  logic [2:0]     slot_dead;
-  logic [1:0]     slot_read;
-  logic [1:0]     slot_write;
-  logic [1:0]     h_head;
+  // Holding queue and command register
+  // A source block lands in the free holding slot in the cycle after its
+  // read whether or not it is kept, so neither the tiles' cmd_ready nor an
+  // abort reaches the slots' clock gates. While h_count is 2 the command
+  // register is free and takes the head in the same edge, so the slot written
+  // is never one still needed. The command bus comes straight from the
+  // command register.
+  logic [CW-1:0]  h_word [1:0];
+  logic [3:0]     h_tile [1:0];
+  logic [159:0]   h_src [1:0];
+  logic           h_read;
+  logic [1:0]     h_dead;
   logic [3:0]     c_tile;
   logic [CW-1:0]  c_word;
   logic [1:0]     c_tag;
   logic           c_taken;
   logic           c_free;
-  logic           c_gone;
   logic           c_load_h;
   logic           c_load_f;
   logic           f_land;
@@ -292,46 +289,49 @@ module msd_dispatch (
   logic [3:0]     load_tile;
   logic           load_live;
 
-  function automatic logic [1:0] ring_next(input logic [1:0] slot);
-    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  endfunction
-
-  assign c_word = slot_word[slot_read];
-  assign c_tile = slot_tile[slot_read];
-  assign cmd_src = slot_src[slot_read];
   assign c_tag = c_word[CW-1 -: 2];
   assign c_taken = |(cmd_valid & cmd_ready);
   assign c_free = ~c_valid | c_taken;
-  assign c_gone = c_valid & (c_free | kill[c_tag]);
-  assign h_head = c_valid ? ring_next(slot_read) : slot_read;
   assign f_land = f_valid & ~kill[f_tag];
   assign c_load_h = c_free & (h_count != 2'd0);
   assign c_load_f = c_free & (h_count == 2'd0) & f_land;
   assign h_push = f_land & ~c_load_f;
 
-  assign load_tag = c_load_h ? slot_word[h_head][CW-1 -: 2] : f_tag;
-  assign load_tile = c_load_h ? slot_tile[h_head] : f_tile;
-  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & slot_dead[h_head]);
+  assign load_tag = c_load_h ? h_word[h_read][CW-1 -: 2] : f_tag;
+  assign load_tile = c_load_h ? h_tile[h_read] : f_tile;
+  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & h_dead[h_read]);
+
+  // An entry hit by an abort stays in place, marked dead, and leaves
+  // through the command register as an empty slot.
+  // A push goes behind the entries held before the edge, also when the head
+  // leaves in the same cycle.
+  logic h_slot;
+
+  assign h_slot = h_read ^ h_count[0];
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin
       h_count <= '0;
-      slot_read <= '0;
-      slot_write <= '0;
+      h_read <= 1'b0;
     end else begin
       h_count <= h_count + {1'b0, h_push} - {1'b0, c_load_h};
-      if (c_gone & c_load_h & ~load_live) begin
-        slot_read <= ring_next(ring_next(slot_read));
-      end else if (c_gone | (c_load_h & ~load_live)) begin
-        slot_read <= ring_next(slot_read);
-      end
-      if (f_land) begin
-        slot_write <= ring_next(slot_write);
+      if (c_load_h) begin
+        h_read <= ~h_read;
       end
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_slot
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (h_push & (h_slot == 1'(k))) begin
+        h_dead[k] <= 1'b0;
+      end else if (kill[h_word[k][CW-1 -: 2]]) begin
+        h_dead[k] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_hold
     logic          gclk;
     logic [CW-1:0] word_q;
     logic [3:0]    tile_q;
@@ -339,7 +339,7 @@ module msd_dispatch (
 
     msd_cgate u_gate (
       .clk     (clk),
-      .en      (f_valid & (slot_write == 2'(k))),
+      .en      (f_valid & (h_slot == 1'(k))),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -350,17 +350,9 @@ module msd_dispatch (
       src_q <= block_data;
     end
 
-    assign slot_word[k] = word_q;
-    assign slot_tile[k] = tile_q;
-    assign slot_src[k] = src_q;
-
-    always_ff @(posedge clk) begin
-      if (f_valid & (slot_write == 2'(k))) begin
-        slot_dead[k] <= 1'b0;
-      end else if (kill[slot_word[k][CW-1 -: 2]]) begin
-        slot_dead[k] <= 1'b1;
-      end
-    end
+    assign h_word[k] = word_q;
+    assign h_tile[k] = tile_q;
+    assign h_src[k] = src_q;
   end
 
   always_ff @(posedge clk) begin
@@ -378,6 +370,26 @@ module msd_dispatch (
         cmd_valid <= 12'(1) << c_tile;
       end
     end
+  end
+
+  // While the register is free, a load comes from the queue when it holds
+  // anything, so the data select needs only the queue count.
+  logic c_gclk;
+  logic c_from_queue;
+
+  assign c_from_queue = h_count != 2'd0;
+
+  msd_cgate u_command_gate (
+    .clk     (clk),
+    .en      (c_load_h | c_load_f),
+    .test_en (scan_en),
+    .gclk    (c_gclk)
+  );
+
+  always_ff @(posedge c_gclk) begin
+    c_word <= c_from_queue ? h_word[h_read] : f_word;
+    c_tile <= c_from_queue ? h_tile[h_read] : f_tile;
+    cmd_src <= c_from_queue ? h_src[h_read] : block_data;
   end
 
   assign {cmd_tag, cmd_pred, cmd_six_tap, cmd_l0_bank, cmd_l0_off, cmd_l0_row, cmd_l0_fx, cmd_l0_fy, cmd_l1_bank, cmd_l1_off, cmd_l1_row, cmd_l1_fx, cmd_l1_fy} = c_word;

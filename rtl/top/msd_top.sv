@@ -666,31 +666,46 @@ module msd_top (
   // Start, abort and flush reach the tiles one register later than dispatch
   // and cost see them. The gate enables below open on the undelayed pulse, so
   // a tile whose clock was stopped is clocked again when the pulse arrives.
-  logic       tile_start_valid_q;
-  logic [1:0] tile_start_tag_q;
-  logic       tile_abort_valid_q;
-  logic [1:0] tile_abort_tag_q;
-  logic       tile_abort_flush_q;
+  // Each tile has its own copy of the broadcast register, placed next to it,
+  // because one register cannot reach both ends of the row in a cycle.
+  logic [TILES-1:0]      tile_start_valid_q;
+  logic [TILES-1:0][1:0] tile_start_tag_q;
+  logic [TILES-1:0]      tile_abort_valid_q;
+  logic [TILES-1:0][1:0] tile_abort_tag_q;
+  logic [TILES-1:0]      tile_abort_flush_q;
+  logic                  gate_override_q;
 
-  always_ff @(posedge clk) begin
-    if (unit_rst[RST_BROADCAST]) begin
-      tile_start_valid_q <= 1'b0;
-      tile_abort_valid_q <= 1'b0;
-      tile_abort_flush_q <= 1'b0;
-    end else begin
-      tile_start_valid_q <= start_valid;
-      tile_abort_valid_q <= abort_valid;
-      tile_abort_flush_q <= abort_flush;
+  for (genvar t = 0; t < TILES; t++) begin : g_broadcast
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (tile_rst[t]) begin
+        tile_start_valid_q[t] <= 1'b0;
+        tile_abort_valid_q[t] <= 1'b0;
+        tile_abort_flush_q[t] <= 1'b0;
+      end else begin
+        tile_start_valid_q[t] <= start_valid;
+        tile_abort_valid_q[t] <= abort_valid;
+        tile_abort_flush_q[t] <= abort_flush;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_start_tag_q[t] <= start_tag;
+      tile_abort_tag_q[t] <= abort_tag;
     end
   end
 
+  // The override comes from the register block at the west end
   always_ff @(posedge clk) begin
-    tile_start_tag_q <= start_tag;
-    tile_abort_tag_q <= abort_tag;
+    if (unit_rst[RST_BROADCAST]) begin
+      gate_override_q <= 1'b0;
+    end else begin
+      gate_override_q <= gate_override;
+    end
   end
 
   // Tile clock gates and lane taps
-  logic                      broadcast_recent;
   logic [TILES-1:0]          tile_clk;
   logic [TILES-1:0]          lane_seq;
   logic [TILES-1:0]          lane_a_valid;
@@ -702,15 +717,16 @@ module msd_top (
   logic [TILES-1:0][6:0]     lane_b_row;
   logic [TILES-1:0][119:0]   lane_b_data;
 
-  assign broadcast_recent = start_valid | abort_valid | tile_start_valid_q | tile_abort_valid_q;
-
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic gate_enable_q;
+    logic broadcast_recent;
+
+    assign broadcast_recent = start_valid | abort_valid | tile_start_valid_q[t] | tile_abort_valid_q[t];
 
     // The tile's reset copy lags the core reset, so its low level also holds
     // the gate open until the tile has taken the reset.
     always_ff @(posedge clk) begin
-      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | gate_override;
+      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | gate_override_q;
     end
 
     msd_cgate u_gate (
@@ -791,11 +807,11 @@ module msd_top (
       .sad_valid    (sad_valid[index]), \
       .sad_tag      (sad_tag[index]), \
       .sad_value    (sad_value[index]), \
-      .start_valid  (tile_start_valid_q), \
-      .start_tag    (tile_start_tag_q), \
-      .abort_valid  (tile_abort_valid_q), \
-      .abort_tag    (tile_abort_tag_q), \
-      .abort_flush  (tile_abort_flush_q), \
+      .start_valid  (tile_start_valid_q[index]), \
+      .start_tag    (tile_start_tag_q[index]), \
+      .abort_valid  (tile_abort_valid_q[index]), \
+      .abort_tag    (tile_abort_tag_q[index]), \
+      .abort_flush  (tile_abort_flush_q[index]), \
       .tag_busy     (tag_busy[index]), \
       .busy         (tile_busy[index]), \
       .scan_en      (scan_en), \
