@@ -64,6 +64,20 @@ module msd_vec_derive (
   logic stall;
   logic walker_take;
 
+  // The CU header is registered here once, because the intake sits apart.
+  // It is still a cycle ahead of the first candidate record.
+  logic [1:0] width_code;
+  logic [1:0] height_code;
+  logic [7:0] left;
+  logic [6:0] top;
+
+  always_ff @(posedge clk) begin
+    width_code <= cu_width_code;
+    height_code <= cu_height_code;
+    left <= cu_left;
+    top <= cu_top;
+  end
+
   assign stall = out_valid & ~out_ready;
 
   // Setup control
@@ -141,8 +155,8 @@ module msd_vec_derive (
   assign diff1v = 19'(signed'(cpmv[71:54])) - 19'(cp0v);
   assign diff2h = 19'(signed'(cpmv[89:72])) - 19'(cp0h);
   assign diff2v = 19'(signed'(cpmv[107:90])) - 19'(cp0v);
-  assign width_shift = 3'd4 - {1'b0, cu_width_code};
-  assign height_shift = 3'd4 - {1'b0, cu_height_code};
+  assign width_shift = 3'd4 - {1'b0, width_code};
+  assign height_shift = 3'd4 - {1'b0, height_code};
 
   logic grad_load;
   logic grad_gclk;
@@ -207,8 +221,8 @@ module msd_vec_derive (
   assign abs_b = magnitude(24'(grad_hy));
   assign abs_c = magnitude(24'(grad_vx));
   assign abs_d = magnitude(spread_d);
-  assign half_width_shift = 3'd2 + {1'b0, cu_width_code};
-  assign half_height_shift = 3'd2 + {1'b0, cu_height_code};
+  assign half_width_shift = 3'd2 + {1'b0, width_code};
+  assign half_height_shift = 3'd2 + {1'b0, height_code};
 
   always_ff @(posedge clk) begin
     if (grad_valid) begin
@@ -324,7 +338,7 @@ module msd_vec_derive (
   logic [3:0] walk_index;
   logic       walk_temporal;
   logic [1:0] walk_pred;
-  logic       walk_phase;
+  logic       item_list_q;
   logic [3:0] walk_x;
   logic [3:0] walk_y;
   logic [6:0] walk_vectors_left;
@@ -352,14 +366,14 @@ module msd_vec_derive (
   logic       drop_done;
   logic       finish;
 
-  assign last_x = (4'd2 << cu_width_code) - 4'd1;
-  assign last_y = (4'd2 << cu_height_code) - 4'd1;
+  assign last_x = (4'd2 << width_code) - 4'd1;
+  assign last_y = (4'd2 << height_code) - 4'd1;
   assign walk_bi = walk_pred == 2'b11;
   assign row_end = walk_x == last_x;
   assign walk_last = row_end & (walk_y == last_y);
-  assign item_list = walk_bi ? walk_phase : walk_pred[1];
-  assign item_first = ~walk_phase;
-  assign item_complete = ~walk_bi | walk_phase;
+  assign item_list = item_list_q;
+  assign item_first = ~(walk_bi & item_list_q);
+  assign item_complete = ~walk_bi | item_list_q;
 
   assign tv_offset = walk_y[0] ? 3'd0 : walk_x[3:1];
   assign vector_ready = ~walk_temporal | (tv_count > {2'b00, tv_offset});
@@ -402,16 +416,16 @@ module msd_vec_derive (
       walk_index <= param_index;
       walk_temporal <= param_temporal;
       walk_pred <= param_pred;
-      walk_phase <= 1'b0;
+      item_list_q <= param_pred == 2'b10;
       walk_x <= '0;
       walk_y <= '0;
-      walk_vectors_left <= 7'd1 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
+      walk_vectors_left <= 7'd1 << ({1'b0, width_code} + {1'b0, height_code});
     end else begin
       if (tv_pop) begin
         walk_vectors_left <= walk_vectors_left - 7'd1;
       end
       if (emit & walk_bi) begin
-        walk_phase <= ~walk_phase;
+        item_list_q <= ~item_list_q;
       end
       if (advance) begin
         walk_x <= row_end ? 4'd0 : walk_x + 4'd1;
@@ -543,7 +557,7 @@ module msd_vec_derive (
     v_mv_h <= walk_temporal ? item_tv_h : round_clip_walk(item_h);
     v_mv_v <= walk_temporal ? item_tv_v : round_clip_walk(item_v);
     v_index <= walk_index;
-    v_subblock <= 8'({4'd0, walk_y} << (3'd1 + {1'b0, cu_width_code})) | {4'd0, walk_x};
+    v_subblock <= 8'({4'd0, walk_y} << (3'd1 + {1'b0, width_code})) | {4'd0, walk_x};
     v_last <= walk_last;
     v_pred <= walk_pred;
     // every affine subblock takes the six-tap filter, four- or six-parameter
@@ -559,8 +573,8 @@ module msd_vec_derive (
   logic signed [14:0] column;
   logic signed [14:0] row;
 
-  assign column = 15'({2'b00, cu_left}) + 15'({v_x, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_h >>> 4);
-  assign row = 15'({3'b000, cu_top}) + 15'({v_y, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_v >>> 4);
+  assign column = 15'({2'b00, left}) + 15'({v_x, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_h >>> 4);
+  assign row = 15'({3'b000, top}) + 15'({v_y, 2'b00}) - (v_six ? 15'sd2 : 15'sd3) + 15'(v_mv_v >>> 4);
 
   logic         p_outside;
   logic [11:1]  p_above;
