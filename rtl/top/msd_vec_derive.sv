@@ -1,6 +1,6 @@
 // Subblock vectors and patch descriptors for one candidate at a time.
 // The setup works through the lists of an affine candidate one after the
-// other, four cycles a list, and leaves a base vector and per-step
+// other, seven cycles a list, and leaves a base vector and per-step
 // increments (or the CU-centre vector on fallback) in a parameter register
 // while the walker is still busy with the previous candidate. The walker
 // visits the 4x4 subblocks in raster order and sends one item per list into
@@ -86,8 +86,12 @@ module msd_vec_derive (
   logic       param_temporal;
   logic [1:0] param_pred;
   logic       grad_valid;
+  logic       abs_valid;
   logic       size_valid;
   logic       fallback_valid;
+  logic       base_valid;
+  logic       round_valid;
+  logic       setup_busy;
   logic       setup_list;
   logic       setup_start;
   logic       setup_next_list;
@@ -95,21 +99,28 @@ module msd_vec_derive (
   logic       cand_bi;
 
   assign cand_bi = cand_pred == 2'b11;
-  assign setup_start = cand_valid & ~param_valid & ~grad_valid & ~size_valid & ~fallback_valid & ~cu_end;
-  assign setup_next_list = fallback_valid & (param_pred == 2'b11) & ~setup_list;
-  assign setup_done = fallback_valid & ~setup_next_list;
+  assign setup_busy = grad_valid | abs_valid | size_valid | fallback_valid | base_valid | round_valid;
+  assign setup_start = cand_valid & ~param_valid & ~setup_busy & ~cu_end;
+  assign setup_next_list = round_valid & (param_pred == 2'b11) & ~setup_list;
+  assign setup_done = round_valid & ~setup_next_list;
   assign cand_ready = ~cu_end & ((setup_start & (cand_temporal | ~cand_bi)) | setup_next_list);
 
   always_ff @(posedge clk) begin
     if (rst | cu_end) begin
       param_valid <= 1'b0;
       grad_valid <= 1'b0;
+      abs_valid <= 1'b0;
       size_valid <= 1'b0;
       fallback_valid <= 1'b0;
+      base_valid <= 1'b0;
+      round_valid <= 1'b0;
     end else begin
       grad_valid <= grad_load;
-      size_valid <= grad_valid;
+      abs_valid <= grad_valid;
+      size_valid <= abs_valid;
       fallback_valid <= size_valid;
+      base_valid <= fallback_valid;
+      round_valid <= base_valid;
       if (walker_take) begin
         param_valid <= 1'b0;
       end else if ((setup_start & cand_temporal) | setup_done) begin
@@ -186,7 +197,9 @@ module msd_vec_derive (
 
   // Reference block sizes
   // A size only matters up to 16 samples beyond the minimum, so each
-  // saturates at 31 and the fallback outcome is unchanged.
+  // saturates at 31 and the fallback outcome is unchanged. The magnitudes,
+  // sizes, fallback, base sum and rounding each take a cycle, because the
+  // setup has time and the mapped adders are slow.
   function automatic logic [4:0] saturate(input logic [23:9] samples);
     if (samples[23:14] != '0) begin
       return 5'd31;
@@ -198,34 +211,33 @@ module msd_vec_derive (
     return value[23] ? 23'(-value) : value[22:0];
   endfunction
 
-  logic signed [23:0] spread_a;
-  logic signed [23:0] spread_d;
-  logic [22:0]        abs_a;
-  logic [22:0]        abs_b;
-  logic [22:0]        abs_c;
-  logic [22:0]        abs_d;
-  logic [4:0]         size_0;
-  logic [4:0]         size_1;
-  logic [4:0]         size_2;
-  logic [4:0]         size_3;
-  logic signed [VW-1:0] normal_h;
-  logic signed [VW-1:0] normal_v;
-  logic signed [29:0] centre_h;
-  logic signed [29:0] centre_v;
-  logic [2:0]         half_width_shift;
-  logic [2:0]         half_height_shift;
+  logic [22:0] abs_a;
+  logic [22:0] abs_b;
+  logic [22:0] abs_c;
+  logic [22:0] abs_d;
+  logic        abs_gclk;
 
-  assign spread_a = 24'(grad_hx) + 24'sd2048;
-  assign spread_d = 24'(grad_vy) + 24'sd2048;
-  assign abs_a = magnitude(spread_a);
-  assign abs_b = magnitude(24'(grad_hy));
-  assign abs_c = magnitude(24'(grad_vx));
-  assign abs_d = magnitude(spread_d);
-  assign half_width_shift = 3'd2 + {1'b0, width_code};
-  assign half_height_shift = 3'd2 + {1'b0, height_code};
+  msd_cgate u_abs_gate (
+    .clk     (clk),
+    .en      (grad_valid),
+    .test_en (scan_en),
+    .gclk    (abs_gclk)
+  );
+
+  always_ff @(posedge abs_gclk) begin
+    abs_a <= magnitude(24'(grad_hx) + 24'sd2048);
+    abs_b <= magnitude(24'(grad_hy));
+    abs_c <= magnitude(24'(grad_vx));
+    abs_d <= magnitude(24'(grad_vy) + 24'sd2048);
+  end
+
+  logic [4:0] size_0;
+  logic [4:0] size_1;
+  logic [4:0] size_2;
+  logic [4:0] size_3;
 
   always_ff @(posedge clk) begin
-    if (grad_valid) begin
+    if (abs_valid) begin
       if (param_pred == 2'b11) begin
         size_0 <= saturate(15'((24'(abs_a) + 24'(abs_b)) >> 9));
         size_1 <= saturate(15'((24'(abs_c) + 24'(abs_d)) >> 9));
@@ -254,19 +266,43 @@ module msd_vec_derive (
     end
   end
 
-  // Base vector and parameter write
+  // Base vector
   // The first subblock's centre (2, 2) and the CU centre differ only in the
-  // shifts, so one adder serves both.
-  logic [2:0] base_x_shift;
-  logic [2:0] base_y_shift;
+  // shifts, so one carry-save row and one adder serve both.
+  function automatic logic [29:0] add3(input logic [29:0] x, input logic [29:0] y, input logic [29:0] z);
+    logic [29:0] sum_bits;
+    logic [29:0] carry_bits;
+    sum_bits = x ^ y ^ z;
+    carry_bits = {(x[28:0] & y[28:0]) | (x[28:0] & z[28:0]) | (y[28:0] & z[28:0]), 1'b0};
+    return sum_bits + carry_bits;
+  endfunction
 
+  logic [2:0]         half_width_shift;
+  logic [2:0]         half_height_shift;
+  logic [2:0]         base_x_shift;
+  logic [2:0]         base_y_shift;
+  logic signed [29:0] base_h;
+  logic signed [29:0] base_v;
+  logic               base_gclk;
+
+  assign half_width_shift = 3'd2 + {1'b0, width_code};
+  assign half_height_shift = 3'd2 + {1'b0, height_code};
   assign base_x_shift = fallback_q ? half_width_shift : 3'd1;
   assign base_y_shift = fallback_q ? half_height_shift : 3'd1;
-  assign centre_h = (30'(grad_cp0h) <<< 7) + (30'(grad_hx) <<< base_x_shift) + (30'(grad_hy) <<< base_y_shift);
-  assign centre_v = (30'(grad_cp0v) <<< 7) + (30'(grad_vx) <<< base_x_shift) + (30'(grad_vy) <<< base_y_shift);
-  assign normal_h = centre_h[VW-1:0];
-  assign normal_v = centre_v[VW-1:0];
 
+  msd_cgate u_base_gate (
+    .clk     (clk),
+    .en      (fallback_valid),
+    .test_en (scan_en),
+    .gclk    (base_gclk)
+  );
+
+  always_ff @(posedge base_gclk) begin
+    base_h <= add3(30'(grad_cp0h) <<< 7, 30'(grad_hx) <<< base_x_shift, 30'(grad_hy) <<< base_y_shift);
+    base_v <= add3(30'(grad_cp0v) <<< 7, 30'(grad_vx) <<< base_x_shift, 30'(grad_vy) <<< base_y_shift);
+  end
+
+  // Rounding and clipping of the CU-centre vector
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic signed [17:0] round_clip(input logic signed [29:0] value);
     logic [29:0]        sum;
@@ -282,6 +318,16 @@ module msd_vec_derive (
     return rounded[17:0];
   endfunction
   // verilator lint_on UNUSEDSIGNAL
+
+  logic signed [17:0] centre_h;
+  logic signed [17:0] centre_v;
+
+  always_ff @(posedge clk) begin
+    if (base_valid) begin
+      centre_h <= round_clip(base_h);
+      centre_v <= round_clip(base_v);
+    end
+  end
 
   logic signed [VW-1:0] param_base_h [1:0];
   logic signed [VW-1:0] param_base_v [1:0];
@@ -301,22 +347,22 @@ module msd_vec_derive (
 
     msd_cgate u_gate (
       .clk     (clk),
-      .en      (fallback_valid & (setup_list == 1'(l))),
+      .en      (round_valid & (setup_list == 1'(l))),
       .test_en (scan_en),
       .gclk    (gclk)
     );
 
     always_ff @(posedge gclk) begin
       if (fallback_q) begin
-        base_h_q <= VW'(round_clip(centre_h)) <<< 7;
-        base_v_q <= VW'(round_clip(centre_v)) <<< 7;
+        base_h_q <= VW'(centre_h) <<< 7;
+        base_v_q <= VW'(centre_v) <<< 7;
         step_xh_q <= '0;
         step_xv_q <= '0;
         step_yh_q <= '0;
         step_yv_q <= '0;
       end else begin
-        base_h_q <= normal_h;
-        base_v_q <= normal_v;
+        base_h_q <= base_h[VW-1:0];
+        base_v_q <= base_v[VW-1:0];
         step_xh_q <= SW'(grad_hx) <<< 2;
         step_xv_q <= SW'(grad_vx) <<< 2;
         step_yh_q <= SW'(grad_hy) <<< 2;
