@@ -154,6 +154,7 @@ module msd_dispatch (
   logic       do_issue;
   logic       credit;
   logic       small_cu;
+  logic       small_cu_q;
   logic [3:0] next_tile;
   logic [3:0] issue_tile;
   logic       abort_current;
@@ -165,7 +166,7 @@ module msd_dispatch (
   logic [1:0] h_count;
 
   assign current_tag = current_index[1:0];
-  assign small_cu = ({1'b0, cu_width_code} + {1'b0, cu_height_code}) <= 3'd1;
+  assign small_cu = small_cu_q;
   assign new_candidate = (head_subblock == 8'd0) & ~(current_started & (current_index == head_index));
   assign credit = ({1'b0, c_valid} + h_count + {1'b0, f_valid}) <= 2'd2;
   assign abort_current = current_started & kill[current_tag];
@@ -202,6 +203,12 @@ module msd_dispatch (
     if (do_start) begin
       current_index <= head_index;
     end
+  end
+
+  // The intake's CU header is registered here. It is set well before the
+  // CU's first descriptor.
+  always_ff @(posedge clk) begin
+    small_cu_q <= ({1'b0, cu_width_code} + {1'b0, cu_height_code}) <= 3'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -289,8 +296,13 @@ module msd_dispatch (
   logic [3:0]     load_tile;
   logic           load_live;
 
+  // cmd_valid is zero or one-hot at c_tile, so a local copy of its OR and
+  // the one cmd_ready that matters give the take without a round trip to
+  // the twelve cmd_valid registers, which sit near their tiles.
+  logic c_offered;
+
   assign c_tag = c_word[CW-1 -: 2];
-  assign c_taken = |(cmd_valid & cmd_ready);
+  assign c_taken = c_offered & cmd_ready[c_tile];
   assign c_free = ~c_valid | c_taken;
   assign f_land = f_valid & ~kill[f_tag];
   assign c_load_h = c_free & (h_count != 2'd0);
@@ -358,15 +370,19 @@ module msd_dispatch (
   always_ff @(posedge clk) begin
     if (rst) begin
       c_valid <= 1'b0;
+      c_offered <= 1'b0;
       cmd_valid <= '0;
     end else begin
       if (load_live) begin
         c_valid <= 1'b1;
+        c_offered <= tile_work[load_tile];
         cmd_valid <= tile_work[load_tile] ? 12'(1) << load_tile : 12'd0;
       end else if (c_free | kill[c_tag]) begin
         c_valid <= 1'b0;
+        c_offered <= 1'b0;
         cmd_valid <= '0;
       end else begin
+        c_offered <= 1'b1;
         cmd_valid <= 12'(1) << c_tile;
       end
     end

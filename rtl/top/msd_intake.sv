@@ -115,6 +115,9 @@ module msd_intake #(
   logic [3:0]   cands_left;
   logic [3:0]   cand_number;
   logic [6:0]   vectors_left;
+  // The header's size goes to several units, so the parser keeps its own
+  // copy and stays clear of those wires.
+  logic [2:0]   size_code;
   logic         held;
   logic         held_complete;
   logic         held_taken;
@@ -204,6 +207,7 @@ module msd_intake #(
     if ((state == PARSE_HEADER) & take) begin
       cu_width_code <= head[1:0];
       cu_height_code <= head[3:2];
+      size_code <= {1'b0, head[1:0]} + {1'b0, head[3:2]};
       cu_qp <= head[9:4];
       cu_count <= head[13:10];
       cu_left <= head[21:14];
@@ -219,7 +223,7 @@ module msd_intake #(
 
   always_ff @(posedge clk) begin
     if ((state == PARSE_CAND) & take) begin
-      vectors_left <= (7'd1 << ({1'b0, cu_width_code} + {1'b0, cu_height_code})) - 7'd1;
+      vectors_left <= (7'd1 << size_code) - 7'd1;
     end else if (vector_write | ((state == PARSE_VECTORS) & take)) begin
       vectors_left <= vectors_left - 7'd1;
     end

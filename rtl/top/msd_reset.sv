@@ -98,6 +98,7 @@ module msd_reset #(
   end
 
   // internal resets
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_q <= ~core_open_sync;
   end

@@ -674,6 +674,7 @@ module msd_top (
   logic [TILES-1:0][1:0] tile_abort_tag_q;
   logic [TILES-1:0]      tile_abort_flush_q;
   logic                  gate_override_q;
+  logic [TILES-1:0]      tile_override_q;
 
   for (genvar t = 0; t < TILES; t++) begin : g_broadcast
     (* keep *)
@@ -696,12 +697,24 @@ module msd_top (
     end
   end
 
-  // The override comes from the register block at the west end
+  // The override comes from the register block at the west end, through
+  // one register on the way and a copy at each tile.
   always_ff @(posedge clk) begin
     if (unit_rst[RST_BROADCAST]) begin
       gate_override_q <= 1'b0;
     end else begin
       gate_override_q <= gate_override;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_override
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (tile_rst[t]) begin
+        tile_override_q[t] <= 1'b0;
+      end else begin
+        tile_override_q[t] <= gate_override_q;
+      end
     end
   end
 
@@ -726,7 +739,7 @@ module msd_top (
     // The tile's reset copy lags the core reset, so its low level also holds
     // the gate open until the tile has taken the reset.
     always_ff @(posedge clk) begin
-      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | gate_override_q;
+      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | tile_override_q[t];
     end
 
     msd_cgate u_gate (
