@@ -431,6 +431,10 @@ def case_affine_bi():
     specials = [(16, 16, example), (16, 16, affine(1, False, {0: [(0, 0), (256, 0)]})),
                 (16, 16, affine(1, False, {0: [(-8, 4), (120, 132)]})),
                 (16, 16, affine(2, False, {1: [(-8, 4), (120, 196)]}))]
+    # Bi bound reached through a negative vertical gradient: dVerX = -1536 and
+    # dHorX = -8 give bxWX4 = bxHX4 = 15, and 32 more on |dVerX| would give 16.
+    edge = [(8, 4), (7, -188)]
+    specials.append((16, 16, affine(3, False, {0: edge, 1: edge})))
     for bi, models, test in tests:
         for six in models:
             width, height = rng.choice([(16, 16), (16, 8), (8, 16), (32, 16)])
