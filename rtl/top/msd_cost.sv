@@ -10,6 +10,7 @@
 module msd_cost (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               skip_enable,
   input  logic               abort_enable,
 
@@ -17,7 +18,6 @@ module msd_cost (
   input  logic               cu_valid,
   input  logic [1:0]         cu_width_code,
   input  logic [1:0]         cu_height_code,
-  input  logic [5:0]         cu_qp,
   input  logic [3:0]         cu_count,
   input  logic [7:0]         cu_id,
   input  logic               source_done,
@@ -26,8 +26,7 @@ module msd_cost (
   output logic               cu_end,
   output logic               cu_busy,
 
-  // threshold table read
-  output logic [5:0]         threshold_qp,
+  // threshold table entry of the CU's QP
   input  logic [11:0]        threshold_entry,
 
   // dispatch
@@ -75,8 +74,11 @@ module msd_cost (
   logic [7:0]              cu_id_q;
   logic [8:0]              nsub_q;
   logic [3:0]              size_shift_q;
-  logic [5:0]              qp_q;
+  logic                    threshold_wait_q;
   logic                    threshold_load_q;
+  logic [11:0]             entry_q;
+  logic                    skip_enable_q;
+  logic                    abort_enable_q;
   logic [20:0]             threshold_q;
   logic [4:0]              retire_ptr_q;
   logic [15:0]             resolved_q;
@@ -147,11 +149,13 @@ module msd_cost (
   always_ff @(posedge clk) begin
     if (rst) begin
       cu_start_q <= 1'b0;
+      threshold_wait_q <= 1'b0;
       threshold_load_q <= 1'b0;
       source_ready_q <= 1'b0;
     end else begin
       cu_start_q <= cu_start_next;
-      threshold_load_q <= cu_start_q;
+      threshold_wait_q <= cu_start_q;
+      threshold_load_q <= threshold_wait_q;
       if (source_done) begin
         source_ready_q <= 1'b1;
       end else if (cu_start_next) begin
@@ -160,25 +164,43 @@ module msd_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cu_start_next) begin
-      cand_total_q <= {1'b0, cu_count} + 5'd1;
-      cu_id_q <= cu_id;
-      nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
-      size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
-      qp_q <= cu_qp;
-    end
+  logic cu_gclk;
+
+  msd_cgate u_cu_gate (
+    .clk     (clk),
+    .en      (cu_start_next),
+    .test_en (scan_en),
+    .gclk    (cu_gclk)
+  );
+
+  always_ff @(posedge cu_gclk) begin
+    cand_total_q <= {1'b0, cu_count} + 5'd1;
+    cu_id_q <= cu_id;
+    nsub_q <= 9'd4 << ({1'b0, cu_width_code} + {1'b0, cu_height_code});
+    size_shift_q <= {2'b00, cu_width_code} + {2'b00, cu_height_code} + 4'd2;
   end
 
-  // Threshold sampled at CU start. The table entry is registered in the
-  // register block, so it reflects qp_q one cycle after qp_q is loaded.
+  // The register block sits at the west end, so its outputs are registered
+  // here first. The table entry of the CU's QP, read at the start, arrives
+  // two cycles later.
   always_ff @(posedge clk) begin
-    if (threshold_load_q) begin
-      threshold_q <= {9'd0, threshold_entry} << size_shift_q;
-    end
+    entry_q <= threshold_entry;
+    skip_enable_q <= skip_enable;
+    abort_enable_q <= abort_enable;
   end
 
-  assign threshold_qp = qp_q;
+  logic threshold_gclk;
+
+  msd_cgate u_threshold_gate (
+    .clk     (clk),
+    .en      (threshold_load_q),
+    .test_en (scan_en),
+    .gclk    (threshold_gclk)
+  );
+
+  always_ff @(posedge threshold_gclk) begin
+    threshold_q <= {9'd0, entry_q} << size_shift_q;
+  end
 
   // tile SAD capture, work outstanding only
   always_ff @(posedge clk) begin
@@ -273,14 +295,36 @@ module msd_cost (
 
   // accumulate and compare
   for (genvar g = 0; g < 4; g++) begin : g_accumulate
+    logic [COST_WIDTH+2:0] cost_wide;
+    logic [COST_WIDTH+2:0] sum_s_wide;
+    logic [COST_WIDTH+2:0] sum_c_wide;
+    logic [COST_WIDTH+2:0] best_term;
+    logic [COST_WIDTH+2:0] row1_s;
+    logic [COST_WIDTH+2:0] row1_c;
+    logic [COST_WIDTH+2:0] row2_s;
+    logic [COST_WIDTH+2:0] row2_c;
     logic [COST_WIDTH+2:0] over;
 
-    assign cost_next[g] = cost_q[g] + COST_WIDTH'(sum_s_q[g]) + COST_WIDTH'(sum_c_q[g]);
+    // cost + sum in one carry-save row, shared by the new cost and the compare
+    assign cost_wide = {3'd0, cost_q[g]};
+    assign sum_s_wide = {7'd0, sum_s_q[g]};
+    assign sum_c_wide = {7'd0, sum_c_q[g]};
+    assign best_term = {3'b011, ~best_cost_q};
+    assign row1_s = cost_wide ^ sum_s_wide ^ sum_c_wide;
+    assign row1_c = {(cost_wide[COST_WIDTH+1:0] & sum_s_wide[COST_WIDTH+1:0])
+                     | (cost_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0])
+                     | (sum_s_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0]), 1'b0};
+    assign row2_s = row1_s ^ row1_c ^ best_term;
+    assign row2_c = {(row1_s[COST_WIDTH+1:0] & row1_c[COST_WIDTH+1:0])
+                     | (row1_s[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0])
+                     | (row1_c[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0]), 1'b0};
+
+    assign cost_next[g] = COST_WIDTH'(row1_s + row1_c);
 
     // bit 24 is set exactly when cost + sum > best
-    assign over = {3'd0, cost_q[g]} + {7'd0, sum_s_q[g]} + {7'd0, sum_c_q[g]} + {3'b011, ~best_cost_q};
+    assign over = row2_s + row2_c;
     assign exceed[g] = over[COST_WIDTH+2] & best_valid_q;
-    assign cost_abort[g] = exceed[g] & abort_enable & active_q[g] & ~stop_q[g] & cu_active_q;
+    assign cost_abort[g] = exceed[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
     assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
     assign start_hit[g] = start_valid & (start_tag == 2'(g));
     assign range_hit[g] = range_valid & (range_tag == 2'(g)) & active_q[g] & ~stop_q[g] & ~cost_abort[g];
@@ -295,7 +339,7 @@ module msd_cost (
   assign retire = cu_active_q & (retire_ptr_q != cand_total_q) & ~retire_resolved & retire_here
                   & ~cost_abort[retire_tag];
   assign retire_lower = ~best_valid_q | (retire_cost < best_cost_q);
-  assign retire_skip = retire & skip_enable & (retire_cost < COST_WIDTH'(threshold_q));
+  assign retire_skip = retire & skip_enable_q & (retire_cost < COST_WIDTH'(threshold_q));
   assign retire_onehot = {3'd0, retire} << retire_tag;
   assign flush = retire_skip;
   assign decide = cu_active_q & (retire_ptr_q == cand_total_q);
@@ -351,13 +395,23 @@ module msd_cost (
       best_cost_q <= retire_cost;
       best_index_q <= retire_ptr_q[3:0];
     end
-    if (decide) begin
-      dec_word_q[7:0] <= cu_id_q;
-      dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
-      dec_word_q[12] <= skip_q;
-      dec_word_q[13] <= ~best_valid_q;
-      dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
-    end
+  end
+
+  logic decision_gclk;
+
+  msd_cgate u_decision_gate (
+    .clk     (clk),
+    .en      (decide),
+    .test_en (scan_en),
+    .gclk    (decision_gclk)
+  );
+
+  always_ff @(posedge decision_gclk) begin
+    dec_word_q[7:0] <= cu_id_q;
+    dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
+    dec_word_q[12] <= skip_q;
+    dec_word_q[13] <= ~best_valid_q;
+    dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
   end
 
   // abort broadcast, one tag per cycle

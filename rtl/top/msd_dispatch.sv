@@ -9,6 +9,7 @@
 module msd_dispatch (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                cu_end,
   input  logic [1:0]          cu_width_code,
   input  logic [1:0]          cu_height_code,
@@ -123,10 +124,22 @@ module msd_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_write) begin
-      entry[entry_read ^ entry_count[0]] <= {in_index, in_subblock, in_last, in_pred, in_six_tap, in_l0, in_l1, in_out_of_range};
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic          gclk;
+    logic [DW-1:0] entry_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (in_write & ((entry_read ^ entry_count[0]) == 1'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= {in_index, in_subblock, in_last, in_pred, in_six_tap, in_l0, in_l1, in_out_of_range};
     end
+
+    assign entry[k] = entry_q;
   end
 
   // Candidate state and selection
@@ -141,6 +154,7 @@ module msd_dispatch (
   logic       do_issue;
   logic       credit;
   logic       small_cu;
+  logic       small_cu_q;
   logic [3:0] next_tile;
   logic [3:0] issue_tile;
   logic       abort_current;
@@ -152,7 +166,7 @@ module msd_dispatch (
   logic [1:0] h_count;
 
   assign current_tag = current_index[1:0];
-  assign small_cu = ({1'b0, cu_width_code} + {1'b0, cu_height_code}) <= 3'd1;
+  assign small_cu = small_cu_q;
   assign new_candidate = (head_subblock == 8'd0) & ~(current_started & (current_index == head_index));
   assign credit = ({1'b0, c_valid} + h_count + {1'b0, f_valid}) <= 2'd2;
   assign abort_current = current_started & kill[current_tag];
@@ -189,6 +203,12 @@ module msd_dispatch (
     if (do_start) begin
       current_index <= head_index;
     end
+  end
+
+  // The intake's CU header is registered here. It is set well before the
+  // CU's first descriptor.
+  always_ff @(posedge clk) begin
+    small_cu_q <= ({1'b0, cu_width_code} + {1'b0, cu_height_code}) <= 3'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -230,11 +250,18 @@ module msd_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_issue) begin
-      f_tile <= issue_tile;
-      f_word <= {head_index[1:0], head_pred, head_six, head_l0, head_l1};
-    end
+  logic f_gclk;
+
+  msd_cgate u_issue_gate (
+    .clk     (clk),
+    .en      (do_issue),
+    .test_en (scan_en),
+    .gclk    (f_gclk)
+  );
+
+  always_ff @(posedge f_gclk) begin
+    f_tile <= issue_tile;
+    f_word <= {head_index[1:0], head_pred, head_six, head_l0, head_l1};
   end
 
   // Loads are closed during evaluation, so a block read is never refused.
@@ -245,6 +272,12 @@ module msd_dispatch (
   end
 
   // Holding queue and command register
+  // A source block lands in the free holding slot in the cycle after its
+  // read whether or not it is kept, so neither the tiles' cmd_ready nor an
+  // abort reaches the slots' clock gates. While h_count is 2 the command
+  // register is free and takes the head in the same edge, so the slot written
+  // is never one still needed. The command bus comes straight from the
+  // command register.
   logic [CW-1:0]  h_word [1:0];
   logic [3:0]     h_tile [1:0];
   logic [159:0]   h_src [1:0];
@@ -259,22 +292,25 @@ module msd_dispatch (
   logic           c_load_f;
   logic           f_land;
   logic           h_push;
-  logic [CW-1:0]  load_word;
-  logic [3:0]     load_tile;
   logic [1:0]     load_tag;
+  logic [3:0]     load_tile;
   logic           load_live;
 
+  // cmd_valid is zero or one-hot at c_tile, so a local copy of its OR and
+  // the one cmd_ready that matters give the take without a round trip to
+  // the twelve cmd_valid registers, which sit near their tiles.
+  logic c_offered;
+
   assign c_tag = c_word[CW-1 -: 2];
-  assign c_taken = |(cmd_valid & cmd_ready);
+  assign c_taken = c_offered & cmd_ready[c_tile];
   assign c_free = ~c_valid | c_taken;
   assign f_land = f_valid & ~kill[f_tag];
   assign c_load_h = c_free & (h_count != 2'd0);
   assign c_load_f = c_free & (h_count == 2'd0) & f_land;
   assign h_push = f_land & ~c_load_f;
 
-  assign load_word = c_load_h ? h_word[h_read] : f_word;
+  assign load_tag = c_load_h ? h_word[h_read][CW-1 -: 2] : f_tag;
   assign load_tile = c_load_h ? h_tile[h_read] : f_tile;
-  assign load_tag = load_word[CW-1 -: 2];
   assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & h_dead[h_read]);
 
   // An entry hit by an abort stays in place, marked dead, and leaves
@@ -307,37 +343,69 @@ module msd_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h_push) begin
-      h_word[h_slot] <= f_word;
-      h_tile[h_slot] <= f_tile;
-      h_src[h_slot] <= block_data;
+  for (genvar k = 0; k < 2; k++) begin : g_hold
+    logic          gclk;
+    logic [CW-1:0] word_q;
+    logic [3:0]    tile_q;
+    logic [159:0]  src_q;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (f_valid & (h_slot == 1'(k))),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word_q <= f_word;
+      tile_q <= f_tile;
+      src_q <= block_data;
     end
+
+    assign h_word[k] = word_q;
+    assign h_tile[k] = tile_q;
+    assign h_src[k] = src_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c_valid <= 1'b0;
+      c_offered <= 1'b0;
       cmd_valid <= '0;
     end else begin
       if (load_live) begin
         c_valid <= 1'b1;
+        c_offered <= tile_work[load_tile];
         cmd_valid <= tile_work[load_tile] ? 12'(1) << load_tile : 12'd0;
       end else if (c_free | kill[c_tag]) begin
         c_valid <= 1'b0;
+        c_offered <= 1'b0;
         cmd_valid <= '0;
       end else begin
+        c_offered <= 1'b1;
         cmd_valid <= 12'(1) << c_tile;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_load_h | c_load_f) begin
-      c_word <= load_word;
-      c_tile <= load_tile;
-      cmd_src <= c_load_h ? h_src[h_read] : block_data;
-    end
+  // While the register is free, a load comes from the queue when it holds
+  // anything, so the data select needs only the queue count.
+  logic c_gclk;
+  logic c_from_queue;
+
+  assign c_from_queue = h_count != 2'd0;
+
+  msd_cgate u_command_gate (
+    .clk     (clk),
+    .en      (c_load_h | c_load_f),
+    .test_en (scan_en),
+    .gclk    (c_gclk)
+  );
+
+  always_ff @(posedge c_gclk) begin
+    c_word <= c_from_queue ? h_word[h_read] : f_word;
+    c_tile <= c_from_queue ? h_tile[h_read] : f_tile;
+    cmd_src <= c_from_queue ? h_src[h_read] : block_data;
   end
 
   assign {cmd_tag, cmd_pred, cmd_six_tap, cmd_l0_bank, cmd_l0_off, cmd_l0_row, cmd_l0_fx, cmd_l0_fy, cmd_l1_bank, cmd_l1_off, cmd_l1_row, cmd_l1_fx, cmd_l1_fy} = c_word;

@@ -44,6 +44,20 @@ module msd_top (
   localparam int BANKS = 12;
 
   // Resets
+  // Each unit has its own copy of the core reset, placed next to it
+  localparam int RST_INTAKE     = 0;
+  localparam int RST_VECTOR     = 1;
+  localparam int RST_DISPATCH   = 2;
+  localparam int RST_COST       = 3;
+  localparam int RST_DECISION   = 4;
+  localparam int RST_REGS       = 5;
+  localparam int RST_REF_LOADER = 6;
+  localparam int RST_SRC_LOADER = 7;
+  localparam int RST_SRC_READ   = 8;
+  localparam int RST_FETCH      = 9;
+  localparam int RST_BROADCAST  = 10;
+  localparam int RESET_UNITS    = 11;
+
   logic             ref_close;
   logic             src_close;
   logic             cand_close;
@@ -53,9 +67,11 @@ module msd_top (
   logic             reg_open;
   logic             reg_core_open;
   logic             reg_rst;
+  logic [RESET_UNITS-1:0] unit_rst;
+  logic [TILES-1:0] tile_rst;
   logic [TILES-1:0] tile_rst_n;
 
-  msd_reset #(.TILES(TILES)) u_reset (
+  msd_reset #(.TILES(TILES), .UNITS(RESET_UNITS)) u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
@@ -65,10 +81,12 @@ module msd_top (
     .cand_close    (cand_close),
     .dec_close     (dec_close),
     .rst           (rst),
+    .unit_rst      (unit_rst),
     .ack_close     (ack_close),
     .reg_open      (reg_open),
     .reg_core_open (reg_core_open),
     .reg_rst       (reg_rst),
+    .tile_rst      (tile_rst),
     .tile_rst_n    (tile_rst_n)
   );
 
@@ -106,7 +124,7 @@ module msd_top (
   logic        cu_busy;
   logic        load_open;
   logic        queue_not_empty;
-  logic [5:0]  threshold_qp;
+  logic [5:0]  cu_qp;
   logic [11:0] threshold_entry;
   logic        decision_written;
   logic        written_skip;
@@ -117,7 +135,8 @@ module msd_top (
 
   msd_regs u_regs (
     .clk                    (clk),
-    .rst                    (rst),
+    .rst                    (unit_rst[RST_REGS]),
+    .scan_en                (scan_en),
     .cross_req              (cross_req),
     .cross_we               (cross_we),
     .cross_addr             (cross_addr),
@@ -130,7 +149,7 @@ module msd_top (
     .status_cu_busy         (cu_busy),
     .status_load_open       (load_open),
     .status_queue_not_empty (queue_not_empty),
-    .threshold_qp           (threshold_qp),
+    .threshold_qp           (cu_qp),
     .threshold_entry        (threshold_entry),
     .decision_written       (decision_written),
     .written_skip           (written_skip),
@@ -156,7 +175,7 @@ module msd_top (
 
   msd_ref_loader u_ref_loader (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[RST_REF_LOADER]),
     .scan_en           (scan_en),
     .port_close        (ref_close),
     .load_open_next    (load_open_next),
@@ -180,7 +199,7 @@ module msd_top (
 
   msd_src_loader u_src_loader (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (unit_rst[RST_SRC_LOADER]),
     .scan_en          (scan_en),
     .port_close       (src_close),
     .decision_written (decision_written),
@@ -213,7 +232,7 @@ module msd_top (
 
   msd_src_read u_src_read (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (unit_rst[RST_SRC_READ]),
     .read_valid  (block_read_valid),
     .read_block  (block_read_index),
     .block_valid (block_valid),
@@ -272,7 +291,7 @@ module msd_top (
 
   msd_ref_fetch u_ref_fetch (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[RST_FETCH]),
     .scan_en           (scan_en),
     .fetch_valid       (fetch_valid),
     .fetch_list        (fetch_list),
@@ -353,7 +372,6 @@ module msd_top (
   logic         cu_valid;
   logic [1:0]   cu_width_code;
   logic [1:0]   cu_height_code;
-  logic [5:0]   cu_qp;
   logic [3:0]   cu_count;
   logic [7:0]   cu_left;
   logic [6:0]   cu_top;
@@ -368,7 +386,7 @@ module msd_top (
   logic [107:0] cand_next_cpmv_l1;
   logic [4:0]   vector_count;
   logic [2:0]   vector_offset;
-  logic [71:0]  vector_entry;
+  logic [51:0]  vector_entry;
   logic         vector_pop;
 
   // Intake's CU running flag and the cost unit's stopped tags are used
@@ -380,7 +398,8 @@ module msd_top (
 
   msd_intake u_intake (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (unit_rst[RST_INTAKE]),
+    .scan_en        (scan_en),
     .port_close     (cand_close),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
@@ -434,7 +453,8 @@ module msd_top (
 
   msd_vec_derive u_vec_derive (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (unit_rst[RST_VECTOR]),
+    .scan_en        (scan_en),
     .cu_end         (cu_end),
     .cu_width_code  (cu_width_code),
     .cu_height_code (cu_height_code),
@@ -517,7 +537,8 @@ module msd_top (
 
   msd_dispatch u_dispatch (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[RST_DISPATCH]),
+    .scan_en         (scan_en),
     .cu_end          (cu_end),
     .cu_width_code   (cu_width_code),
     .cu_height_code  (cu_height_code),
@@ -578,13 +599,13 @@ module msd_top (
 
   msd_cost u_cost (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[RST_COST]),
+    .scan_en         (scan_en),
     .skip_enable     (skip_enable),
     .abort_enable    (abort_enable),
     .cu_valid        (cu_valid),
     .cu_width_code   (cu_width_code),
     .cu_height_code  (cu_height_code),
-    .cu_qp           (cu_qp),
     .cu_count        (cu_count),
     .cu_id           (cu_id),
     .source_done     (source_done),
@@ -592,7 +613,6 @@ module msd_top (
     .cu_start        (cu_start),
     .cu_end          (cu_end),
     .cu_busy         (cu_busy),
-    .threshold_qp    (threshold_qp),
     .threshold_entry (threshold_entry),
     .start_valid     (start_valid),
     .start_tag       (start_tag),
@@ -620,7 +640,8 @@ module msd_top (
 
   msd_dec_out u_dec_out (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (unit_rst[RST_DECISION]),
+    .scan_en          (scan_en),
     .port_close       (dec_close),
     .in_valid         (decision_valid),
     .in_ready         (decision_ready),
@@ -638,31 +659,59 @@ module msd_top (
   // Start, abort and flush reach the tiles one register later than dispatch
   // and cost see them. The gate enables below open on the undelayed pulse, so
   // a tile whose clock was stopped is clocked again when the pulse arrives.
-  logic       tile_start_valid_q;
-  logic [1:0] tile_start_tag_q;
-  logic       tile_abort_valid_q;
-  logic [1:0] tile_abort_tag_q;
-  logic       tile_abort_flush_q;
+  // Each tile has its own copy of the broadcast register, placed next to it,
+  // because one register cannot reach both ends of the row in a cycle.
+  logic [TILES-1:0]      tile_start_valid_q;
+  logic [TILES-1:0][1:0] tile_start_tag_q;
+  logic [TILES-1:0]      tile_abort_valid_q;
+  logic [TILES-1:0][1:0] tile_abort_tag_q;
+  logic [TILES-1:0]      tile_abort_flush_q;
+  logic                  gate_override_q;
+  logic [TILES-1:0]      tile_override_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tile_start_valid_q <= 1'b0;
-      tile_abort_valid_q <= 1'b0;
-      tile_abort_flush_q <= 1'b0;
-    end else begin
-      tile_start_valid_q <= start_valid;
-      tile_abort_valid_q <= abort_valid;
-      tile_abort_flush_q <= abort_flush;
+  for (genvar t = 0; t < TILES; t++) begin : g_broadcast
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (tile_rst[t]) begin
+        tile_start_valid_q[t] <= 1'b0;
+        tile_abort_valid_q[t] <= 1'b0;
+        tile_abort_flush_q[t] <= 1'b0;
+      end else begin
+        tile_start_valid_q[t] <= start_valid;
+        tile_abort_valid_q[t] <= abort_valid;
+        tile_abort_flush_q[t] <= abort_flush;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_start_tag_q[t] <= start_tag;
+      tile_abort_tag_q[t] <= abort_tag;
     end
   end
 
+  // The override comes from the register block at the west end, through
+  // one register on the way and a copy at each tile.
   always_ff @(posedge clk) begin
-    tile_start_tag_q <= start_tag;
-    tile_abort_tag_q <= abort_tag;
+    if (unit_rst[RST_BROADCAST]) begin
+      gate_override_q <= 1'b0;
+    end else begin
+      gate_override_q <= gate_override;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_override
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (tile_rst[t]) begin
+        tile_override_q[t] <= 1'b0;
+      end else begin
+        tile_override_q[t] <= gate_override_q;
+      end
+    end
   end
 
   // Tile clock gates and lane taps
-  logic                      broadcast_recent;
   logic [TILES-1:0]          tile_clk;
   logic [TILES-1:0]          lane_seq;
   logic [TILES-1:0]          lane_a_valid;
@@ -674,15 +723,16 @@ module msd_top (
   logic [TILES-1:0][6:0]     lane_b_row;
   logic [TILES-1:0][119:0]   lane_b_data;
 
-  assign broadcast_recent = start_valid | abort_valid | tile_start_valid_q | tile_abort_valid_q;
-
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic gate_enable_q;
+    logic broadcast_recent;
+
+    assign broadcast_recent = start_valid | abort_valid | tile_start_valid_q[t] | tile_abort_valid_q[t];
 
     // The tile's reset copy lags the core reset, so its low level also holds
     // the gate open until the tile has taken the reset.
     always_ff @(posedge clk) begin
-      gate_enable_q <= tile_work[t] | tile_busy[t] | rst | ~tile_rst_n[t] | broadcast_recent | gate_override;
+      gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | tile_override_q[t];
     end
 
     msd_cgate u_gate (
@@ -760,11 +810,11 @@ module msd_top (
       .sad_valid    (sad_valid[index]), \
       .sad_tag      (sad_tag[index]), \
       .sad_value    (sad_value[index]), \
-      .start_valid  (tile_start_valid_q), \
-      .start_tag    (tile_start_tag_q), \
-      .abort_valid  (tile_abort_valid_q), \
-      .abort_tag    (tile_abort_tag_q), \
-      .abort_flush  (tile_abort_flush_q), \
+      .start_valid  (tile_start_valid_q[index]), \
+      .start_tag    (tile_start_tag_q[index]), \
+      .abort_valid  (tile_abort_valid_q[index]), \
+      .abort_tag    (tile_abort_tag_q[index]), \
+      .abort_flush  (tile_abort_flush_q[index]), \
       .tag_busy     (tag_busy[index]), \
       .busy         (tile_busy[index]), \
       .scan_en      (scan_en), \
