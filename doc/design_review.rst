@@ -217,6 +217,6 @@ what they check.
        ``workload`` went from 498 to 698 per kcycle, still under 770: the
        banks are 69% busy and tiles wait for rows 40% of the time in part.
        Reading both groups of a row together, which halves the
-       arbitration and the taps, then gave 652.
+       arbitration and the taps, then gave 655.
      - the tile testbench's rate on a stall-free trunk, run ``workload``
-     - open, 652 of 770
+     - open, 655 of 770

@@ -269,7 +269,7 @@ row of the tile's own, so the lane registers of an idle tile never toggle.
 
 Reading both banks of a row together costs rate. On the workload run the
 requesters move on 7.4 times a cycle, the banks read 7.3 rows a cycle (61%
-busy), and the run gives 652 subblocks per 1,000 cycles. Two requesters per
+busy), and the run gives 655 subblocks per 1,000 cycles. Two requesters per
 tile that moved on alone gave 690, at twice the arbitration and tap logic
 and with the arbitration loop 700 ps over the period when placed.
 
