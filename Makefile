@@ -6,18 +6,27 @@ NUM_CORES := 4
 WORK      := $(PROJECT)/build/flow
 TILE_OUT  := $(WORK)/results/asap7/msd_tile/base
 TOP_OUT   := $(WORK)/results/asap7/msd_top/base
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 # The platform sets DONT_USE_CELLS with '=', so ours goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) OPENROAD_THREADS=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
+# The tile's scan flops appear after synthesis, and from then on repair may
+# size them
+TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
+       NUM_CORES=$(NUM_CORES) OPENROAD_THREADS=$(NUM_CORES) DONT_USE_CELLS="$(filter-out SDF*,$(DONT_USE))" \
+       DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk
+
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place top-route-trial early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan tile-signoff top-synth top-place top-route-trial early floorplan-check floorplan-bad clean
 
-ci: design-checks tile-place early floorplan-check floorplan-bad
+# CI stops at placement, so its early run reads tile views of the placed tile
+ci: design-checks tile-place floorplan-check floorplan-bad
+	$(MAKE) early TILE_VIEWS_FROM=3_place
 
 # Sources and benches
 design-checks:
@@ -28,18 +37,37 @@ design-checks:
 tile-synth:
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk synth
 
-tile-place:
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk place
+tile-place: tile-synth
+	$(TILE) place
+
+tile-cts: tile-place
+	$(TILE) cts
+	$(TILE) MSD_TREE_SOURCE=4_cts RUN_SCRIPT=$(PROJECT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_cts run
+
+tile-route: tile-cts
+	$(TILE) route
+
+tile-final: tile-route
+	$(TILE) finish
+	$(TILE) MSD_TREE_SOURCE=6_final RUN_SCRIPT=$(PROJECT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_final run
 
 # One session a corner, because with both corners loaded the fast view
 # gets the slow clock-to-output and hides hold misses at the top
-tile-abstract: tile-place
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=slow \
-	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=fast \
-	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_tile/config.mk MSD_VIEW_SOURCE=3_place CORNERS=typical \
-	  RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run
+TILE_VIEWS_FROM ?= 6_final
+tile-abstract: $(if $(filter 3_place,$(TILE_VIEWS_FROM)),tile-place,tile-final)
+	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=slow RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
+	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=fast RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
+	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=typical RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run
+
+# Scan shift through every chain of the final netlist, and once through a
+# copy with one chain cut, which must fail
+tile-scan: tile-final
+	$(PYTHON) tb/scan/scan_shift.py $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan
+	! $(PYTHON) tb/scan/scan_shift.py --cut 2 $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan_cut
+	grep -q "^chain 2: .* [1-9][0-9]* wrong" $(WORK)/scan_cut/scan.log
+
+tile-signoff: tile-abstract tile-scan
+	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --out build/signoff/msd_tile
 
 # Top
 top-synth:
@@ -52,7 +80,6 @@ top-place: tile-abstract
 # placement density and routing congestion. The heat maps come from the
 # GUI, which runs on Qt's offscreen platform where there is no display.
 TRIAL  := $(WORK)/reports/asap7/msd_top/base/route_trial
-PYTHON ?= $(or $(PYTHON_EXE),python3)
 top-route-trial: top-place
 	mkdir -p $(TRIAL)
 	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_OUT=$(TRIAL) QT_QPA_PLATFORM=offscreen \

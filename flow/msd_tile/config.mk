@@ -2,7 +2,7 @@
 export PLATFORM        = asap7
 export DESIGN_NAME     = msd_tile
 export DESIGN_NICKNAME = msd_tile
-MSD_FLOW = $(PROJECT)/flow
+export MSD_FLOW = $(PROJECT)/flow
 
 # Sources
 export VERILOG_FILES      = $(PROJECT)/rtl/common/msd_cgate.sv $(PROJECT)/rtl/tile/msd_tile_pkg.sv $(filter-out %/msd_tile_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/tile/*.sv)))
@@ -43,13 +43,20 @@ export IO_CONSTRAINTS  = $(MSD_FLOW)/msd_tile/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PDN_TCL    = $(MSD_FLOW)/msd_tile/pdn.tcl
 export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
-export POST_FLOORPLAN_TCL = $(MSD_FLOW)/common/check_constraints.tcl
+
+# Scan
+# Flops are swapped for their scan twins right after the floorplan and
+# stitched into four chains once global placement has placed them.
+export POST_FLOORPLAN_TCL = $(MSD_FLOW)/msd_tile/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MSD_FLOW)/msd_tile/scan_chains.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
+export PRE_CTS_TCL    = $(MSD_FLOW)/msd_tile/cts.tcl
+export CTS_BUF_LIST   = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
