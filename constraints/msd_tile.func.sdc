@@ -14,6 +14,12 @@ set_timing_derate -late 1.05
 # leaves scan_en free, so that shift paths get hold repair as well.
 if {![info exists ::env(MSD_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} elseif {![info exists ::env(MSD_VIEW)]} {
+  # scan_en changes only between shift and capture, which the tester paces
+  # with the 10 ns shift clock, so the flow gives its paths ten cycles
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  # with the hold check back at the launching edge
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # Port electrical

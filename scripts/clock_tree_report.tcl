@@ -18,18 +18,25 @@ if {[file exists $::env(RESULTS_DIR)/$::env(MSD_TREE_SOURCE).spef]} {
 
 # Tree cells
 set buffers 0
+set dummies 0
 set gates 0
-foreach inst [get_cells -hierarchical *] {
-  set cell [get_property [get_lib_cells -of_objects $inst] name]
-  if {[string match ICG* $cell]} {
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     incr gates
-  } elseif {[string match clkbuf* [get_name $inst]] || [string match clkload* [get_name $inst]]} {
+  } elseif {[string match clkbuf* [$inst getName]]} {
     incr buffers
+  } elseif {[string match clkload* [$inst getName]]} {
+    incr dummies
   }
 }
 set sinks [llength [all_registers -edge_triggered -clock_pins]]
-puts "Tree: $buffers buffers, $gates clock gates, $sinks register clock pins"
+puts "Tree: $buffers buffers, $dummies dummy loads, $gates clock gates, $sinks register clock pins"
 
-report_clock_latency -include_internal_latency -digits 1
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
+# Latency and skew one corner at a time, since both together would mix the
+# fast minimum with the slow maximum
+foreach corner $::env(CORNERS) {
+  puts "Corner $corner"
+  report_clock_latency -include_internal_latency -scenes $corner -digits 1
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+}
