@@ -50,6 +50,7 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(TILE) finish
 	$(TILE) MSD_TREE_SOURCE=6_final RUN_SCRIPT=$(PROJECT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_final run
+	MSD_ODB=$(TILE_OUT)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/vt_mix.tcl
 
 # One session a corner, because with both corners loaded the fast view
 # gets the slow clock-to-output and hides hold misses at the top

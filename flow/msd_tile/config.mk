@@ -40,7 +40,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export DIE_AREA   = 0 0 108.972 108.0
 export CORE_AREA  = 0.432 0.54 108.54 107.46
 export IO_CONSTRAINTS  = $(MSD_FLOW)/msd_tile/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Pins three tracks apart spread the 531 signal pins along the whole north
+# edge. At two tracks the pin placer packed 246 of them into the western
+# 30 um and global routing overflowed in the rows below them.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PDN_TCL    = $(MSD_FLOW)/msd_tile/pdn.tcl
 export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 
