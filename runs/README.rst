@@ -25,6 +25,12 @@ top, area script       synthesis                                                
 top, 1,170 x 259.2     global route   -1,046.1   -813,434.9   -11.9      383,720    none    16,261.5     131,876  94d153c+
 tile, 108.1 um wide    placement      +36.4      0            +12.2      not run    none    6,292.8      48,147   94d153c
 top, 1,416 x 235.4     global route   -698.2     -675,416.6   -9.5       395,564    none    16,574.7     132,923  b6dc880
+tile, scan, scan_en    clock tree     -68.2      -2,663.8     +15.0      not run    none    not taken    not      94d153c
+at 1 GHz                                                                                                 taken
+tile, scan, scan_en    global route   +0.2       0            +15.0      328        none    7,882        58,882   94d153c
+ten cycles                            (tree)     (tree)       (tree)                                     (tree)
+tile, pins three       global route   +0.2       0            +15.0      0          none    7,883        58,805   94d153c
+tracks apart
 =====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -37,3 +43,5 @@ Records:
 * ``2026-12-22-tile-core.rst``, the tile core for 60% placed utilization
 * ``2026-12-22-top-outline.rst``, the top outline from the placed tile
 * ``2026-12-22-top-global-route.rst``, the first global route of the top
+* ``2026-12-23-tile-scan-tree.rst``, the tile's scan chains and clock tree
+* ``2026-12-23-tile-global-route.rst``, the tile's global route and its pins
