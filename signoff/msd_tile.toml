@@ -42,6 +42,14 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# The patch height is 11 or 9 rows, so only bit 1 of fetch_rows ever
+# changes. The port keeps four bits because the interface gives the field
+# as a row count.
+[[allow]]
+what = "constant_output"
+names = ["fetch_rows[0]", "fetch_rows[2]", "fetch_rows[3]"]
+reason = "the patch height is 11 or 9, so bits 0, 2 and 3 of the row count never change"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
