@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every flow run that decided something, in the order they were run. Slack is at the slow
-corner with placement parasitics and ideal clocks, and hold with both
-corners loaded, because no run has a clock tree yet. Area is standard-cell
-area with taps, macros aside. Overflow is the total of the global router's
-final congestion report. No run has reached detailed routing, so there is
-no DRC count yet. All runs used four threads.
+Every flow run that decided something, in the order they were run. Slack
+is at the slow corner and hold with both corners loaded. Runs up to
+placement have placement parasitics and ideal clocks, runs with a tree the
+flow's own estimate after its last repair (marked with the stage), and the
+sign-off row the extracted figures of the sign-off command. Area is
+standard-cell area with taps, macros aside. Overflow is the total of the
+global router's final congestion report, and DRC the sign-off deck's count.
+All runs used four threads.
 
 The top's runs marked 94d153c+ used commit 94d153c with the reference fetch
 of commit b6dc880 already in the working tree, and the cost unit and
@@ -31,6 +33,8 @@ tile, scan, scan_en    global route   +0.2       0            +15.0      328    
 ten cycles                            (tree)     (tree)       (tree)                                     (tree)
 tile, pins three       global route   +0.2       0            +15.0      0          none    7,883        58,805   94d153c
 tracks apart
+tile, pins three       final,         -10.8      -53.3        -9.2       0          0       7,836        58,805   94d153c
+tracks apart           sign-off                                 (shift)
 =====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -45,3 +49,5 @@ Records:
 * ``2026-12-22-top-global-route.rst``, the first global route of the top
 * ``2026-12-23-tile-scan-tree.rst``, the tile's scan chains and clock tree
 * ``2026-12-23-tile-global-route.rst``, the tile's global route and its pins
+* ``2026-12-23-tile-scan-shift.rst``, the scan shift through the tile's chains
+* ``2026-12-23-tile-signoff.rst``, the routed tile and its first sign-off run
