@@ -68,6 +68,16 @@ module msd_dispatch (
   output logic [11:0]         tile_work
 );
 
+  // The checks start once a reset has been seen, because before it the
+  // registers they read may hold any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Command word: tag, pred, six-tap, l0, l1
   localparam int CW = 2 + 2 + 1 + 23 + 23;
 
@@ -266,7 +276,7 @@ module msd_dispatch (
 
   // Loads are closed during evaluation, so a block read is never refused.
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (~rst & checks_armed) begin
       assert (~f_valid | block_valid);
     end
   end

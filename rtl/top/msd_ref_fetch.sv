@@ -48,6 +48,16 @@ module msd_ref_fetch (
   output logic [11:0]        select_seq
 );
 
+  // The checks start once a reset has been seen, because before it the
+  // registers they read may hold any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int TILES = 12;
   localparam int BANKS = 12;
   localparam int SELECT_STAGES = 3;
@@ -384,7 +394,7 @@ module msd_ref_fetch (
     assign read_row[b] = row_q;
 
     always_ff @(posedge clk) begin
-      if (~rst) begin
+      if (~rst & checks_armed) begin
         bank_read_or_write : assert (~(pin_read_q[b] & pin_write_q[b]));
       end
     end

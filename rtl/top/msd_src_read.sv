@@ -24,6 +24,16 @@ module msd_src_read (
   input  logic [1:0][127:0]   bank_rdata
 );
 
+  // The checks start once a reset has been seen, because before it the
+  // registers they read may hold any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [1:0] write_select;
   logic       read_granted;
   logic       block_valid_q;
@@ -53,7 +63,7 @@ module msd_src_read (
 
   // a read that meets a write is lost
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (~rst & checks_armed) begin
       read_during_write : assert (~(read_valid & write_valid));
     end
   end

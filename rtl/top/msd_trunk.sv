@@ -21,6 +21,16 @@ module msd_trunk (
   output logic [11:0][119:0]  lane_data
 );
 
+  // The checks start once a reset has been seen, because before it the
+  // registers they read may hold any value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [11:0]        valid_q;
   logic [11:0]        list_q;
   logic [11:0][6:0]   row_q;
@@ -72,7 +82,7 @@ module msd_trunk (
 
     // lane valid only after a read
     always_ff @(posedge clk) begin
-      if (~rst & valid_q[b]) begin
+      if (~rst & checks_armed & valid_q[b]) begin
         lane_valid_follows_read : assert (read_valid_previous_q[b]);
       end
     end
