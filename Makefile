@@ -20,7 +20,7 @@ TOP_INPUTS  := $(TILE_INPUTS) $(sort $(wildcard rtl/top/*.sv flow/msd_top/* cons
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place top-route-trial early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-abstract top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing early floorplan-check floorplan-bad clean
 
 ci: design-checks tile-place early floorplan-check floorplan-bad
 
@@ -67,6 +67,48 @@ top-route-trial: top-place
 	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_OUT=$(TRIAL) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -threads $(NUM_CORES) -log $(TRIAL)/global_route.log scripts/top_global_route.tcl
 	$(PYTHON) scripts/draw_top.py $(TRIAL) doc/images/msd_top_place.png doc/images/msd_top_congestion.png
+
+# Top from the clock tree to GDS. The clock report and the views take one
+# corner a session, because with both loaded the pin properties and the
+# fast view get the slow corner's figures.
+TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk
+TOP_CLOCK_REPORT = $(TOP) RUN_SCRIPT=$(PROJECT)/scripts/top_clock_tree.tcl
+VIEWS := build/views/msd_top
+
+top-cts: top-place
+	$(TOP) cts
+	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_cts_slow run
+	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_cts_fast run
+
+top-route: top-cts
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_final_slow run
+	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_final_fast run
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+top-views: top-final
+	$(TOP) CORNERS=slow RUN_SCRIPT=$(PROJECT)/flow/msd_top/views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(TOP) CORNERS=fast RUN_SCRIPT=$(PROJECT)/flow/msd_top/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(TOP) CORNERS=typical RUN_SCRIPT=$(PROJECT)/flow/msd_top/views.tcl RUN_LOG_NAME_STEM=views_typical run
+	mkdir -p $(VIEWS)
+	cp $(TOP_OUT)/6_final.gds $(VIEWS)/msd_top.gds
+	cp $(TOP_OUT)/msd_top.lef $(TOP_OUT)/msd_top_slow.lib $(TOP_OUT)/msd_top_fast.lib $(TOP_OUT)/msd_top_typical.lib $(VIEWS)/
+	cp $(TOP_OUT)/6_final.v $(VIEWS)/msd_top.v
+	cp $(TOP_OUT)/6_final.spef $(VIEWS)/msd_top.spef
+	cp $(TOP_OUT)/6_final.sdc $(VIEWS)/msd_top.sdc
+
+views: top-views
+
+top-signoff: top-views
+	signoff run signoff/msd_top.toml -j $(NUM_CORES) --out build/signoff/msd_top
+
+# Both levels flat, from each level's sign-off netlist and parasitics
+top-flat-timing: top-signoff
+	FLOW_HOME=$(FLOW_HOME) MSD_MODE=func openroad -exit -no_init -threads $(NUM_CORES) -log $(WORK)/flat_timing_func.log scripts/flat_timing.tcl
+	FLOW_HOME=$(FLOW_HOME) MSD_MODE=shift openroad -exit -no_init -threads $(NUM_CORES) -log $(WORK)/flat_timing_shift.log scripts/flat_timing.tcl
 
 # Constraints at each level before routing. The tile's views let the top's
 # run judge the paths into and out of the tiles.

@@ -58,11 +58,26 @@ export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 
 # Clock tree and repair
+# The tree's nets get no non-default rule, because timing repair after the
+# tree stops with ODB-0445 on nets that carry one
+export PRE_CTS_TCL    = $(MSD_FLOW)/msd_top/cts.tcl
+export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 100 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL      = $(MSD_FLOW)/msd_top/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
+# Insertion delay of a tile's own tree, by which its gate is clocked early
+# while the tile's view comes from placement. The placed view's clock tree
+# path (0 to 3,571 ps) is the bare clock net, not a tree.
+export MSD_TILE_INSERTION = 300
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/tile_clock.tcl
+
+# Finish
+export PRE_FINAL_REPORT_TCL  = $(MSD_FLOW)/msd_top/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(MSD_FLOW)/msd_top/final_timing.tcl
+export ADDITIONAL_GDS        = $(TILE_RESULTS)/6_final.gds
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_RESULTS)/msd_tile_typical.lib

@@ -1,0 +1,224 @@
+# Tile gate trunk, SRAM clocks and balancing on the built tree, then repair
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set ::clock_tree_built 1
+read_sdc $::env(MSD_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Tile gate trunk
+# From the west entry the trunk drops to the row of tile gates and runs
+# east to the middle of the row, where it splits in halves down to groups
+# of three gates. Halves mirror each other, so the gates see nearly equal
+# delays. Repeaters stand at most 100 um apart.
+set ::msd_trunk_count 0
+
+proc trunk_buffer {x y input} {
+  set block [ord::get_db_block]
+  set name clk_trunk_[incr ::msd_trunk_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc trunk_run {input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / 100.0))}]
+  set net $input
+  for {set i 1} {$i <= $stages} {incr i} {
+    set along [expr {$length * $i / $stages}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set net [trunk_buffer $x $y $net]
+  }
+  return $net
+}
+
+proc trunk_split {net x y gates} {
+  if {[llength $gates] <= 3} {
+    foreach gate $gates {
+      [[[ord::get_db_block] findInst [lindex $gate 0]] findITerm CLK] connect $net
+    }
+    return
+  }
+  set half [expr {[llength $gates] / 2}]
+  foreach part [list [lrange $gates 0 [expr {$half - 1}]] [lrange $gates $half end]] {
+    set sum 0.0
+    foreach gate $part {
+      set sum [expr {$sum + [lindex $gate 1]}]
+    }
+    set middle [expr {$sum / [llength $part]}]
+    trunk_split [trunk_run $net $x $y $middle $y] $middle $y $part
+  }
+}
+
+set gates {}
+foreach name $::msd_tile_gates {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  lappend gates [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set gates [lsort -real -index 1 $gates]
+set row_y [lindex $gates 0 2]
+set middle [expr {([lindex $gates 0 1] + [lindex $gates end 1]) / 2.0}]
+set entry [[$block findBTerm clk] getBBox]
+set entry_x [expr {[ord::dbu_to_microns [$entry xMax]] + 3.0}]
+set entry_y [ord::dbu_to_microns [$entry yMin]]
+set root [trunk_buffer $entry_x $entry_y $clock_net]
+set root [trunk_run $root $entry_x $entry_y $middle $row_y]
+trunk_split $root $middle $row_y $gates
+global_connect
+puts "Tile gate trunk: $::msd_trunk_count buffers"
+
+# SRAMs on the nearest ungated register leaf
+proc ungated {inst} {
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+set leaves {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $leaves [$driver getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && [ungated $inst]} {
+    dict set leaves [$driver getName] $driver
+  }
+}
+foreach entry $::msd_sram_clocks {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaves {
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  puts [format "SRAM %s on %s, %.1f um from its pin" $inst_name [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# Tile gates timed as if the tiles had their tree
+source [file join [file dirname [info script]] tile_clock.tcl]
+
+# Arrivals at the slow corner
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc tile_arrival {gate} {
+  foreach iterm [[[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] + $::msd_insertion}]
+    }
+  }
+}
+
+proc pad_ahead_of {iterms count} {
+  if {$count <= 0} {
+    return
+  }
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [$iterm getName]]
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[[lindex $iterms 0] getNet] getName]
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_pad -net_name clk_pad
+  }
+  estimate_parasitics -placement
+}
+
+# Balancing
+# Whichever side is early is held back by a chain of small buffers at its
+# root: the registers ahead of their tree, the tile gates ahead of the
+# trunk by the least that every tile lacks, then each gate on its own. One
+# buffer goes in first to find the step.
+proc pad_to {iterms target measure} {
+  set before [eval $measure]
+  set short [expr {$target - $before}]
+  if {$short < 10.0} {
+    return
+  }
+  pad_ahead_of $iterms 1
+  set step [expr {max(5.0, [eval $measure] - $before)}]
+  pad_ahead_of $iterms [expr {int(round($short / $step)) - 1}]
+}
+
+proc latest_tile {} {
+  set latest 0.0
+  foreach gate $::msd_tile_gates {
+    set latest [expr {max($latest, [tile_arrival $gate])}]
+  }
+  return $latest
+}
+
+proc earliest_tile {} {
+  set earliest 1e9
+  foreach gate $::msd_tile_gates {
+    set earliest [expr {min($earliest, [tile_arrival $gate])}]
+  }
+  return $earliest
+}
+
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_trunk_1"} {
+    lappend register_roots $iterm
+  }
+}
+set trunk_root [[$block findInst clk_trunk_1] findITerm A]
+
+set registers [register_arrivals]
+puts [format "Before balancing: registers %.1f to %.1f ps, mean %.1f ps, tile registers %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [mean $registers] [earliest_tile] [latest_tile]]
+pad_to $register_roots [latest_tile] {mean [register_arrivals]}
+set register_mean [mean [register_arrivals]]
+pad_to [list $trunk_root] [expr {$register_mean - [latest_tile] + [earliest_tile]}] earliest_tile
+foreach gate $::msd_tile_gates {
+  pad_to [list [[$block findInst $gate] findITerm CLK]] $register_mean [list tile_arrival $gate]
+}
+set registers [register_arrivals]
+puts [format "After balancing: registers %.1f to %.1f ps, mean %.1f ps, tile registers %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [mean $registers] [earliest_tile] [latest_tile]]
+
+source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -1,0 +1,54 @@
+# Tile clock pins while the tile's view comes from placement
+#
+# A view written from a routed tile states its tree's shortest and longest
+# insertion delay, and the tile's registers are taken at the middle of the
+# two, after its clk pin. A placed tile has no tree. Its view gives zero
+# and the delay of the bare clock net (3.6 ns), and its clk pin carries
+# that whole net (447 fF), which the ICGx1 in front of it takes about 3 ns
+# to drive. While such a view stands in, the flow times each tile gate as
+# if it drove a tile's clock buffer and a short wire (5.8 fF, from the
+# cell's tables), and takes the tile's registers MSD_TILE_INSERTION after
+# its clk pin. Sign-off reads the view as it is.
+set ::msd_insertion $::env(MSD_TILE_INSERTION)
+set ::msd_routed_view 0
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {![string match *msd_tile* [file tail $lib]]} {
+    continue
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest] &&
+      [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest]} {
+    puts [format "Tile view clock tree path: %.1f to %.1f ps" $shortest $longest]
+    if {$shortest > 0} {
+      set ::msd_insertion [expr {($shortest + $longest) / 2.0}]
+      set ::msd_routed_view 1
+    }
+  }
+}
+puts [format "Tile registers taken at %.1f ps after the %s" $::msd_insertion \
+  [expr {$::msd_routed_view ? "tile clock pin, from the view" : "tile clock pin"}]]
+
+if {!$::msd_routed_view} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm clk]
+    if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate [[$driver getInst] getName]
+    set input [get_pins $gate/CLK]
+    set output [get_pins [$driver getName]]
+    set tile_pin [get_pins [$clock_pin getName]]
+    set_assigned_delay -cell -scene slow -from $input -to $output 52
+    set_assigned_delay -cell -scene fast -from $input -to $output 23
+    set_assigned_delay -net -scene slow -from $output -to $tile_pin 1
+    set_assigned_delay -net -scene fast -from $output -to $tile_pin 1
+    set_assigned_transition -scene slow 86 [list $output $tile_pin]
+    set_assigned_transition -scene fast 36 [list $output $tile_pin]
+  }
+}
