@@ -18,6 +18,9 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Tile gates timed as in the flow
+source [file join [file dirname [info script]] .. flow msd_top tile_clock.tcl]
+
 # Tree cells
 set counts [dict create buffers 0 pads 0 gates 0 trunk 0]
 foreach inst [$block getInsts] {
@@ -46,46 +49,32 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     lappend registers $pin
   }
 }
-# A port register is the first flop from the pin, through buffers and
-# inverters only
-proc port_registers {bterm} {
-  set found {}
-  set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-          foreach other [$inst getITerms] {
-            set onward [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
-            if {$onward && [$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
+# Port registers: every register on a path from or to a core port. Each
+# search's paths are read before the next search, which frees them.
+proc add_registers {ends} {
+  upvar port_registers port_registers
+  foreach end $ends {
+    foreach pin [list [$end pin] [lindex [[$end path] pins] 0]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+        dict set port_registers [$inst getName] [get_pins [[$inst findITerm CLK] getName]]
       }
     }
-    set nets $next
   }
-  return $found
 }
 
 set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(clk|rst_n|reg_|scan_)} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach inst [port_registers $bterm] {
-    dict set port_registers [$inst getName] [get_pins [[$inst findITerm CLK] getName]]
-  }
-}
+set inputs [get_ports -filter "direction == input" {ref_* src_* cand_* dec_*}]
+set outputs [get_ports -filter "direction == output" {ref_* src_* cand_* dec_*}]
+add_registers [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+add_registers [sta::find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+
 set gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -143,8 +132,8 @@ foreach corner $::env(CORNERS) {
 
   foreach gate $gates {
     lassign $gate tile gate_pin tile_pin
-    puts [format "  %-22s gate clock input %7.1f  tile clock pin %7.1f" $tile \
-      [get_property $gate_pin arrival_max_rise] [get_property $tile_pin arrival_max_rise]]
+    puts [format "  %-22s gate clock input %7.1f  tile registers %7.1f" $tile \
+      [get_property $gate_pin arrival_max_rise] [expr {[get_property $tile_pin arrival_max_rise] + $::msd_insertion}]]
   }
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_skew -hold -scenes $corner -digits 1

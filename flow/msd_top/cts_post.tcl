@@ -221,4 +221,62 @@ set registers [register_arrivals]
 puts [format "After balancing: registers %.1f to %.1f ps, mean %.1f ps, tile registers %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [mean $registers] [earliest_tile] [latest_tile]]
 
+# Port registers near the mean arrival
+# Port budgets count from the registers' mean clock arrival, and the tree
+# leaves the registers at the die's edges up to 250 ps away from it. Each
+# ungated register on a path from or to a core port is moved to the
+# ungated leaf within 80 um whose arrival lies nearest the mean.
+set register_mean [mean [register_arrivals]]
+set inputs [get_ports -filter "direction == input" {ref_* src_* cand_* dec_*}]
+set outputs [get_ports -filter "direction == output" {ref_* src_* cand_* dec_*}]
+set port_registers {}
+foreach end [sta::find_timing_paths -from $inputs -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set iterm [sta::sta_to_db_pin [$end pin]]
+  if {$iterm ne "NULL"} {
+    dict set port_registers [$iterm getInst] 1
+  }
+}
+foreach end [sta::find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [lindex [[$end path] pins] 0]]
+  if {$iterm ne "NULL"} {
+    dict set port_registers [$iterm getInst] 1
+  }
+}
+set moved 0
+dict for {inst found} $port_registers {
+  if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $leaves [$driver getName]]} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set now [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+  set best ""
+  set best_offset [expr {abs($now - $register_mean)}]
+  dict for {name leaf} $leaves {
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > [ord::microns_to_dbu 80.0]} {
+      continue
+    }
+    set offset [expr {abs([get_property [get_pins $name] arrival_max_rise] + 5.0 - $register_mean)}]
+    if {$offset < $best_offset - 10.0} {
+      set best $leaf
+      set best_offset $offset
+    }
+  }
+  if {$best ne ""} {
+    $clock_pin connect [$best getNet]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts "Port registers: [dict size $port_registers], moved to another leaf: $moved"
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

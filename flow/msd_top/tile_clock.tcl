@@ -1,14 +1,17 @@
 # Tile clock pins while the tile's view comes from placement
 #
-# A view written from a routed tile states its tree's shortest and longest
-# insertion delay, and the tile's registers are taken at the middle of the
-# two, after its clk pin. A placed tile has no tree. Its view gives zero
-# and the delay of the bare clock net (3.6 ns), and its clk pin carries
-# that whole net (447 fF), which the ICGx1 in front of it takes about 3 ns
-# to drive. While such a view stands in, the flow times each tile gate as
-# if it drove a tile's clock buffer and a short wire (5.8 fF, from the
-# cell's tables), and takes the tile's registers MSD_TILE_INSERTION after
-# its clk pin. Sign-off reads the view as it is.
+# A view written from a routed tile has its tree's insertion delay in its
+# arcs, and states the shortest and longest one, so the tile's registers
+# are taken at the middle of the two after its clk pin. A placed tile has
+# no tree. Its arcs start at the clk pin, its view gives zero and the delay
+# of the bare clock net (3.6 ns) as the clock tree path, and the pin
+# carries that whole net (447 fF), which the ICGx1 in front of it takes
+# about 3 ns to drive. While such a view stands in, the flow times each
+# tile gate as if it drove a tile's clock buffer and a short wire (5.8 fF,
+# from the cell's tables), and puts MSD_TILE_INSERTION on the wire into the
+# pin, so that the arcs start when the tile's registers are clocked. The
+# fast corner gets 0.65 of it, as the top's own tree does (835 against
+# 1,288 ps). Sign-off reads the view as it is.
 set ::msd_insertion $::env(MSD_TILE_INSERTION)
 set ::msd_routed_view 0
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -27,8 +30,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
     }
   }
 }
-puts [format "Tile registers taken at %.1f ps after the %s" $::msd_insertion \
-  [expr {$::msd_routed_view ? "tile clock pin, from the view" : "tile clock pin"}]]
+puts [format "Tile registers taken at %.1f ps after the tile clock pin%s" $::msd_insertion \
+  [expr {$::msd_routed_view ? ", from the view" : ", on the wire into it"}]]
 
 if {!$::msd_routed_view} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,11 +47,12 @@ if {!$::msd_routed_view} {
     set input [get_pins $gate/CLK]
     set output [get_pins [$driver getName]]
     set tile_pin [get_pins [$clock_pin getName]]
-    set_assigned_delay -cell -scene slow -from $input -to $output 52
-    set_assigned_delay -cell -scene fast -from $input -to $output 23
-    set_assigned_delay -net -scene slow -from $output -to $tile_pin 1
-    set_assigned_delay -net -scene fast -from $output -to $tile_pin 1
-    set_assigned_transition -scene slow 86 [list $output $tile_pin]
-    set_assigned_transition -scene fast 36 [list $output $tile_pin]
+    foreach corner $::env(CORNERS) {
+      lassign [dict get {slow {52 86 1.0} fast {23 36 0.65}} $corner] delay edge share
+      set_assigned_delay -cell -scene $corner -from $input -to $output $delay
+      set_assigned_delay -net -scene $corner -from $output -to $tile_pin [expr {$share * $::msd_insertion}]
+      set_assigned_transition -scene $corner $edge [list $output $tile_pin]
+    }
   }
+  set ::msd_insertion 0.0
 }
