@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every flow run that decided something, in the order they were run. Slack is at the slow
-corner with placement parasitics and ideal clocks, and hold with both
-corners loaded, because no run has a clock tree yet. Area is standard-cell
+Every flow run that decided something, in the order they were run. Slack is the
+worst of both corners with placement parasitics, with ideal clocks before
+the clock tree and propagated ones after it. Area is standard-cell
 area with taps, macros aside. Overflow is the total of the global router's
 final congestion report. No run has reached detailed routing, so there is
 no DRC count yet. All runs used four threads.
@@ -12,20 +12,24 @@ The top's runs marked 94d153c+ used commit 94d153c with the reference fetch
 of commit b6dc880 already in the working tree, and the cost unit and
 register block of 94d153c.
 
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
-run                    stage          WNS (ps)   TNS (ps)     hold (ps)  overflow   DRC     area (um2)   cells    RTL
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
-tile, speed script     placement      -81.8      -2,646.6     +12.2      not run    none    6,612.5      47,859   94d153c
-tile, area script      placement      +35.1      0            +12.1      not run    none    6,298.1      48,156   94d153c
-tile, speed script,    placement      -120.9     -6,429.4     +12.1      not run    none    6,626.5      48,040   94d153c
+=====================  =============  =========  ============  =========  =========  ======  ===========  =======  ========
+run                    stage          WNS (ps)   TNS (ps)      hold (ps)  overflow   DRC     area (um2)   cells    RTL
+=====================  =============  =========  ============  =========  =========  ======  ===========  =======  ========
+tile, speed script     placement      -81.8      -2,646.6      +12.2      not run    none    6,612.5      47,859   94d153c
+tile, area script      placement      +35.1      0             +12.1      not run    none    6,298.1      48,156   94d153c
+tile, speed script,    placement      -120.9     -6,429.4      +12.1      not run    none    6,626.5      48,040   94d153c
 buffers removed
-tile, 89.1 um wide     placement      +17.6      0            +12.1      not run    none    6,299.3      48,177   94d153c
-top, speed script      synthesis                                                            13,528       107,382  94d153c+
-top, area script       synthesis                                                            13,029       110,836  94d153c+
-top, 1,170 x 259.2     global route   -1,046.1   -813,434.9   -11.9      383,720    none    16,261.5     131,876  94d153c+
-tile, 108.1 um wide    placement      +36.4      0            +12.2      not run    none    6,292.8      48,147   94d153c
-top, 1,416 x 235.4     global route   -698.2     -675,416.6   -9.5       395,564    none    16,574.7     132,923  b6dc880
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
+tile, 89.1 um wide     placement      +17.6      0             +12.1      not run    none    6,299.3      48,177   94d153c
+top, speed script      synthesis                                                             13,528       107,382  94d153c+
+top, area script       synthesis                                                             13,029       110,836  94d153c+
+top, 1,170 x 259.2     global route   -1,046.1   -813,434.9    -11.9      383,720    none    16,261.5     131,876  94d153c+
+tile, 108.1 um wide    placement      +36.4      0             +12.2      not run    none    6,292.8      48,147   94d153c
+top, 1,416 x 235.4     global route   -698.2     -675,416.6    -9.5       395,564    none    16,574.7     132,923  b6dc880
+top, clock tree,       clock tree     -758.0     -1,810,973.8  -228.3     not run    none    13,492.8     98,137   08ac131
+balanced, no repair
+top, clock tree,       global route                                       346,526    none                          08ac131
+trial route
+=====================  =============  =========  ============  =========  =========  ======  ===========  =======  ========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
 placed cells with taps aside, or synthesized cells with every buffer.
@@ -37,3 +41,4 @@ Records:
 * ``2026-12-22-tile-core.rst``, the tile core for 60% placed utilization
 * ``2026-12-22-top-outline.rst``, the top outline from the placed tile
 * ``2026-12-22-top-global-route.rst``, the first global route of the top
+* ``2026-12-23-top-clock-tree.rst``, the top's clock tree and the global route after it
