@@ -107,8 +107,8 @@ top-signoff: top-views
 
 # Both levels flat, from each level's sign-off netlist and parasitics
 top-flat-timing: top-signoff
-	FLOW_HOME=$(FLOW_HOME) MSD_MODE=func openroad -exit -no_init -threads $(NUM_CORES) -log $(WORK)/flat_timing_func.log scripts/flat_timing.tcl
-	FLOW_HOME=$(FLOW_HOME) MSD_MODE=shift openroad -exit -no_init -threads $(NUM_CORES) -log $(WORK)/flat_timing_shift.log scripts/flat_timing.tcl
+	FLOW_HOME=$(FLOW_HOME) MSD_MODE=func sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_func.log
+	FLOW_HOME=$(FLOW_HOME) MSD_MODE=shift sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_shift.log
 
 # Constraints at each level before routing. The tile's views let the top's
 # run judge the paths into and out of the tiles.

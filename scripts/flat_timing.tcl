@@ -3,8 +3,8 @@
 # Each level's sign-off run leaves its netlist (layout/final.v) and its
 # extracted parasitics (parasitics/CORNER.spef). The top links the tile's
 # netlist in place of its timing model, and each tile instance gets the
-# tile's parasitics under its own path. Run from the project's root, one
-# mode a session (MSD_MODE, func unless set).
+# tile's parasitics under its own path. Run in sta from the project's
+# root, one mode a session (MSD_MODE, func unless set).
 set top_run [expr {[info exists ::env(MSD_TOP_SIGNOFF)] ? $::env(MSD_TOP_SIGNOFF) : "build/signoff/msd_top"}]
 set tile_run [expr {[info exists ::env(MSD_TILE_SIGNOFF)] ? $::env(MSD_TILE_SIGNOFF) : "build/signoff/msd_tile"}]
 set mode [expr {[info exists ::env(MSD_MODE)] ? $::env(MSD_MODE) : "func"}]
@@ -60,12 +60,18 @@ set ::clock_tree_built 1
 read_sdc constraints/msd_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
+set missed 0
 foreach corner $corners {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
   puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    set missed 1
+  }
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format end -digits 1
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 1
   report_checks -path_delay max -scenes $corner -digits 1
   report_checks -path_delay min -scenes $corner -digits 1
 }
+puts "FLAT $mode [expr {$missed ? "FAIL" : "PASS"}]"
+exit $missed
