@@ -23,7 +23,7 @@ What the tree builder did
 
 Left with the tile gates and SRAMs on the clock, the tree builder read the
 3.6 ns from the tile view as the tiles' insertion and padded the rest to
-it. On an earlier placement (the control branch's) it put in::
+it. On an earlier placement of the top it put in::
 
   [INFO CTS-0036]  inserted 1997 delay buffers
 
@@ -43,8 +43,9 @@ flow now puts the tile's insertion on the wire into the pin
 Tree figures
 ------------
 
-From ``scripts/top_clock_tree.tcl`` on the balanced tree, before timing
-repair, with placement parasitics and clock wires taken on M5::
+From ``scripts/top_clock_tree.tcl`` on the committed stage's database,
+with placement parasitics and clock wires taken on M5 (before repair the
+figures were the same to 1 ps)::
 
   Tree: 1253 tree buffers, 26 trunk buffers, 17 balancing buffers, 54 clock gates
   Corner slow
@@ -77,74 +78,93 @@ furthest is 138 ps late, so the sign-off bar of 30 ps is missed.
 Timing at the tree
 ------------------
 
-Setup and hold of the balanced tree before repair, both corners loaded:
+Setup and hold at the tree, both corners loaded, with placement
+parasitics:
 
 ====================================  ==================  ==================
 run on 08ac131                        setup WNS (ps)      hold WNS (ps)
 ====================================  ==================  ==================
-tile gate into the placed view        -3,346              not read
-gate timed as into a clock buffer     -977                -339 (FF)
+tile gate into the placed view,       -3,346              not read
+repair stopped
+gate timed as into a clock buffer,    -977                -339 (FF)
+before repair
 insertion on the wire into the pin,   -758 (-1,078 on     -228 (FF)
-port registers moved                  rst_n)
+port registers moved, before repair   rst_n)
+the same after the flow's repair      -542 (-922 on       -136 (FF)
+(committed CTS stage, 40 minutes)     rst_n)
 ====================================  ==================  ==================
 
-The last row has 7,402 setup and 4,150 hold endpoints failing, setup TNS
--1,811 ns. The worst paths are not the tree's:
+The committed stage ends with 7,234 setup endpoints failing (TNS -894 ns)
+and 267 hold endpoints (TNS -10 ns). Repair resized 1,466 cells, added 119
+buffers and 1,189 hold buffers, and reported::
 
-* ``rst_n`` to ``u_reset.ref_close`` misses its 1 ns bound by 1,078 ps. The
-  SDC gives ``rst_n`` an input delay at the mean clock arrival, and after
-  the tree that delay is the whole insertion (1.3 ns), so no tree of this
-  size can meet the bound.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst paths are not the tree's:
+
+* ``rst_n`` to ``u_reset.ref_close`` misses its 1 ns bound. The SDC gives
+  ``rst_n`` an input delay at the mean clock arrival, and after the tree
+  that delay is the whole insertion (1.3 ns), so no tree of this size can
+  meet the bound. Repair spent most of its iterations here.
 * ``u_tile_11/cmd_ready`` runs through six placement buffers from the east
   end of the row into dispatch and on through 20 gates to
-  ``u_dispatch.occupancy[140]`` (1.4 ns of data path).
-
-Timing repair after the tree started at WNS -977 ps on 10,096 endpoints
-and was stopped after 330 iterations (about 10 minutes) at -846 ps, TNS
--751.5 ns. It spent them on the ``rst_n`` path, which repair cannot mend.
+  ``u_dispatch.occupancy[140]`` (1.4 ns of data path before repair).
+* The SAD of tile 5 into ``u_cost.capture_value_q[56]`` keeps a hold miss
+  of 136 ps that repair could not mend.
 
 Global route after the tree
 ---------------------------
 
-The balanced tree, legalized without repair, was routed globally with
-``scripts/top_global_route.tcl`` (three extra iterations)::
+The balanced tree was routed globally with ``scripts/top_global_route.tcl``
+(three extra iterations), once legalized without repair and once as the
+committed stage left it::
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  before repair
   M2             4907156       1720733           35.07%            10 /  2 / 72826
-  M3             6130874       1328357           21.67%             2 /  9 / 2385
   M4             4667104       1654837           35.46%            11 /  2 / 145149
-  M5             4774375       1011333           21.18%             2 /  7 / 3040
   M6             4516324       1761834           39.01%            10 /  1 / 120264
-  M7             5808089        661781           11.39%             3 /  9 / 2862
   Total         30803922       8138875           26.42%            38 / 30 / 346526
 
-Against the placement of b6dc880 before the tree (395,564) the regions
-took 12% off. The overflow is still on the horizontal layers. By heat-map
-cell (0.57 um), the excess lies in these regions:
+  after repair
+  M2             4907154       1803410           36.75%            16 /  2 / 118910
+  M3             6130874       1425680           23.25%             2 / 14 / 22595
+  M4             4667104       1731552           37.10%            13 /  2 / 186591
+  M5             4774375       1090844           22.85%             2 / 10 / 14965
+  M6             4516324       1839444           40.73%            19 /  1 / 161156
+  M7             5808089        741814           12.77%             2 /  9 / 13713
+  Total         30803920       8632744           28.02%            54 / 38 / 517930
 
-==========================================  =================  ===============
-region                                      overflowing cells  share of excess
-==========================================  =================  ===============
-SRAM band between and over the SRAMs        37,053             46.0%
-tile row, over tiles and channels           32,446             41.1%
-band beside the SRAM block                  10,167             9.8%
-strip under the SRAM block                  4,693              2.6%
-strip beside the SRAM block                 1,095              0.5%
-==========================================  =================  ===============
+Before repair the regions had taken 12% off the overflow of b6dc880's
+placement before the tree (395,564). Repair's 1,300 buffers and upsized
+cells then added half again. By heat-map cell (0.57 um), the excess lies
+in these regions:
 
-The strip now carries its load. The SRAM band and the tile row do not, so
-with this placement neither detailed routing nor timing closure is in
-reach, and the flow stopped here. No detailed route, GDS or hand-off view
-was made.
+==========================================  ===============  ===============
+region                                      before repair    after repair
+==========================================  ===============  ===============
+SRAM band between and over the SRAMs        46.0%            37.6%
+tile row, over tiles and channels           41.1%            40.5%
+strip under the SRAM block                  2.6%             13.5%
+band beside the SRAM block                  9.8%             7.1%
+strip beside the SRAM block                 0.5%             1.2%
+==========================================  ===============  ===============
+
+The SRAM band and the tile row do not carry their wires, and after repair
+the strip under the SRAMs overflows as well. With this placement neither
+detailed routing nor timing closure is in reach, so the flow stopped
+here. No detailed route, GDS or hand-off view was made.
 
 Not run or not checked
 ----------------------
 
-* Repair after the tree was not run to its end, so no database of the
-  committed CTS stage with repair exists from this placement.
 * The global route was the three-iteration trial, not the flow's stage
   with its repair. Clock nets were routed as signals there.
 * The tile's insertion (300 ps) is an estimate, and every figure that
   touches a tile rests on its placed view.
-* Sign-off ran in full without a routed database, see the list of open
-  items.
+* Sign-off ran in full without a routed database. It passed lock,
+  design, bench, coverage and mutants, and every other check is an open
+  item (SIGNOFF OPEN).
+* The hand-off views, the final report hooks and the flat timing were not
+  run on a routed top. Flat timing was tried on both synthesized netlists
+  without parasitics, which links all twelve tiles.

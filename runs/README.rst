@@ -29,6 +29,10 @@ top, clock tree,       clock tree     -758.0     -1,810,973.8  -228.3     not ru
 balanced, no repair
 top, clock tree,       global route                                       346,526    none                          08ac131
 trial route
+top, clock tree        clock tree     -922.2     -894,302.8    -136.3     not run    none    14,960.1     117,968  08ac131
+stage with repair
+top, clock tree        global route                                       517,930    none                          08ac131
+stage, trial route
 =====================  =============  =========  ============  =========  =========  ======  ===========  =======  ========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
