@@ -14,28 +14,37 @@ The top's runs marked 94d153c+ used commit 94d153c with the reference fetch
 of commit b6dc880 already in the working tree, and the cost unit and
 register block of 94d153c.
 
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
-run                    stage          WNS (ps)   TNS (ps)     hold (ps)  overflow   DRC     area (um2)   cells    RTL
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
-tile, speed script     placement      -81.8      -2,646.6     +12.2      not run    none    6,612.5      47,859   94d153c
-tile, area script      placement      +35.1      0            +12.1      not run    none    6,298.1      48,156   94d153c
-tile, speed script,    placement      -120.9     -6,429.4     +12.1      not run    none    6,626.5      48,040   94d153c
+======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
+run                     stage           WNS (ps)    TNS (ps)       hold (ps)     overflow   DRC     area (um2)   cells      RTL
+======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
+tile, speed script      placement       -81.8       -2,646.6       +12.2         not run    none    6,612.5      47,859     94d153c
+tile, area script       placement       +35.1       0              +12.1         not run    none    6,298.1      48,156     94d153c
+tile, speed script,     placement       -120.9      -6,429.4       +12.1         not run    none    6,626.5      48,040     94d153c
 buffers removed
-tile, 89.1 um wide     placement      +17.6      0            +12.1      not run    none    6,299.3      48,177   94d153c
-top, speed script      synthesis                                                            13,528       107,382  94d153c+
-top, area script       synthesis                                                            13,029       110,836  94d153c+
-top, 1,170 x 259.2     global route   -1,046.1   -813,434.9   -11.9      383,720    none    16,261.5     131,876  94d153c+
-tile, 108.1 um wide    placement      +36.4      0            +12.2      not run    none    6,292.8      48,147   94d153c
-top, 1,416 x 235.4     global route   -698.2     -675,416.6   -9.5       395,564    none    16,574.7     132,923  b6dc880
-tile, scan, scan_en    clock tree     -68.2      -2,663.8     +15.0      not run    none    not taken    not      94d153c
-at 1 GHz                                                                                                 taken
-tile, scan, scan_en    global route   +0.2       0            +15.0      328        none    7,882        58,882   94d153c
-ten cycles                            (tree)     (tree)       (tree)                                     (tree)
-tile, pins three       global route   +0.2       0            +15.0      0          none    7,883        58,805   94d153c
+tile, 89.1 um wide      placement       +17.6       0              +12.1         not run    none    6,299.3      48,177     94d153c
+top, speed script       synthesis                                                                   13,528       107,382    94d153c+
+top, area script        synthesis                                                                   13,029       110,836    94d153c+
+top, 1,170 x 259.2      global route    -1,046.1    -813,434.9     -11.9         383,720    none    16,261.5     131,876    94d153c+
+tile, 108.1 um wide     placement       +36.4       0              +12.2         not run    none    6,292.8      48,147     94d153c
+top, 1,416 x 235.4      global route    -698.2      -675,416.6     -9.5          395,564    none    16,574.7     132,923    b6dc880
+tile, scan, scan_en at  clock tree      -68.2       -2,663.8       +15.0         not run    none    not taken    not taken  94d153c
+1 GHz
+tile, scan, scan_en     global route    +0.2        0              +15.0         328        none    7,882        58,882     94d153c
+ten cycles              (tree)
+tile, pins three        global route    +0.2        0              +15.0         0          none    7,883        58,805     94d153c
+tracks apart            (tree)
+tile, pins three        sign-off        -10.8       -53.3          -9.2 (shift)  0          0       7,836        58,805     94d153c
 tracks apart
-tile, pins three       final,         -10.8      -53.3        -9.2       0          0       7,836        58,805   94d153c
-tracks apart           sign-off                                 (shift)
-=====================  =============  =========  ===========  =========  =========  ======  ===========  =======  ========
+top, fetch and regions  placement       -478.1      -1,065,240.6   not run       332,892    none    10,748       116,718    08ac131
+top, clock tree,        clock tree      -758.0      -1,810,973.8   -228.3        not run    none    13,492.8     98,137     08ac131
+balanced, no repair
+top, clock tree, trial  global route                                             346,526    none                            08ac131
+route
+top, clock tree stage   clock tree      -922.2      -894,302.8     -136.3        not run    none    14,960.1     117,968    08ac131
+with repair
+top, clock tree stage,  global route                                             517,930    none                            08ac131
+trial route
+======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
 placed cells with taps aside, or synthesized cells with every buffer.
@@ -51,3 +60,6 @@ Records:
 * ``2026-12-23-tile-global-route.rst``, the tile's global route and its pins
 * ``2026-12-23-tile-scan-shift.rst``, the scan shift through the tile's chains
 * ``2026-12-23-tile-signoff.rst``, the routed tile and its first sign-off run
+* ``2026-12-23-top-clock-tree.rst``, the top's clock tree and the global route after it
+* ``2026-12-23-top-regions.rst``, the fetch, taps and placement regions of the top
+* ``2026-12-23-mutant-survivors.rst``, the mutants that the top bench misses
