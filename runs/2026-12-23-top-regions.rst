@@ -89,6 +89,35 @@ By region, 46% of it lay in the SRAM band, mostly in the lower half of the
 pin channels, 34% over the tiles at 60 to 100 um, where only M6 runs east
 and west, and 9% in the strip. The pin channels are now 30 um wide.
 
+The same route of commit 08ac131:
+
+.. image:: ../doc/images/msd_top_congestion_08ac131.png
+
+Control area and reworked control units
+---------------------------------------
+
+The placement at 08ac131 left the control failing, so the control units
+were reworked (fewer cells, a reset copy per unit, registers at unit
+boundaries) and given their own area between the two source banks in the
+middle of the SRAM band, held by a region, with the candidate and decision
+pins above it. The result was worse on every count:
+
+==========================================  ==========  ================  ============
+run                                         WNS (ps)    TNS (ns)          overflow
+==========================================  ==========  ================  ============
+08ac131, contiguous band                    -478        -1,065            332,892
+5722360, control area between source banks  -1,692      -2,576            1,637,605
+same, timing-driven placement off           -1,626      -4,099            not run
+new control units, contiguous band          -2,840      -5,692            not run
+==========================================  ==========  ================  ============
+
+In each of the new runs the repair buffers that the timing-driven placer
+inserts (about 25,000) join no region and were placed up to 500 um away
+from the region they serve, and the logic of the control units spread over
+the north band. A fetch path that closed at 08ac131 now crosses the strip
+three times through such buffers. The cause is not settled, and we have not
+yet tried placement without its repair buffers or regions sized for them.
+
 Not checked
 -----------
 
