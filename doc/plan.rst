@@ -359,26 +359,28 @@ edge.
 Floorplan
 ---------
 
-The floorplan follows the data flow. Reference and source enter on the north
-edge, candidates and decisions leave on the south edge, and the register port
-and clocks are on the west edge. The two neighbours on the long edges fix an
+The floorplan follows the data flow. Reference, source, candidates and
+decisions enter and leave on the north edge, and the register port and
+clocks are on the west edge. The two neighbours on the long edges fix an
 outline of about 6:1.
 
-* The 14 SRAMs stand along the north edge in the middle, as seven facing
-  pairs (MY and R0) with a 12 um pin channel in each pair: reference banks 0
-  to 5, the two source banks, then reference banks 6 to 11. A macro is
-  16.72 x 84 um, so the block is about 318 um wide. The pin channels hold the
-  lane launch registers and the hold buffers that the SRAM inputs need.
-* Reference fetch and the loaders sit beside the SRAM block, close to the
-  north pins. West and east of it the band is logic area.
-* The tile row runs along the south side, about 12 um above the south edge,
+* The 14 SRAMs stand along the north edge in the middle. Reference banks 0
+  to 5 and 6 to 11 form facing pairs (MY and R0) with a 30 um pin channel in
+  each pair. The two source banks stand on both sides of a 200 um control
+  area in the middle, their pins facing it. A macro is 16.72 x 84 um, so
+  the band is about 698 um wide. The pin channels hold the lane launch
+  registers and the hold buffers that the SRAM inputs need.
+* The control area holds the intake, vector derivation, dispatch, cost,
+  decision output and register block, with the ``cand_*`` and ``dec_*`` pins
+  on the north edge above it. The reference pins stand west of the band and
+  the source pins east of it, next to their loaders.
+* The tile row runs along the south side, about 11 um above the south edge,
   with channels of 8 um (at most 10 um) that carry only routing and supply
-  straps. The strip below the row holds the ``cand_*`` and ``dec_*`` port
-  registers near the middle of the south edge.
+  straps.
 * Between the SRAM band and the tile row a central strip holds the trunk,
-  the twelve taps above their tiles, and dispatch and cost near the middle,
-  between tiles 5 and 6, so that SAD and abort wires are shortest.
-* The west end of the band holds the register block, its synchronisers, the
+  the twelve taps in regions above their tiles, and the fetch's requesters
+  and arbitration in a region in the middle, under the control area.
+* The west end of the band holds the register port, its synchronisers, the
   reset synchronisers and the clock entry.
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes
