@@ -30,6 +30,7 @@ module msd_ref_fetch (
   input  logic [11:0][6:0]   fetch_row,
   input  logic [11:0][3:0]   fetch_rows,
   input  logic [11:0]        fetch_seq,
+  input  logic [11:0]        tile_clock_enable,
   input  logic               window_load_start,
   input  logic               write_valid,
   input  logic [3:0]         write_bank,
@@ -70,6 +71,7 @@ module msd_ref_fetch (
     return 12'(1) << bank;
   endfunction
 
+  logic [TILES-1:0]             tile_clocked_q;
   logic [TILES-1:0]             valid_in_q;
   logic [TILES-1:0]             seq_in_q;
   logic [TILES-1:0]             valid_seen_q;
@@ -104,6 +106,10 @@ module msd_ref_fetch (
 
   // tile requests
   always_ff @(posedge clk) begin
+    tile_clocked_q <= tile_clock_enable;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       valid_in_q <= '0;
       seq_in_q <= '0;
@@ -128,6 +134,8 @@ module msd_ref_fetch (
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic            gate_enable;
     logic            gclk;
+    logic            field_enable;
+    logic            field_gclk;
     logic            load;
     logic            list_in_q;
     logic [3:0]      bank_in_q;
@@ -162,9 +170,22 @@ module msd_ref_fetch (
       .gclk    (gclk)
     );
 
-    // Request fields stay on the ungated clock, because a tile may raise
-    // fetch_valid and state its fields in the same edge.
-    always_ff @(posedge clk) begin
+    // A tile may raise fetch_valid and state its fields in the same edge,
+    // so fetch_valid comes too late to gate them. The fields are tile
+    // registers and can only change on an edge that reaches the tile, so
+    // they are taken one edge after each edge that the tile's own gate let
+    // through. The tap select stages shift while a row is on its way to the
+    // tap and hold otherwise.
+    assign field_enable = tile_clocked_q[t] | request[t] | (|select_valid_q[SELECT_STAGES-2:0]) | rst;
+
+    msd_cgate u_field_gate (
+      .clk     (clk),
+      .en      (field_enable),
+      .test_en (scan_en),
+      .gclk    (field_gclk)
+    );
+
+    always_ff @(posedge field_gclk) begin
       list_in_q <= fetch_list[t];
       bank_in_q <= fetch_bank[t];
       two_in_q <= fetch_two[t];
@@ -229,7 +250,7 @@ module msd_ref_fetch (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge field_gclk) begin
       select_bank_q <= {select_bank_q[SELECT_STAGES-2:0], bank_q};
       select_two_q <= {select_two_q[SELECT_STAGES-2:0], two_q};
       select_seq_q <= {select_seq_q[SELECT_STAGES-2:0], seq_q};

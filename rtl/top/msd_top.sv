@@ -288,6 +288,7 @@ module msd_top (
   logic [BANKS-1:0]          bank_read_valid;
   logic [BANKS-1:0]          bank_read_list;
   logic [BANKS-1:0][6:0]     bank_read_row;
+  logic [TILES-1:0]          tile_gate_enable;
 
   msd_ref_fetch u_ref_fetch (
     .clk               (clk),
@@ -300,6 +301,7 @@ module msd_top (
     .fetch_row         (fetch_row),
     .fetch_rows        (fetch_rows),
     .fetch_seq         (fetch_seq),
+    .tile_clock_enable (tile_gate_enable),
     .window_load_start (window_load_start),
     .write_valid       (ref_write_valid),
     .write_bank        (ref_write_bank),
@@ -734,6 +736,8 @@ module msd_top (
     always_ff @(posedge clk) begin
       gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | tile_override_q[t];
     end
+
+    assign tile_gate_enable[t] = gate_enable_q;
 
     msd_cgate u_gate (
       .clk     (clk),
