@@ -94,6 +94,23 @@ behind a clock gate the full clock rate in OpenSTA, so the gated clocks and
 the tile clock pins take their toggle rates from the bench instead. The
 absolute figures are therefore estimates, and only the ratios are judged.
 
+Cells that the flow adds after synthesis (clock tree, hold and repair
+buffers) are not in the bench, and they take the activity propagated from
+the pins that drive them. Tie cells are the exception. OpenSTA treats an
+output without fanin like an input port and gives it the default input
+activity, 1e11 transitions a second, although a tie net never moves. So the
+script holds the output of every cell that has no inputs and a constant
+function (``TIEHIx1``, ``TIELOx1``) at its constant. Once the first activity
+file is read, every cell output must take its activity from the bench or by
+propagation, and any other origin fails the check with the pins it found.
+
+This matters more than the number of ties suggests. In the placed top of
+RTL 5722360 the 282 ties drive SRAM and tile inputs over a median of 11 fF of
+wire (up to 32 fF), against 0.7 fF in the placed top of RTL 08ac131, where
+they sat next to their loads. With the default activity they read as 88.8 mW
+in every run, 91% of the idle figure, against 4.3 mW before. They are why
+idle read 32.4% of full load instead of 4.5%.
+
 A bit that is 1 when the dump starts is counted as one toggle in Verilator's
 SAIF. The scripts drop that toggle for a bit that stays high through the
 whole window.
@@ -137,7 +154,7 @@ target                       case                                          expec
                              inverters and one flop
 ``check-clock-gating-bad``   ``ungated/``, one gated flop of five and      18.2% gated
                              tiles clocked from the pin
-``check-power-bad``          ``gates_open/``, the ``idle`` case with       idle power over 15%
+``check-power-bad``          ``gates_open/``, the ``idle`` case with       idle power 17.9%
                              ``CTRL[8]``, the clock gate override, set
 ``check-abort-latency-bad``  ``abort_waits_for_sad.patch``, a cost unit    latency 17 cycles
                              that compares a cost with the best only
@@ -153,7 +170,9 @@ Results
 
 Figures on the RTL of commit 08ac131, from the synthesized netlists and
 placed databases that the flow built from it, before scan replacement and
-clock tree. The bench runs are those of the same commit.
+clock tree. The bench runs are those of the same commit. The power rows are
+the exception. They come from the routed tile with its SPEF and the placed
+top of RTL 5722360, with the bench of the current RTL.
 
 =====================  ==================================  ===================
 check                  figure                              result
@@ -162,8 +181,8 @@ utilization            59.9% with scan twins, 54.4%        pass
                        plain
 SLVT share             104 of 673,744 cells, 0.02%         pass
 clock gating           105,769 of 114,517 flops, 92.4%     pass, narrowly
-idle power             27.8 of 327.3 mW, 8.5%              pass (estimate)
-partial-load power     105.4 of 327.3 mW, 32.2%            pass (estimate)
+idle power             9.85 of 216.9 mW, 4.5%              pass (estimate)
+partial-load power     57.5 of 216.9 mW, 26.5%             pass (estimate)
 idle tiles' lanes      0 bits toggling in tiles 4 to 11    pass
 abort latency          5 cycles, 183 aborts in 12 runs     pass
 four-state run         0 unknown of 510 checked edges      pass
@@ -175,7 +194,55 @@ The clock-gating figure rests on the per-tile gates. Inside the tile 7,859 of
 will add no flops, but more ungated flops in the top would take the share
 under 92%.
 
-The power figures rest on placement parasitics, on the typical corner and on
-RTL activity, so they are estimates until the routed netlists and their
-SPEF are used. The ``workload`` window includes the loads, in which the tiles
-are idle, so its average is lower than that of evaluation alone.
+Before the tie cells were held constant, the same databases read 32.4% idle
+and 48.0% partial. The table gives the power of the corrected run by group
+(mW). Top cells whose names carry no unit, mostly repair buffers and logic
+that synthesis flattened, are counted together.
+
+=======================================  ======  =======  =========
+group                                    idle    partial  full load
+=======================================  ======  =======  =========
+twelve tiles                             1.16    23.85    124.09
+top, buffers and logic without a unit    0.40    17.98    58.71
+top, reference fetch                     1.25    5.93     14.39
+top, trunk, taps, tile gates             0.67    3.25     10.29
+top, cost, dispatch, decision queue      1.75    2.62     5.18
+top, intake and vector derivation        1.94    1.61     2.04
+top, loaders                             1.76    1.33     1.15
+top, registers and resets                0.92    0.96     1.05
+all standard cells                       9.85    57.53    216.91
+=======================================  ======  =======  =========
+
+In idle a tile draws about 0.1 mW, nearly all of it leakage, because its gate
+in the top is shut. Of the top's 8.7 mW, 7.4 mW is the clock pins of the 2,839
+flops that still see the clock, either because they are on ``clk`` directly
+or because their gate is open. Four gates stay open through the idle run.
+The two loaders capture port data whenever their port is ready, and in idle
+both load ports are ready. The intake does the same for ``cand_data``, and
+the output stage of vector derivation is enabled whenever it is not stalled.
+In the partial run each idle tile draws 0.29 mW, because its gate opens for
+two cycles after every start, abort and flush.
+
+The reference fetch now takes each tile's request fields and tap select
+stages on a gated clock, which removes 420 flops from the idle clock. The
+fields are registers in the tile, so they can only change on an edge that
+the tile's own gate lets through, and the fetch takes them one edge after
+each such edge. We placed the top again at that RTL and ran both cases on it
+with the same routed tile:
+
+=================  ============================  ============================
+case               placed top of RTL 5722360     placed top with the gated
+                                                 fetch
+=================  ============================  ============================
+idle               9.85 of 216.9 mW, 4.5%        9.21 of 202.4 mW, 4.6%
+partial            57.5 of 216.9 mW, 26.5%       53.8 of 202.4 mW, 26.6%
+gates open (bad)   38.9 mW, 17.9%, fails         44.5 mW, 22.0%, fails
+=================  ============================  ============================
+
+Idle drops by 0.64 mW in the top. The new placement also needs fewer repair
+buffers, which lowers full load by 14.5 mW, so the ratios hardly move.
+
+The power figures rest on the typical corner and on RTL activity, and the
+top's on placement parasitics, so they are estimates until both levels are
+routed. The ``workload`` window includes the loads, in which the tiles are
+idle, so its average is lower than that of evaluation alone.
