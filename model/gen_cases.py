@@ -617,7 +617,41 @@ def case_out_of_range():
                      temporal(3, {0: still, 1: [(0, 0), (0, 0), (0, 0), (64, 0)]})]
     costs = case.add_cu(cu, None, 4, temporal(1, {0: still}))
     assert all(cost is None for cost in costs)
+
+    # Vector limits
+    # Each far vector below would land on the true candidate's vector if intake
+    # or derivation wrapped it instead of saturating it. The far candidate then
+    # comes first in the list with the same cost and takes the decision, so only
+    # the clamps keep it out of range.
+    far = 16 * 512
+    near = 16 * 5 + 3
+    unit(10, 10, [(near + far, 0), (near - far, 0), (near, 0)], true_index=2)
+    unit(10, 4, [(0, near + far), (0, near - far), (0, near)], pred=3, true_index=2)
+
+    for limit in (m.MV_MAX, m.MV_MIN):
+        cu = m.CodingUnit(8, 8, 20, 10, 10, ident, [])
+        centre = affine(1, False, {0: [(limit, limit), (limit, -limit if limit > 0 else m.MV_MAX)]})
+        walk = affine(2, False, {1: [(limit, 0), (limit, -8 if limit > 0 else 8)]})
+        wrapped = wrapped_vectors(centre, 8, 8)[0]
+        good = affine(1, False, {0: [wrapped[0], wrapped[0]]})
+        assert centre.fallback(8, 8) == {0: True} and walk.fallback(8, 8) == {1: False}
+        assert all(v[0] in (m.MV_MAX, m.MV_MIN) for v in centre.subblock_vectors(8, 8)[0])
+        assert any(v[0] in (m.MV_MAX, m.MV_MIN) for v in walk.subblock_vectors(8, 8)[1])
+        assert len(set(wrapped)) == 1 and in_range(cu, good, case.shadow.windows)
+        cu.candidates = [centre, walk, good]
+        case.add_cu(cu, 2, 4)
+        ident += 1
     return case
+
+
+def wrapped_vectors(cand, width, height):
+    """Subblock vectors of an affine candidate if derivation wrapped them to 18 bits."""
+    saved = m.clip_mv
+    m.clip_mv = lambda value: m.signed(value, 18)
+    try:
+        return cand.subblock_vectors(width, height)
+    finally:
+        m.clip_mv = saved
 
 
 def case_mixed():
