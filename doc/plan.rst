@@ -283,9 +283,12 @@ when no bank is contended.
 Abort latency
 -------------
 
-The accumulate-and-compare that updates a cost and raises its abort is one
-cycle, because the next dispatch depends on it. The latency is counted from
-the cycle in which a tile registers a SAD.
+The accumulate-and-compare that updates a cost is one cycle, because the
+next dispatch depends on it. In that cycle the new cost is also compared with
+the best and with the zero-residual threshold, and the results are
+registered with the cost. Abort, retirement and skip act on them in the next
+cycle, so that no path holds both the comparison and the choices that follow
+it. The latency is counted from the cycle in which a tile registers a SAD.
 
 =====  ============================================================
 cycle  register
@@ -293,19 +296,25 @@ cycle  register
 0      SAD at the tile's output
 1      SAD captured at the cost unit
 2      per-tag sum of the SADs of that cycle
-3      new cost and abort flag
-4      abort in the top's broadcast register, next to the tile gates
-5      abort in every tile's aborted flag, which drops the tag's work
+3      new cost and its comparisons
+4      abort flag in the cost unit
+5      abort in the top's broadcast register, next to the tile gates
+6      abort in every tile's aborted flag, which drops the tag's work
        and updates the tile's gating enables
 =====  ============================================================
 
-The broadcast register at cycle 4 also opens every tile's clock gate for
+The broadcast register at cycle 5 also opens every tile's clock gate for
 the two cycles after a start, abort or flush, because a gated tile would
 otherwise miss a one-cycle pulse. The specification's limit is 7 cycles,
-which leaves two stages for repeater registers on the long wires if
-placement needs them. Gating enables are
+which leaves one stage for a repeater register on the long wires if
+placement needs it. Gating enables are
 always driven from a register next to the gate, because the clock arrives
 early at a gate.
+
+A candidate never retires in the cycle right after the best has changed,
+because its registered comparisons were then made against the earlier
+best. It retires or is aborted one cycle later, as its comparison with the
+new best decides.
 
 Clocks, resets and modes
 ------------------------

@@ -3,10 +3,12 @@
 // SADs from the tiles are captured, summed per tag in carry-save form and
 // added to the tag's running cost in the one-cycle accumulate-and-compare,
 // which also compares every cost in flight with the best retired cost, so a
-// new best aborts at once whatever SADs arrive. Candidates retire in list
-// order. Aborts leave on the tile broadcast one tag per cycle, and a skip
-// sends one flush for all tags. A tag is free again once its candidate is
-// resolved, its abort is five cycles old and no tile shows it busy.
+// new best aborts whatever SADs arrive. The comparisons are registered with
+// the new cost, and abort, retirement and skip act on them in the next
+// cycle. Candidates retire in list order. Aborts leave on the tile broadcast
+// one tag per cycle, and a skip sends one flush for all tags. A tag is free
+// again once its candidate is resolved, its abort is five cycles old and no
+// tile shows it busy.
 module msd_cost (
   input  logic               clk,
   input  logic               rst,
@@ -86,8 +88,7 @@ module msd_cost (
   logic                    best_valid_q;
   logic [COST_WIDTH-1:0]   best_cost_q;
   logic [3:0]              best_index_q;
-  logic                    dec_valid_q;
-  logic [35:0]             dec_word_q;
+  logic                    best_changed_q;
 
   // tag state
   logic [3:0]                       active_q;
@@ -95,10 +96,12 @@ module msd_cost (
   logic [3:0]                       pending_q;
   logic [3:0][2:0]                  hold_q;
   logic [3:0][3:0]                  index_q;
-  logic [3:0][COST_WIDTH-1:0]       cost_q;
   logic [3:0][8:0]                  returned_q;
   logic [3:0]                       done_q;
   logic [3:0]                       busy_any_q;
+  logic [3:0]                       exceed_q;
+  logic [3:0]                       lower_q;
+  logic [3:0]                       under_q;
 
   // SAD pipeline
   logic [11:0]                      capture_valid_q;
@@ -122,9 +125,8 @@ module msd_cost (
   // combinational
   logic [3:0]                       start_hit;
   logic [3:0]                       range_hit;
-  logic [3:0]                       exceed;
   logic [3:0]                       cost_abort;
-  logic [3:0][COST_WIDTH-1:0]       cost_next;
+  logic [3:0][COST_WIDTH-1:0]       cost_value;
   logic [3:0][8:0]                  returned_next;
   logic [11:0][3:0]                 take;
   logic [1:0]                       retire_tag;
@@ -294,37 +296,116 @@ module msd_cost (
   end
 
   // accumulate and compare
+  // A running cost is kept in three parts of 8, 7 and 7 bits, each with the
+  // carry out of the part below it still to be added, so that the one-cycle
+  // loop holds no carry chain longer than a part. The comparisons take the
+  // parts, the pending carries and the sum as carry-save rows, and their
+  // carry chains are split in two 12-bit halves, the high half formed for
+  // both carries in.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic carry_out(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    logic [12:0] low;
+    logic [12:0] high_0;
+    logic [12:0] high_1;
+    low = 13'(a[11:0]) + 13'(b[11:0]) + 13'(carry_in);
+    high_0 = 13'(a[23:12]) + 13'(b[23:12]);
+    high_1 = 13'(a[23:12]) + 13'(b[23:12]) + 13'd1;
+    return low[12] ? high_1[12] : high_0[12];
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  function automatic logic [47:0] carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [23:0] threshold_wide;
+
+  assign threshold_wide = 24'(threshold_q);
+
   for (genvar g = 0; g < 4; g++) begin : g_accumulate
-    logic [COST_WIDTH+2:0] cost_wide;
-    logic [COST_WIDTH+2:0] sum_s_wide;
-    logic [COST_WIDTH+2:0] sum_c_wide;
-    logic [COST_WIDTH+2:0] best_term;
-    logic [COST_WIDTH+2:0] row1_s;
-    logic [COST_WIDTH+2:0] row1_c;
-    logic [COST_WIDTH+2:0] row2_s;
-    logic [COST_WIDTH+2:0] row2_c;
-    logic [COST_WIDTH+2:0] over;
+    logic [7:0]  cost_low_q;
+    logic [6:0]  cost_middle_q;
+    logic [6:0]  cost_high_q;
+    logic [1:0]  carry_middle_q;
+    logic [1:0]  carry_high_q;
+    logic [9:0]  low_sum;
+    logic [8:0]  middle_sum;
+    logic [6:0]  high_sum;
+    logic [7:0]  middle_value;
+    logic [6:0]  high_value;
+    logic [23:0] sum_s_wide;
+    logic [23:0] sum_c_wide;
+    logic [47:0] partial;
+    logic [47:0] new_cost;
+    logic [23:0] new_s;
+    logic [23:0] new_c;
+    logic [47:0] over_rows;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [47:0] level_rows;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [47:0] under_rows;
+    logic        over;
+    logic        level;
+    logic        under;
 
-    // cost + sum in one carry-save row, shared by the new cost and the compare
-    assign cost_wide = {3'd0, cost_q[g]};
-    assign sum_s_wide = {7'd0, sum_s_q[g]};
-    assign sum_c_wide = {7'd0, sum_c_q[g]};
-    assign best_term = {3'b011, ~best_cost_q};
-    assign row1_s = cost_wide ^ sum_s_wide ^ sum_c_wide;
-    assign row1_c = {(cost_wide[COST_WIDTH+1:0] & sum_s_wide[COST_WIDTH+1:0])
-                     | (cost_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0])
-                     | (sum_s_wide[COST_WIDTH+1:0] & sum_c_wide[COST_WIDTH+1:0]), 1'b0};
-    assign row2_s = row1_s ^ row1_c ^ best_term;
-    assign row2_c = {(row1_s[COST_WIDTH+1:0] & row1_c[COST_WIDTH+1:0])
-                     | (row1_s[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0])
-                     | (row1_c[COST_WIDTH+1:0] & best_term[COST_WIDTH+1:0]), 1'b0};
+    // A cost never reaches 2^22, so the high part never overflows
+    assign low_sum = 10'(cost_low_q) + 10'(sum_s_q[g][7:0]) + 10'(sum_c_q[g][7:0]);
+    assign middle_sum = 9'(cost_middle_q) + 9'(sum_s_q[g][14:8]) + 9'(sum_c_q[g][14:8]) + 9'(carry_middle_q);
+    assign high_sum = cost_high_q + 7'(sum_s_q[g][17:15]) + 7'(sum_c_q[g][17:15]) + 7'(carry_high_q);
 
-    assign cost_next[g] = COST_WIDTH'(row1_s + row1_c);
+    always_ff @(posedge clk) begin
+      if (start_hit[g]) begin
+        cost_low_q <= '0;
+        cost_middle_q <= '0;
+        cost_high_q <= '0;
+        carry_middle_q <= '0;
+        carry_high_q <= '0;
+      end else begin
+        cost_low_q <= low_sum[7:0];
+        cost_middle_q <= middle_sum[6:0];
+        cost_high_q <= high_sum;
+        carry_middle_q <= low_sum[9:8];
+        carry_high_q <= middle_sum[8:7];
+      end
+    end
 
-    // bit 24 is set exactly when cost + sum > best
-    assign over = row2_s + row2_c;
-    assign exceed[g] = over[COST_WIDTH+2] & best_valid_q;
-    assign cost_abort[g] = exceed[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
+    // the cost with its pending carries added, for retirement
+    assign middle_value = {1'b0, cost_middle_q} + 8'(carry_middle_q);
+    assign high_value = cost_high_q + 7'(carry_high_q) + 7'(middle_value[7]);
+    assign cost_value[g] = {high_value, middle_value[6:0], cost_low_q};
+
+    // new cost as two rows
+    assign sum_s_wide = {6'd0, sum_s_q[g]};
+    assign sum_c_wide = {6'd0, sum_c_q[g]};
+    assign partial = carry_save({2'd0, cost_high_q, cost_middle_q, cost_low_q}, sum_s_wide, sum_c_wide);
+    assign new_cost = carry_save(partial[23:0], partial[47:24], {7'd0, carry_high_q, 5'd0, carry_middle_q, 8'd0});
+    assign new_s = new_cost[23:0];
+    assign new_c = new_cost[47:24];
+
+    // new cost > best: the carry out of cost + (2^24 - 1 - best)
+    assign over_rows = carry_save(new_s, new_c, {2'b11, ~best_cost_q});
+    assign over = carry_out(over_rows[23:0], over_rows[47:24], 1'b0);
+
+    // new cost == best: cost + (2^23 - 1 - best) is all ones below bit 23,
+    // which holds exactly when the two rows have no bit in common
+    assign level_rows = carry_save(new_s, new_c, {2'b01, ~best_cost_q});
+    assign level = &(level_rows[22:0] ^ level_rows[46:24]);
+
+    // new cost < threshold: the carry out of threshold + ~cost + 1
+    assign under_rows = carry_save(threshold_wide, ~new_s, ~new_c);
+    assign under = carry_out(under_rows[23:0], under_rows[47:24], 1'b1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        exceed_q[g] <= 1'b0;
+      end else begin
+        exceed_q[g] <= over & best_valid_q & ~start_hit[g];
+      end
+      lower_q[g] <= ~over & ~level;
+      under_q[g] <= under;
+    end
+
+    assign cost_abort[g] = exceed_q[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
     assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
     assign start_hit[g] = start_valid & (start_tag == 2'(g));
     assign range_hit[g] = range_valid & (range_tag == 2'(g)) & active_q[g] & ~stop_q[g] & ~cost_abort[g];
@@ -332,17 +413,22 @@ module msd_cost (
 
   // in-order retirement
   assign retire_tag = retire_ptr_q[1:0];
-  assign retire_cost = cost_q[retire_tag];
+  assign retire_cost = cost_value[retire_tag];
   assign retire_resolved = resolved_q[retire_ptr_q[3:0]];
   assign retire_here = active_q[retire_tag] & ~stop_q[retire_tag] & done_q[retire_tag]
                        & (index_q[retire_tag] == retire_ptr_q[3:0]);
+  // A candidate never retires in the cycle after the best has changed,
+  // because its comparisons were then made against the earlier best.
   assign retire = cu_active_q & (retire_ptr_q != cand_total_q) & ~retire_resolved & retire_here
-                  & ~cost_abort[retire_tag];
-  assign retire_lower = ~best_valid_q | (retire_cost < best_cost_q);
-  assign retire_skip = retire & skip_enable_q & (retire_cost < COST_WIDTH'(threshold_q));
+                  & ~cost_abort[retire_tag] & ~best_changed_q;
+  assign retire_lower = ~best_valid_q | lower_q[retire_tag];
+  assign retire_skip = retire & skip_enable_q & under_q[retire_tag];
   assign retire_onehot = {3'd0, retire} << retire_tag;
   assign flush = retire_skip;
-  assign decide = cu_active_q & (retire_ptr_q == cand_total_q);
+
+  // The decision goes straight into the queue, which always has room for
+  // it, because a CU starts only while the queue is not full.
+  assign decide = cu_active_q & (retire_ptr_q == cand_total_q) & dec_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,9 +439,10 @@ module msd_cost (
       resolved_q <= 16'd0;
       skip_q <= 1'b0;
       best_valid_q <= 1'b0;
-      dec_valid_q <= 1'b0;
+      best_changed_q <= 1'b0;
     end else begin
       cu_end_q <= decide;
+      best_changed_q <= retire & retire_lower;
       if (cu_start_q) begin
         cu_busy_q <= 1'b1;
         cu_active_q <= 1'b1;
@@ -380,10 +467,6 @@ module msd_cost (
         end
         if (decide) begin
           cu_active_q <= 1'b0;
-          dec_valid_q <= 1'b1;
-        end
-        if (dec_valid_q & dec_ready) begin
-          dec_valid_q <= 1'b0;
           cu_busy_q <= 1'b0;
         end
       end
@@ -397,22 +480,11 @@ module msd_cost (
     end
   end
 
-  logic decision_gclk;
-
-  msd_cgate u_decision_gate (
-    .clk     (clk),
-    .en      (decide),
-    .test_en (scan_en),
-    .gclk    (decision_gclk)
-  );
-
-  always_ff @(posedge decision_gclk) begin
-    dec_word_q[7:0] <= cu_id_q;
-    dec_word_q[11:8] <= best_valid_q ? best_index_q : 4'd0;
-    dec_word_q[12] <= skip_q;
-    dec_word_q[13] <= ~best_valid_q;
-    dec_word_q[35:14] <= best_valid_q ? best_cost_q : '0;
-  end
+  assign dec_word[7:0] = cu_id_q;
+  assign dec_word[11:8] = best_valid_q ? best_index_q : 4'd0;
+  assign dec_word[12] = skip_q;
+  assign dec_word[13] = ~best_valid_q;
+  assign dec_word[35:14] = best_valid_q ? best_cost_q : '0;
 
   // abort broadcast, one tag per cycle
   assign abort_candidates = pending_q | cost_abort | range_hit;
@@ -488,10 +560,8 @@ module msd_cost (
     for (int g = 0; g < 4; g++) begin
       if (start_hit[g]) begin
         index_q[g] <= start_index;
-        cost_q[g] <= '0;
         returned_q[g] <= 9'd0;
       end else begin
-        cost_q[g] <= cost_next[g];
         returned_q[g] <= returned_next[g];
       end
     end
@@ -528,8 +598,7 @@ module msd_cost (
   assign abort_valid = abort_valid_q;
   assign abort_tag = abort_tag_q;
   assign abort_flush = abort_flush_q;
-  assign dec_valid = dec_valid_q;
-  assign dec_word = dec_word_q;
+  assign dec_valid = decide;
   assign count_retire = count_retire_q;
   assign count_abort = count_abort_q;
   assign count_range = count_range_q;
