@@ -4,7 +4,10 @@
 // address, write data and direction were set up before the request rose and
 // stay still until the acknowledge returns, so they are sampled here without
 // synchronisers. The read value is placed in a holding register before the
-// acknowledge rises and held until the request falls.
+// acknowledge rises and held until the request falls. A statistics counter
+// is two 16-bit halves, and its high half takes the carry of the low half one
+// cycle later, so a read takes the low half in the access cycle and the high
+// half in the next.
 module msd_regs (
   input  logic               clk,
   input  logic               rst,
@@ -43,6 +46,7 @@ module msd_regs (
 
   logic               request;
   logic               access_q;
+  logic               access_late_q;
   logic               ack_q;
   logic               we_q;
   // Byte offsets are ignored and no register is wider than 12 bits.
@@ -55,7 +59,9 @@ module msd_regs (
   logic [2:0]         ctrl_q;
   logic [63:0][11:0]  threshold_q;
   logic [11:0]        threshold_entry_q;
-  logic [5:0][31:0]   counter_q;
+  logic [5:0][15:0]   counter_low_q;
+  logic [5:0][15:0]   counter_high_q;
+  logic [5:0]         counter_carry_q;
   logic [5:0][3:0]    counter_step;
   logic               write;
   logic               threshold_select;
@@ -68,13 +74,19 @@ module msd_regs (
   );
 
   // handshake, one access per request
+  logic start;
+
+  assign start = request & ~ack_q & ~access_q & ~access_late_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_q <= 1'b0;
+      access_late_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      access_q <= request & ~ack_q & ~access_q;
-      if (access_q) begin
+      access_q <= start;
+      access_late_q <= access_q;
+      if (access_late_q) begin
         ack_q <= 1'b1;
       end else if (~request) begin
         ack_q <= 1'b0;
@@ -83,7 +95,7 @@ module msd_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (request & ~ack_q & ~access_q) begin
+    if (start) begin
       we_q <= cross_we;
       addr_q <= cross_addr;
       wdata_q <= cross_wdata;
@@ -144,7 +156,21 @@ module msd_regs (
     end
     for (int k = 0; k < 6; k++) begin
       if (counter_area & (addr_q[4:2] == 3'(k))) begin
-        read_value = counter_q[k];
+        read_value = {16'd0, counter_low_q[k]};
+      end
+    end
+  end
+
+  // The high half read in the cycle after the access has taken the carry
+  // that was still pending at the access, so both halves show the count of
+  // that one edge.
+  logic [15:0] read_high;
+
+  always_comb begin
+    read_high = 16'd0;
+    for (int k = 0; k < 6; k++) begin
+      if (addr_q[4:2] == 3'(k)) begin
+        read_high = counter_high_q[k];
       end
     end
   end
@@ -152,6 +178,9 @@ module msd_regs (
   always_ff @(posedge clk) begin
     if (access_q) begin
       rdata_q <= read_value;
+    end
+    if (access_late_q & counter_area) begin
+      rdata_q[31:16] <= read_high;
     end
   end
 
@@ -206,11 +235,16 @@ module msd_regs (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
       if (rst) begin
-        counter_q[k] <= 32'd0;
+        counter_low_q[k] <= 16'd0;
+        counter_high_q[k] <= 16'd0;
+        counter_carry_q[k] <= 1'b0;
       end else if (write & counter_area & (addr_q[4:2] == 3'(k))) begin
-        counter_q[k] <= 32'd0;
+        counter_low_q[k] <= 16'd0;
+        counter_high_q[k] <= 16'd0;
+        counter_carry_q[k] <= 1'b0;
       end else begin
-        counter_q[k] <= counter_q[k] + {28'd0, step_q[k]};
+        {counter_carry_q[k], counter_low_q[k]} <= {1'b0, counter_low_q[k]} + {13'd0, step_q[k]};
+        counter_high_q[k] <= counter_high_q[k] + {15'd0, counter_carry_q[k]};
       end
     end
   end
