@@ -300,10 +300,12 @@ module msd_dispatch (
   logic           c_free;
   logic           c_load_h;
   logic           c_load_f;
+  logic           c_from_queue;
   logic           f_land;
   logic           h_push;
   logic [1:0]     load_tag;
   logic [3:0]     load_tile;
+  logic           load_ready;
   logic           load_live;
 
   // cmd_valid is zero or one-hot at c_tile, so a local copy of its OR and
@@ -311,17 +313,23 @@ module msd_dispatch (
   // the twelve cmd_valid registers, which sit near their tiles.
   logic c_offered;
 
+  // The tiles' cmd_ready arrives late, so everything that a free command
+  // register would load is chosen from registers first, and c_free only
+  // selects at the end. The next command comes from the queue when it
+  // holds anything, else from the source read that lands.
   assign c_tag = c_word[CW-1 -: 2];
   assign c_taken = c_offered & cmd_ready[c_tile];
   assign c_free = ~c_valid | c_taken;
   assign f_land = f_valid & ~kill[f_tag];
-  assign c_load_h = c_free & (h_count != 2'd0);
-  assign c_load_f = c_free & (h_count == 2'd0) & f_land;
+  assign c_from_queue = h_count != 2'd0;
+  assign c_load_h = c_free & c_from_queue;
+  assign c_load_f = c_free & ~c_from_queue & f_land;
   assign h_push = f_land & ~c_load_f;
 
-  assign load_tag = c_load_h ? h_word[h_read][CW-1 -: 2] : f_tag;
-  assign load_tile = c_load_h ? h_tile[h_read] : f_tile;
-  assign load_live = (c_load_h | c_load_f) & ~kill[load_tag] & ~(c_load_h & h_dead[h_read]);
+  assign load_tag = c_from_queue ? h_word[h_read][CW-1 -: 2] : f_tag;
+  assign load_tile = c_from_queue ? h_tile[h_read] : f_tile;
+  assign load_ready = c_from_queue ? (~kill[load_tag] & ~h_dead[h_read]) : f_land;
+  assign load_live = c_free & load_ready;
 
   // An entry hit by an abort stays in place, marked dead, and leaves
   // through the command register as an empty slot.
@@ -377,33 +385,32 @@ module msd_dispatch (
     assign h_src[k] = src_q;
   end
 
+  // next state when the register is free, and when its command stays
+  logic        load_offered;
+  logic [11:0] load_valid;
+  logic        held_live;
+  logic [11:0] held_valid;
+
+  assign load_offered = load_ready & tile_work[load_tile];
+  assign load_valid = load_offered ? 12'(1) << load_tile : 12'd0;
+  assign held_live = ~kill[c_tag];
+  assign held_valid = held_live ? 12'(1) << c_tile : 12'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       c_valid <= 1'b0;
       c_offered <= 1'b0;
       cmd_valid <= '0;
     end else begin
-      if (load_live) begin
-        c_valid <= 1'b1;
-        c_offered <= tile_work[load_tile];
-        cmd_valid <= tile_work[load_tile] ? 12'(1) << load_tile : 12'd0;
-      end else if (c_free | kill[c_tag]) begin
-        c_valid <= 1'b0;
-        c_offered <= 1'b0;
-        cmd_valid <= '0;
-      end else begin
-        c_offered <= 1'b1;
-        cmd_valid <= 12'(1) << c_tile;
-      end
+      c_valid <= c_free ? load_ready : held_live;
+      c_offered <= c_free ? load_offered : held_live;
+      cmd_valid <= c_free ? load_valid : held_valid;
     end
   end
 
   // While the register is free, a load comes from the queue when it holds
   // anything, so the data select needs only the queue count.
   logic c_gclk;
-  logic c_from_queue;
-
-  assign c_from_queue = h_count != 2'd0;
 
   msd_cgate u_command_gate (
     .clk     (clk),
