@@ -533,6 +533,30 @@ def case_abort_skip():
         random_cu(case, ident, 8, 8, rng.randint(12, 120), rng.randint(12, 104), rng.randint(4, 6),
                   [1], ["affine", "temporal"], rng.choice([2, 12]), qp=rng.choice([10, 30, 50]))
         ident += 1
+
+    # Skip that rests on bit 16 of the threshold: candidate 1 (tag 1) of a 64x64
+    # CU costs just under a threshold that is the next multiple of 65,536 above
+    # its cost, an odd one, and candidate 0 costs at least the threshold. The
+    # costs are found first and the noise is drawn again for the CU that is kept.
+    qp = 33
+    while True:
+        cu = m.CodingUnit(64, 64, qp, 40, 32, ident, [])
+        field = random_field(rng, cu, (rng.randint(-48, 48), rng.randint(-48, 48)), 24)
+        cu.candidates = [temporal(1, {0: perturb_field(rng, field, 60)}), temporal(1, {0: field})]
+        noise = rng.randint(60, 200)
+        state = rng.getstate()
+        mark = (len(case.loads), len(case.cands), len(case.cus))
+        costs = case.add_cu(cu, 1, noise)
+        del case.loads[mark[0]:]
+        del case.cands[mark[1]:]
+        del case.cus[mark[2]:]
+        threshold = (costs[1] | 0xFFFF) + 1
+        entry = threshold // cu.subblocks()
+        if (threshold >> 16) & 1 and entry < 4096 and costs[1] < costs[0] and costs[0] >= threshold:
+            break
+    rng.setstate(state)
+    case.write_register(m.ADDR_THRESHOLD + 4 * qp, entry)
+    case.add_cu(cu, 1, noise)
     return case
 
 
