@@ -156,7 +156,7 @@ target                       case                                          expec
                              tiles clocked from the pin
 ``check-power-bad``          ``gates_open/``, the ``idle`` case with       idle power 17.9%
                              ``CTRL[8]``, the clock gate override, set
-``check-abort-latency-bad``  ``abort_waits_for_sad.patch``, a cost unit    latency 17 cycles
+``check-abort-latency-bad``  ``abort_waits_for_sad.patch``, a cost unit    latency 18 cycles
                              that compares a cost with the best only
                              when a SAD for it arrives (design review,
                              R7)
@@ -172,7 +172,9 @@ Figures on the RTL of commit 08ac131, from the synthesized netlists and
 placed databases that the flow built from it, before scan replacement and
 clock tree. The bench runs are those of the same commit. The power rows are
 the exception. They come from the routed tile with its SPEF and the placed
-top of RTL 5722360, with the bench of the current RTL.
+top of RTL 5722360, with the bench of the current RTL. The abort latency
+is that of the cost unit of commit 2e121e2, whose registered comparisons
+added one cycle.
 
 =====================  ==================================  ===================
 check                  figure                              result
@@ -184,7 +186,7 @@ clock gating           105,769 of 114,517 flops, 92.4%     pass, narrowly
 idle power             9.85 of 216.9 mW, 4.5%              pass (estimate)
 partial-load power     57.5 of 216.9 mW, 26.5%             pass (estimate)
 idle tiles' lanes      0 bits toggling in tiles 4 to 11    pass
-abort latency          5 cycles, 183 aborts in 12 runs     pass
+abort latency          6 cycles, 180 aborts               pass
 four-state run         0 unknown of 510 checked edges      pass
 =====================  ==================================  ===================
 
