@@ -452,6 +452,7 @@ module msd_tb;
   // taken by the queue depth plus the CU that waits for a free entry, never more,
   // because each source load closes the load ports until its decision is queued.
   bit queue_fill_done = 1'b0;
+  bit hold_decisions = 1'b0;
 
   task automatic fill_decision_queue();
     longint start;
@@ -488,7 +489,10 @@ module msd_tb;
       if (backpressure && !queue_fill_done && dec_count >= 6 && dec_index == dec_count - 6) begin
         fill_decision_queue();
       end
-      if (backpressure) begin
+      if (hold_decisions) begin
+        dec_ready = 1'b0;
+      end
+      else if (backpressure) begin
         dec_ready = ($urandom_range(0, 2) != 0);
       end
       else begin
@@ -948,13 +952,23 @@ module msd_tb;
     end while (reg_ack !== 1'b1);
   endtask
 
-  task automatic core_reset_in_traffic();
+  task automatic core_reset_in_traffic(input bit decisions_waiting);
     int waited;
     hold_acknowledged_read(ADDR_ID);
     $display("core reset after %0d of %0d decisions, %0d of %0d source loads, %0d load and %0d candidate beats",
              dec_index, dec_count, src_loads, dec_count, load_beats_accepted, cand_beats_accepted);
     stop_drivers();
     hold_first_beats();
+
+    // With decisions waiting, dec_ready stays low through the reset so that they
+    // are still queued when the port closes, and the reset must discard them
+    if (decisions_waiting) begin
+      if (dec_valid !== 1'b1) begin
+        fail("no decision waiting where the core reset was placed");
+      end
+      dec_ready = 1'b0;
+      hold_decisions = 1'b0;
+    end
 
     // Core reset, falling between clk edges
     @(posedge clk);
@@ -1017,16 +1031,19 @@ module msd_tb;
     wait (load_beats_accepted >= load_count / 4);
     repeat (7) @(posedge clk);
     #(in_delay);
-    core_reset_in_traffic();
+    core_reset_in_traffic(1'b0);
 
-    // Core reset while a CU is evaluated and later decisions are still due
+    // Core reset while a CU is evaluated and the decision of the one before
+    // waits at the stalled port
     wait (dec_index >= 3 && src_loads > dec_index);
+    hold_decisions = 1'b1;
+    wait (dec_valid === 1'b1 && src_loads > dec_index + 1);
     repeat (25) @(posedge clk);
     #(in_delay);
-    if (dec_index >= dec_count || src_loads <= dec_index) begin
+    if (dec_index >= dec_count || src_loads <= dec_index + 1) begin
       fail("no CU under evaluation where the second core reset was placed");
     end
-    core_reset_in_traffic();
+    core_reset_in_traffic(1'b1);
 
     // Register reset alone while the restarted traffic runs
     wait (load_beats_accepted >= load_count * 3 / 4);
