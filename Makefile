@@ -35,8 +35,8 @@ ci: design-checks tile-place floorplan-check floorplan-bad
 
 # Sources and benches
 design-checks:
-	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants
-	signoff run signoff/msd_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants
+	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage
+	signoff run signoff/msd_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage
 
 # Tile
 tile-synth:
