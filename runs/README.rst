@@ -63,3 +63,4 @@ Records:
 * ``2026-12-23-top-clock-tree.rst``, the top's clock tree and the global route after it
 * ``2026-12-23-top-regions.rst``, the fetch, taps and placement regions of the top
 * ``2026-12-23-mutant-survivors.rst``, the mutants that the top bench misses
+* ``2026-12-23-coverage.rst``, coverage at both levels and in CI
