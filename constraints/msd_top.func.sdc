@@ -35,6 +35,11 @@ if {![info exists ::env(MSD_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Transition limit
+# The tiles' input pins carry no limit of their own, and without one repair
+# left an 800 um net from one driver to six tiles unbuffered.
+set_max_transition 250 [current_design]
+
 # Port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

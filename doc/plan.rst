@@ -228,10 +228,12 @@ Trunk, lane taps and fetch
 
 The trunk has one lane per reference bank. A lane is {valid, list,
 row[6:0], 12 samples}, 129 bits, so the trunk is 1,548 bits wide. Each bank
-read is placed on its lane once, from a launch register in the SRAM pin
-channel, and is taken by every tile whose patch needs that row. The path from
+read is placed on its lane once, from a launch register in the middle of the
+strip, and is taken by every tile whose patch needs that row. The path from
 the launch register through the trunk and the tap into the tile's lane
-register is one cycle.
+register is one cycle. From the middle the farthest tap is about 650 um
+away, and the same wire from a register at either end of the row would be
+twice as long.
 
 Lane valid comes from an ungated register that clears in every cycle without
 a read. Only the list, row and data registers are gated, because a held lane
@@ -369,26 +371,28 @@ Floorplan
 ---------
 
 The floorplan follows the data flow. Reference, source, candidates and
-decisions enter and leave on the north edge, and the register port and
-clocks are on the west edge. The two neighbours on the long edges fix an
+decisions enter and leave on the north edge above the middle of the die,
+and the register port, clocks and resets are on the west edge. The two neighbours on the long edges fix an
 outline of about 6:1.
 
 * The 14 SRAMs stand along the north edge in the middle. Reference banks 0
   to 5 and 6 to 11 form facing pairs (MY and R0) with a 30 um pin channel in
   each pair. The two source banks stand on both sides of a 200 um control
   area in the middle, their pins facing it. A macro is 16.72 x 84 um, so
-  the band is about 698 um wide. The pin channels hold the lane launch
-  registers and the hold buffers that the SRAM inputs need.
+  the band is about 698 um wide. The pin channels hold the hold buffers
+  that the SRAM inputs need.
 * The control area holds the intake, vector derivation, dispatch, cost,
-  decision output and register block, with the ``cand_*`` and ``dec_*`` pins
-  on the north edge above it. The reference pins stand west of the band and
-  the source pins east of it, next to their loaders.
+  decision output, register block and both loaders, with the ``ref_*``,
+  ``src_*``, ``cand_*`` and ``dec_*`` pins on the north edge above it. The
+  two loaders read each other's next state in the same cycle, so they stand
+  together.
 * The tile row runs along the south side, about 11 um above the south edge,
   with channels of 8 um (at most 10 um) that carry only routing and supply
   straps.
 * Between the SRAM band and the tile row a central strip holds the trunk,
   the twelve taps in regions above their tiles, and the fetch's requesters
-  and arbitration in a region in the middle, under the control area.
+  and arbitration with the lane launch registers in a 320 um region in the
+  middle, under the control area.
 * The west end of the band holds the register port, its synchronisers, the
   reset synchronisers and the clock entry.
 

@@ -44,6 +44,12 @@ top, clock tree stage   clock tree      -922.2      -894,302.8     -136.3       
 with repair
 top, clock tree stage,  global route                                             517,930    none                            08ac131
 trial route
+top, control area       placement       -1,692.3    -2,576,054.5   not run       1,637,605  none    19,122       104,110    5722360
+top, no timing-driven   placement       -990.1      -156,350.9     not run       not run    none    not taken    not taken  bc5151e
+placement
+top, loaders together   placement       -156.3      -13,315.7      not run       206,255    none    15,512       81,645     88b36f4
+top, loaders together,  placement       -6.2        -31.6          not run       not run    none    15,512       81,650     88b36f4
+repair
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -58,6 +64,7 @@ Records:
 * ``2026-12-22-top-global-route.rst``, the first global route of the top
 * ``2026-12-23-tile-scan-tree.rst``, the tile's scan chains and clock tree
 * ``2026-12-23-tile-global-route.rst``, the tile's global route and its pins
+* ``2026-12-23-top-placement.rst``, top placement without timing-driven repair
 * ``2026-12-23-tile-scan-shift.rst``, the scan shift through the tile's chains
 * ``2026-12-23-tile-signoff.rst``, the routed tile and its first sign-off run
 * ``2026-12-23-top-clock-tree.rst``, the top's clock tree and the global route after it

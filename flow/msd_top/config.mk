@@ -51,7 +51,15 @@ export POST_FLOORPLAN_TCL = $(MSD_FLOW)/common/check_constraints.tcl
 export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 
 # Placement
+# Timing-driven placement left every repair buffer outside the regions and
+# placed 1.2 ns worse than placement by wirelength with buffers removed first
+# and repaired afterwards (runs/2026-12-23-top-placement.rst).
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_setup.tcl
+export POST_RESIZE_TCL = $(MSD_FLOW)/msd_top/resize_post.tcl
+export POST_DETAIL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_repair.tcl
 # The strip under the tile row is about 5 um high between the south edge
 # and the tiles' keep-outs, and the candidate and decision ports crowd it.
 # Detailed placement must be free to move a cell up to 108 um along it.

@@ -6,7 +6,8 @@
 # and the reference fetch, whose arbitration is a one-cycle loop over all
 # tiles, is held together in the middle of the strip. The control units
 # (intake, vector derivation, dispatch, cost, decision output, registers)
-# are held in the control area between the source banks, above the fetch. The netlist is flat,
+# and the loaders are held in the control area between the source banks,
+# above the fetch, under their ports. The netlist is flat,
 # so a unit's gates are found as the fan-in cone of its registers or of the
 # tile pins that it drives, and only the unit's own registers join it.
 set block [ord::get_db_block]
@@ -79,7 +80,10 @@ proc region_for {name x0 y0 x1 y1 names} {
     [on_sites $x1 $origin_x $site_width down] [on_sites $y1 $origin_y $row_height down]
   set group [odb::dbGroup_create $region $name]
   foreach inst_name $names {
-    $group addInst [$block findInst $inst_name]
+    set inst [$block findInst $inst_name]
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
   }
   if {[llength $names] == 0} {
     error "region $name is empty"
@@ -136,7 +140,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set member 0
-  foreach prefix {u_intake. u_vec_derive. u_dispatch. u_cost. u_dec_out. u_regs. u_src_read.} {
+  foreach prefix {u_intake. u_vec_derive. u_dispatch. u_cost. u_dec_out. u_regs. u_src_read. u_ref_loader. u_src_loader.} {
     if {[string first $prefix $name] == 0} {
       set member 1
     }
@@ -165,7 +169,7 @@ proc own_members {members} {
   upvar count count
   set own {}
   foreach member $members {
-    if {[dict get $count $member] == 1} {
+    if {![dict exists $count $member] || [dict get $count $member] == 1} {
       lappend own $member
     }
   }
@@ -178,9 +182,18 @@ for {set t 0} {$t < 12} {incr t} {
   region_for tap_$t [expr {$x0 + 4.0}] $strip_y0 [expr {$x1 - 4.0}] $tap_y1 [own_members [dict get $cones tap_$t]]
 }
 
-# Fetch in the middle, above the taps
+# Fetch and trunk in the middle, above the taps
+# A trunk lane register drives all twelve taps, so that its wire spans the
+# row whatever its place, and the placer then lets it drift with density
+# towards either end of the die, 1.3 mm from the far tap. Held in the middle
+# beside the fetch, the far tap is 650 um away.
+foreach inst [$block getInsts] {
+  if {[string first u_trunk. [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+    dict lappend cones fetch [$inst getName]
+  }
+}
 set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
-region_for fetch [expr {$middle - 100.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 100.0}] $strip_y1 \
+region_for fetch [expr {$middle - 160.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 160.0}] $strip_y1 \
   [own_members [dict get $cones fetch]]
 
 # Control between the source banks, above the fetch
@@ -189,3 +202,6 @@ set control_x1 [lindex [bounds u_src_bank_1.u_ram] 0]
 set core_y1 [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 region_for control [expr {$control_x0 + 3.0}] [expr {$sram_bottom + 1.0}] [expr {$control_x1 - 3.0}] [expr {$core_y1 - 1.0}] \
   [own_members [dict get $cones control]]
+
+source [file join [file dirname [info script]] region_members.tcl]
+msd_join_groups 0
