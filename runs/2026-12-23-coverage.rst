@@ -81,8 +81,9 @@ case puts into the vector fields of unused lists, which the decision
 ignores.
 
 The ``out_of_range`` case now ends with four 8x8 CUs at the vector limits.
-Two have subblock-temporal vectors 512 samples beyond the true candidate's
-vector (83 in 1/16 sample), in each direction and in both lists. Two have
+Two have subblock-temporal vectors 512 samples to either side of the true
+candidate's vector (83 in 1/16 sample), horizontally in list 0 and
+vertically in both lists of a bi-predicted candidate. Two have
 affine candidates whose fallback vector rounds past +131071 or below
 -131072, and whose wrapped value would be (-2, 0) or (1, 0), with a third
 candidate at exactly that vector. In every one of these CUs the far
@@ -116,15 +117,16 @@ the same and coverage               230 s       1,076 s     1,306 s
 ==================================  ==========  ==========  ==========
 
 The coverage check itself took 72 s on the tile and 69 s on the top, and
-the two levels together added 27 s (2%) to the design checks, which is
-within the spread of the mutant runs. CI stays at about 40 minutes.
+the two levels together added 27 s (2%) to the design checks. We did not
+time the rest of CI, which this change leaves as it was.
 
 Bench and mutants after the change
 ----------------------------------
 
-Both levels pass ``--only bench`` (tile 15 of 15 runs, top 16 of 16) and
-the mutant bars with the same figures as before: tile 26 of 30 and 19 of
-20, top 28 of 30 and 15 of 20. The workload rate is unchanged at 655.
+Both levels pass ``--only bench`` (15 of 15 items on the tile, 16 of 16 on
+the top) and the mutant bars, with the same figures as before: tile 26 of
+30 and 19 of 20, top 28 of 30 and 15 of 20. The workload rate is unchanged
+at 655, and the twelve runs of the top bench take 5.0 s together.
 
 Not checked
 -----------
