@@ -97,9 +97,10 @@ if {[info exists ::env(MSD_SCAN_FREE)]} {
 # The bound of one core period keeps assertion inside a cycle everywhere,
 # and the hold side is cut because release is synchronised.
 # Each pin is referred to the clock of its own synchroniser, so that the
-# bound has a start.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# bound has a start, and not to the mean clock arrival, which after the tree
+# would put the whole insertion delay ahead of the pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -370,9 +370,10 @@ edge.
 Floorplan
 ---------
 
-The floorplan follows the data flow. Reference, source, candidates and
-decisions enter and leave on the north edge above the middle of the die,
-and the register port, clocks and resets are on the west edge. The two neighbours on the long edges fix an
+The floorplan follows the data flow. Reference and source enter on the
+north edge above the middle of the die, candidates and decisions enter and
+leave in the middle of the south edge, and the register port, clocks and
+resets are on the west edge. The two neighbours on the long edges fix an
 outline of about 6:1.
 
 * The 14 SRAMs stand along the north edge in the middle. Reference banks 0
@@ -382,10 +383,14 @@ outline of about 6:1.
   the band is about 698 um wide. The pin channels hold the hold buffers
   that the SRAM inputs need.
 * The control area holds the intake, vector derivation, dispatch, cost,
-  decision output, register block and both loaders, with the ``ref_*``,
-  ``src_*``, ``cand_*`` and ``dec_*`` pins on the north edge above it. The
-  two loaders read each other's next state in the same cycle, so they stand
-  together.
+  decision output, register block and both loaders, with the ``ref_*`` and
+  ``src_*`` pins on the north edge above it. The two loaders read each
+  other's next state in the same cycle, so they stand together.
+* The ``cand_*`` and ``dec_*`` pins stand in the middle of the south edge,
+  and their port registers (the intake's two beat buffers and
+  ``cand_ready``, the decision port register, ``dec_valid`` and the queue
+  pointers that ``dec_ready`` moves) in a 200 um region below tiles 5 and 6.
+  From there to the control area is about 150 um, one registered hop.
 * The tile row runs along the south side, about 11 um above the south edge,
   with channels of 8 um (at most 10 um) that carry only routing and supply
   straps.
@@ -428,6 +433,12 @@ total                                        3,422
 
 At 60% track use that carries about 2,050 wires. An 18 um strip would give
 2,984 tracks and about 1,790 wires, too few, so the strip is at least 30 um.
+
+The first global routes of the placed top (three congestion iterations,
+0.25 of every layer held back) measured the strip. At 30 um they overflowed
+by 206,255, mostly on M4, M2 and M6 in the strip and over tiles 3 to 8. At
+45 um the overflow fell to 51,539, so the strip is 45 um and the die
+1,416 x 250.56 um, 5.65:1.
 
 Outline (estimate). Twelve tiles of 89 um and eleven channels of 8 um make a
 row of 1,156 um, and with margins at both ends the die is about 1,170 um

@@ -137,8 +137,10 @@ foreach term [$block getBTerms] {
 dict for {name side} $sides {
   if {$design eq "msd_tile"} {
     set want north
-  } elseif {[regexp {^(ref|src|cand|dec)_} $name]} {
+  } elseif {[string match ref_* $name] || [string match src_* $name]} {
     set want north
+  } elseif {[string match cand_* $name] || [string match dec_* $name]} {
+    set want south
   } else {
     set want west
   }

@@ -39,10 +39,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # Floorplan
 # The width holds twelve tiles of 108.972 um with 8 um channels. The height
 # stacks the tile row (108 um tall, 10.8 um above the south edge), a central
-# strip of at least 30 um and the 84 um SRAM band: 856 rows between 2.16 um
-# margins. The die is 1,415.988 x 235.44 um, 6.0:1.
-export DIE_AREA   = 0 0 1415.988 235.44
-export CORE_AREA  = 2.16 2.16 1413.828 233.28
+# strip of 45 um and the 84 um SRAM band: 912 rows between 2.16 um margins.
+# With a 30 um strip the first global route overflowed by 206,255, with 45 um
+# by 51,539 (runs/2026-12-23-top-placement.rst). The die is 1,415.988 x
+# 250.56 um, 5.65:1.
+export DIE_AREA   = 0 0 1415.988 250.56
+export CORE_AREA  = 2.16 2.16 1413.828 248.4
 export MACRO_PLACEMENT_TCL = $(MSD_FLOW)/msd_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export IO_CONSTRAINTS = $(MSD_FLOW)/msd_top/pins.tcl

@@ -279,13 +279,4 @@ dict for {inst found} $port_registers {
 estimate_parasitics -placement
 puts "Port registers: [dict size $port_registers], moved to another leaf: $moved"
 
-# Repair, with the new buffers taken into the regions they stand in
-source [file join [file dirname [info script]] region_members.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(MSD_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
-msd_join_groups 1
-detailed_placement
-check_placement -verbose
+source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -131,6 +131,59 @@ foreach inst [$block getInsts] {
 }
 dict set cones fetch [concat $names_fetch [cone_of $pins u_ref_fetch.]]
 
+# Candidate and decision port registers below the tile row
+# They are the flops that the candidate and dec_ready inputs reach and the
+# flops behind the cand_ready and decision outputs, with the gates between.
+proc port_cone {net direction} {
+  set names [dict create]
+  set seen [dict create]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set names [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          if {[$next getNet] ne "NULL"} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set names_ports {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![regexp {^(cand|dec)_} $name] || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set direction [expr {[$term getIoType] eq "INPUT" ? "forward" : "backward"}]
+  set names_ports [concat $names_ports [port_cone [$term getNet] $direction]]
+}
+set tile_bottom [lindex [bounds u_tile_5] 1]
+set tile_gap [expr {[lindex [bounds u_tile_6] 0] - [lindex [bounds u_tile_5] 2]}]
+set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
+region_for ports [expr {$middle - 100.0}] $core_y0 [expr {$middle + 100.0}] [expr {$tile_bottom - $tile_gap / 2.0}] $names_ports
+
 # Control units
 set pins {}
 set names_control {}
