@@ -129,3 +129,61 @@ The trial global route of p8 before the repair, with the flow's layer
 adjustment of 0.25 and three congestion iterations, overflows by 206,255
 (M4 87,174, M2 59,765, M6 47,942), against 1,637,605 for p6 and 332,892 for
 the contiguous band of commit 08ac131. Hold was not read at placement.
+
+Strip height and the south ports
+--------------------------------
+
+The trial route of p8 overflowed on the horizontal layers in the strip and
+over the middle tiles, where the trunk, the command bus and the returns
+meet. With the same placement flow and the strip raised from 30 to 45 um
+(die 1,416 x 250.56 um, 5.65:1), the trial route of the placed top
+overflowed by 51,539 (M4 19,987, M6 14,162, M2 8,253), a quarter of p8's.
+
+The requirements place the candidate and decision pins on the south edge,
+and p7 and p8 had them on the north edge. In p9 they stand in the middle of
+the south edge, and their port registers (the intake's beat buffers and
+``cand_ready``, the decision port register, ``dec_valid`` and the pointers
+that ``dec_ready`` moves, 398 cells found by the ports' cones) are held in a
+region below tiles 5 and 6. The regions are dissolved once the placement is
+legal, because the clock tree's buffers belong to no group and the detailed
+placer inside the tree step could not move 599 of them out of the control
+region.
+
+p9 (commit 816ad4c) placed at WNS -7.5 ps and TNS -70.9 ps, on 17 trunk
+lanes into tiles (-7.5 ps), four fetch endpoints and two in dispatch.
+
+After the clock tree
+--------------------
+
+The clock tree stage of the flow (the committed tree scripts, then setup and
+hold repair with a hold margin of 15 ps) ran on p9 in 19 minutes. The
+balancing step reports registers between 1,200 and 1,421 ps (mean 1,272
+ps) and tile registers between 1,308 and 1,334 ps. Repair resized 951
+cells, added 89 buffers and 2,163 hold buffers, and left setup and hold
+misses. Read afterwards in OpenSTA, one corner a session, with propagated
+clocks, placement parasitics, the clock wires on M5 and the flow's model of
+the tile clock pins (``flow/msd_top/tile_clock.tcl``):
+
+==========================================  ==========  =========
+group                                       worst (ps)  endpoints
+==========================================  ==========  =========
+setup, SS: tile cmd_ready into dispatch     -333.7      164
+setup, SS: trunk lanes into tiles           -145.9      809
+setup, SS: intake                           -123.4      19
+setup, SS: taps into tiles                  -122.6      115
+hold, FF: fetch into SRAM pins              -126.3      26
+hold, FF: source loader into SRAM pins      -79.2       22
+==========================================  ==========  =========
+
+Setup TNS is -94.0 ns and hold TNS -12.0 ns at FF. The worst path is
+cmd_ready of tile 11, 650 um from dispatch, which still feeds the
+occupancy logic in the same cycle. The trial global route after the tree
+overflows by 131,606 (M4 45,723, M6 40,715, M2 25,759), against 54,692
+before it, so detailed routing was not started.
+
+The tile's views in these top runs come from the tile's placement, not from
+its routed database: a build of the CI target had rewritten them from
+``3_place`` before p7. The flow's tile clock model then stands in for the
+tile's tree (300 ps on the wire into each tile clock pin). The routed
+tile's views would give the tile registers 215 to 319 ps after the pin at
+SS.

@@ -50,6 +50,8 @@ placement
 top, loaders together   placement       -156.3      -13,315.7      not run       206,255    none    15,512       81,645     88b36f4
 top, loaders together,  placement       -6.2        -31.6          not run       not run    none    15,512       81,650     88b36f4
 repair
+top, 45 um strip, ports placement       -7.5        -70.9          not run       OVFL9      none    15,804       82,750     816ad4c
+south, repair
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
