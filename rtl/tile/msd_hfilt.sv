@@ -47,21 +47,12 @@ module msd_hfilt #(
     logic [1:0] entry;
   } pass_meta_t;
 
-  localparam logic [31:0][10:0] TAP0 = tap_table(0);
-  localparam logic [31:0][10:0] TAP1 = tap_table(1);
-  localparam logic [31:0][10:0] TAP2 = tap_table(2);
-  localparam logic [31:0][10:0] TAP3 = tap_table(3);
-  localparam logic [31:0][10:0] TAP4 = tap_table(4);
-  localparam logic [31:0][10:0] TAP5 = tap_table(5);
-  localparam logic [31:0][10:0] TAP6 = tap_table(6);
-  localparam logic [31:0][10:0] TAP7 = tap_table(7);
-
   // stage valids and pass information, ungated
   logic [HFILT_LANES-1:0] valid_q [4];
   pass_meta_t             meta_q [4];
   logic [HFILT_LANES-1:0] valid_next [4];
   logic [3:1]             gate_q;
-  logic [7:0][10:0]       code_q;
+  logic [7:0][10:0]       code;
   logic [3:1]             gclk;
   logic                   gclk_input;
 
@@ -87,18 +78,32 @@ module msd_hfilt #(
   end
 
   always_ff @(posedge clk) begin
-    code_q[0] <= TAP0[{issue_six, issue_fx}];
-    code_q[1] <= TAP1[{issue_six, issue_fx}];
-    code_q[2] <= TAP2[{issue_six, issue_fx}];
-    code_q[3] <= TAP3[{issue_six, issue_fx}];
-    code_q[4] <= TAP4[{issue_six, issue_fx}];
-    code_q[5] <= TAP5[{issue_six, issue_fx}];
-    code_q[6] <= TAP6[{issue_six, issue_fx}];
-    code_q[7] <= TAP7[{issue_six, issue_fx}];
     meta_q[0] <= '{base: issue_base, tag: issue_tag, six: issue_six, fx: issue_fx, fy: issue_fy,
                    bi: issue_bi, first: issue_first, entry: issue_entry};
     for (int s = 1; s < 4; s++) begin
       meta_q[s] <= meta_q[s-1];
+    end
+  end
+
+  // coefficient codes, registered with the window
+  // A code bit that no phase changes is a constant, not a register, so the
+  // RTL holds the same registers as the netlist.
+  for (genvar k = 0; k < 8; k++) begin : g_code
+    localparam logic [31:0][10:0] CODES = tap_table(k);
+    localparam logic [10:0] VARYING = varying_bits(k);
+
+    for (genvar b = 0; b < 11; b++) begin : g_bit
+      if (VARYING[b]) begin : g_register
+        logic code_q;
+
+        always_ff @(posedge clk) begin
+          code_q <= CODES[{issue_six, issue_fx}][b];
+        end
+
+        assign code[k][b] = code_q;
+      end else begin : g_constant
+        assign code[k][b] = CODES[0][b];
+      end
     end
   end
 
@@ -134,8 +139,6 @@ module msd_hfilt #(
     logic [1:0]              column;
     logic [10:0][9:0]        row;
     logic [7:0][9:0]         window;
-    logic [7:0][9:0]         x_q;
-    logic [7:0][11:0]        x3_q;
     logic [7:0][17:0]        product;
     logic [7:0][17:0]        product_q;
     logic [1:0][19:0]        half_q;
@@ -150,24 +153,31 @@ module msd_hfilt #(
       assign window[k] = row[4'(column) + 4'(k)];
     end
 
-    always_ff @(posedge gclk_input) begin
-      for (int k = 0; k < 8; k++) begin
-        x_q[k] <= window[k];
-        x3_q[k] <= {2'b00, window[k]} + {1'b0, window[k], 1'b0};
-      end
-    end
-
-    // products
-    // the coefficient codes are registered with the window
-
+    // window registers and products
+    // Tap 7 only ever multiplies by 0 or -1, so it keeps no 3x register.
     for (genvar k = 0; k < 8; k++) begin : g_tap
+      logic [9:0]  x_q;
+      logic [11:0] x3_q;
+
+      always_ff @(posedge gclk_input) begin
+        x_q <= window[k];
+      end
+
+      if (triple_used(k)) begin : g_triple
+        always_ff @(posedge gclk_input) begin
+          x3_q <= {2'b00, window[k]} + {1'b0, window[k], 1'b0};
+        end
+      end else begin : g_single
+        assign x3_q = '0;
+      end
+
       msd_coef_product #(
         .IN_W  (11),
         .OUT_W (18)
       ) u_product (
-        .x       ({1'b0, x_q[k]}),
-        .x3      ({1'b0, x3_q[k]}),
-        .code    (code_q[k]),
+        .x       ({1'b0, x_q}),
+        .x3      ({1'b0, x3_q}),
+        .code    (code[k]),
         .product (product[k])
       );
     end

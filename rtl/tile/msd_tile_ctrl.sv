@@ -143,7 +143,7 @@ module msd_tile_ctrl #(
   logic [3:0]                     fetch_bank_q;
   logic                           fetch_two_q;
   logic [6:0]                     fetch_row_q;
-  logic [3:0]                     fetch_rows_q;
+  logic                           fetch_six_q;
   logic                           next_six;
   logic                           next_two;
   logic                           stage_fill;
@@ -454,7 +454,7 @@ module msd_tile_ctrl #(
       fetch_bank_q <= stage_patch_q.bank;
       fetch_two_q <= stage_two_q;
       fetch_row_q <= stage_patch_q.row;
-      fetch_rows_q <= stage_six_q ? 4'd9 : 4'd11;
+      fetch_six_q <= stage_six_q;
     end
   end
 
@@ -463,7 +463,9 @@ module msd_tile_ctrl #(
   assign fetch_bank = fetch_bank_q;
   assign fetch_two = fetch_two_q;
   assign fetch_row = fetch_row_q;
-  assign fetch_rows = fetch_rows_q;
+  // Only the patch height's bit 1 is stored. Bits 0 and 3 are always high
+  // and bit 2 low, so they are constants here as well as in the netlist.
+  assign fetch_rows = fetch_six_q ? 4'd9 : 4'd11;
   assign fetch_seq = fetch_seq_q;
 
   // filter stage

@@ -97,6 +97,31 @@ package msd_tile_pkg;
     return table_out;
   endfunction
 
+  // Code bits of tap k that change with the phase or the filter length.
+  // The others are constants.
+  function automatic logic [10:0] varying_bits(input int k);
+    logic [31:0][10:0] codes;
+    logic [10:0] varying;
+    codes = tap_table(k);
+    varying = '0;
+    for (int i = 1; i < 32; i++) begin
+      varying |= codes[i] ^ codes[0];
+    end
+    return varying;
+  endfunction
+
+  // whether some product of tap k takes 3x
+  function automatic logic triple_used(input int k);
+    logic [31:0][10:0] codes;
+    logic used;
+    codes = tap_table(k);
+    used = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      used |= codes[i][3] | codes[i][8];
+    end
+    return used;
+  endfunction
+
   // decomposition table over {six, phase, tap}
   function automatic logic [255:0][10:0] any_tap_table();
     logic [255:0][10:0] table_out;

@@ -54,15 +54,6 @@ module msd_vfilt #(
     logic [1:0] entry;
   } step_meta_t;
 
-  localparam logic [31:0][10:0] TAP0 = tap_table(0);
-  localparam logic [31:0][10:0] TAP1 = tap_table(1);
-  localparam logic [31:0][10:0] TAP2 = tap_table(2);
-  localparam logic [31:0][10:0] TAP3 = tap_table(3);
-  localparam logic [31:0][10:0] TAP4 = tap_table(4);
-  localparam logic [31:0][10:0] TAP5 = tap_table(5);
-  localparam logic [31:0][10:0] TAP6 = tap_table(6);
-  localparam logic [31:0][10:0] TAP7 = tap_table(7);
-
   // horizontal store
   logic [HFILT_LANES-1:0][5:0]   index;
   logic [10:0]                   row_write;
@@ -97,7 +88,7 @@ module msd_vfilt #(
   logic [1:0]                    stage_gclk;
   logic                          sum_valid;
   logic                          low_gclk;
-  logic [7:0][10:0]              code_q;
+  logic [7:0][10:0]              code;
   logic [1:0][7:0][22:0]         product;
   logic [1:0][7:0][22:0]         product_q;
   logic [1:0][1:0][25:0]         half_q;
@@ -203,18 +194,33 @@ module msd_vfilt #(
     end
   end
 
-  // coefficient codes of the job, looked up once
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_meta_q <= pass_meta_q;
-      code_q[0] <= TAP0[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[1] <= TAP1[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[2] <= TAP2[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[3] <= TAP3[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[4] <= TAP4[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[5] <= TAP5[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[6] <= TAP6[{pass_meta_q.six, pass_meta_q.fy}];
-      code_q[7] <= TAP7[{pass_meta_q.six, pass_meta_q.fy}];
+    end
+  end
+
+  // coefficient codes of the job, looked up once
+  // Code bits that no phase changes are constants, as in the horizontal
+  // filter.
+  for (genvar k = 0; k < 8; k++) begin : g_code
+    localparam logic [31:0][10:0] CODES = tap_table(k);
+    localparam logic [10:0] VARYING = varying_bits(k);
+
+    for (genvar b = 0; b < 11; b++) begin : g_bit
+      if (VARYING[b]) begin : g_register
+        logic code_q;
+
+        always_ff @(posedge clk) begin
+          if (job_load) begin
+            code_q <= CODES[{pass_meta_q.six, pass_meta_q.fy}][b];
+          end
+        end
+
+        assign code[k][b] = code_q;
+      end else begin : g_constant
+        assign code[k][b] = CODES[0][b];
+      end
     end
   end
 
@@ -290,7 +296,7 @@ module msd_vfilt #(
       ) u_product (
         .x       (h),
         .x3      (h3),
-        .code    (code_q[k]),
+        .code    (code[k]),
         .product (product[c][k])
       );
     end
