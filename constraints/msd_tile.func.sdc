@@ -42,9 +42,17 @@ set_load 5 [all_outputs]
 # the same 600 ps. The shortest top path (clock to Q at FF plus the tap)
 # is above 20 ps, which is the hold side.
 set outside [at_mean_arrival clk]
+
+# The flow repairs hold for both modes from this file, so there every input
+# gets the shift mode's minimum of 0 ps
+set input_min 20
+if {[info exists ::env(MSD_SCAN_FREE)] && ![info exists ::env(MSD_VIEW)]} {
+  set input_min 0
+}
+
 set data_inputs [get_ports {rst_n cmd_valid cmd_tag* cmd_pred* cmd_six_tap cmd_l0_* cmd_l1_* cmd_src* lane_* start_* abort_*}]
 set_input_delay {*}$outside -max 600 $data_inputs
-set_input_delay {*}$outside -min 20 $data_inputs
+set_input_delay {*}$outside -min $input_min $data_inputs
 set data_outputs [get_ports {cmd_ready fetch_* sad_* tag_busy* busy}]
 set_output_delay {*}$outside -max 600 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
@@ -53,6 +61,6 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Scan enable and the chain ends are driven by the top's own scan pins and
 # registers, so they get the same budget as functional ports.
 set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
