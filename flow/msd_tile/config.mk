@@ -63,9 +63,10 @@ export CTS_BUF_LIST   = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
 # Extraction took 11 ps of setup from the routed tile, so repair aims 25 ps
-# above zero. Hold aims 20 ps above, because the block's hold reads 4 to
-# 6 ps worse in flat timing of the top than alone.
-export HOLD_SLACK_MARGIN = 20
+# above zero. A hold margin of 15 ps reads about 11 ps at sign-off, which
+# covers the 4 to 6 ps that hold inside a block loses in flat timing. At
+# 20 ps the hold buffers took the core to 71% and global route overflowed.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 
