@@ -71,6 +71,7 @@ export SETUP_SLACK_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_tile/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M3
