@@ -35,6 +35,18 @@ tile, pins three        global route    +0.2        0              +15.0        
 tracks apart            (tree)
 tile, pins three        sign-off        -10.8       -53.3          -9.2 (shift)  0          0       7,836        58,805     94d153c
 tracks apart
+tile, hold margin       clock tree      +14.9       0              -1.1          not run    none    8,222        not taken  90420a7
+20 ps
+tile, hold margin       global route                                             430        none                            90420a7
+20 ps, trial route
+tile, hold margin       clock tree      +14.9       0              +15.0         not run    none    7,885        59,027     90420a7
+15 ps
+tile, hold margin       global route                                             13         none                            90420a7
+15 ps, 25% kept back
+tile, 18% kept back     global route    +2.8        0              +15.0         0          none    7,911        59,375     90420a7
+                        (tree)
+tile, margins and       sign-off        +2.6        0              +10.6         0          0       7,865        59,375     90420a7
+folded registers
 top, fetch and regions  placement       -478.1      -1,065,240.6   not run       332,892    none    10,748       116,718    08ac131
 top, clock tree,        clock tree      -758.0      -1,810,973.8   -228.3        not run    none    13,492.8     98,137     08ac131
 balanced, no repair
@@ -63,3 +75,5 @@ Records:
 * ``2026-12-23-top-clock-tree.rst``, the top's clock tree and the global route after it
 * ``2026-12-23-top-regions.rst``, the fetch, taps and placement regions of the top
 * ``2026-12-23-mutant-survivors.rst``, the mutants that the top bench misses
+* ``2026-12-23-tile-margins.rst``, the tile's repair margins, its global
+  route capacity and the registers that synthesis folded
