@@ -27,7 +27,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -137,6 +137,15 @@ top-signoff: top-views
 top-flat-timing: top-signoff
 	FLOW_HOME=$(FLOW_HOME) MSD_MODE=func sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_func.log
 	FLOW_HOME=$(FLOW_HOME) MSD_MODE=shift sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_shift.log
+
+# Every level from its sources: the tile and the top to GDS with their
+# views, both sign-off runs, flat timing and the own checks on the final
+# databases
+FINAL_CHECKS = CHECK_STAGE=final CHECK_TILE_ODB=$(TILE_OUT)/6_final.odb CHECK_TOP_ODB=$(TOP_OUT)/6_final.odb \
+               CHECK_TILE_SPEF=$(TILE_OUT)/6_final.spef CHECK_TOP_SPEF=$(TOP_OUT)/6_final.spef \
+               CHECK_TILE_SYNTH=$(TILE_OUT)/6_final.v CHECK_TOP_SYNTH=$(TOP_OUT)/6_final.v
+signoff: tile-signoff top-flat-timing
+	$(MAKE) own-checks $(FINAL_CHECKS)
 
 # Constraints at each level before routing. The tile's views let the top's
 # run judge the paths into and out of the tiles.

@@ -434,20 +434,24 @@ total                                        3,422
 At 60% track use that carries about 2,050 wires. An 18 um strip would give
 2,984 tracks and about 1,790 wires, too few, so the strip is at least 30 um.
 
+Outline. The outline follows from the measured tile. Its placed cells and
+scan twins cover 6,919 um2 (6,293 um2 and 626 um2, run record of the tile
+core), so 60% utilization asks for a core of 11,540 um2. The tile is
+108.108 x 106.92 um of core in a die of 108.972 x 108.0 um. Twelve tiles and
+eleven channels of 8 um (at most 10 um) make a row of 1,395.7 um, and with
+10.1 um at each end the die is 1,415.988 um wide. At 6:1 it would be
+236.0 um high, 334,173 um2. Above the 108 um tile row and the 10.8 um south
+margin, the 84 um SRAM band and the 2.16 um north margin, such a die leaves
+a central strip of 31 um.
+
 The first global routes of the placed top (three congestion iterations,
 0.25 of every layer held back) measured the strip. At 30 um they overflowed
 by 206,255, mostly on M4, M2 and M6 in the strip and over tiles 3 to 8. At
 45 um the overflow fell to 51,539, so the strip is 45 um and the die
-1,416 x 250.56 um, 5.65:1.
-
-Outline (estimate). Twelve tiles of 89 um and eleven channels of 8 um make a
-row of 1,156 um, and with margins at both ends the die is about 1,170 um
-wide. Its height is the 12 um south strip, the 65 um tile, the 30 um central
-strip, the 84 um SRAM band and a few microns at the north edge, about 195 um,
-which gives 6:1. The first global route of the top must confirm the strip
-before the outline is frozen. Laying the SRAMs down (R90) in two rows would
-free about 40 um of height, but would turn their M4 pins to a horizontal
-edge, so it is tried only after a pin-access trial.
+1,415.988 x 250.56 um, 354,790 um2 and 5.65:1, which is 6.2% more area than
+the 6:1 outline. Laying the SRAMs down (R90) in two rows would free about
+40 um of height, but would turn their M4 pins to a horizontal edge, and has
+not been tried.
 
 Top cell count (estimate). The planned 18,000 cells of the top leave out the
 taps (about 9,300 cells), the lane launch registers (1,548 flops), the trunk

@@ -84,7 +84,7 @@ export MSD_TILE_INSERTION = 300
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/tile_clock.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
 
 # Finish
 export PRE_FINAL_REPORT_TCL  = $(MSD_FLOW)/msd_top/final_rc.tcl

@@ -81,7 +81,7 @@ trunk_split $root $middle $row_y $gates
 global_connect
 puts "Tile gate trunk: $::msd_trunk_count buffers"
 
-# SRAMs on the nearest ungated register leaf
+# Ungated tree buffers and register leaves
 proc ungated {inst} {
   while {1} {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -106,29 +106,14 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     dict set leaves [$driver getName] $driver
   }
 }
-foreach entry $::msd_sram_clocks {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  dict for {name driver} $leaves {
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  $iterm connect [$best getNet]
-  puts [format "SRAM %s on %s, %.1f um from its pin" $inst_name [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
-}
-estimate_parasitics -placement
-
-# Tile gates timed as if the tiles had their tree
-source [file join [file dirname [info script]] tile_clock.tcl]
-
-# Arrivals at the slow corner
+# SRAM clocks
+# Each SRAM gets a buffer of its own next to its clock pin. Hung straight
+# on a leaf 110 to 150 um away, the SRAMs were clocked up to 200 ps after
+# the registers around them, which left hold misses at their inputs. The
+# feed is the ungated tree net whose arrival, plus the buffer and its wire,
+# lands nearest the registers' mean. The estimate is corrected by the
+# measured arrival three times. The tile trunk is no feed, because the
+# balancing below delays the register tree and not the trunk.
 proc register_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -143,6 +128,83 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+estimate_parasitics -placement
+set sram_target [mean [register_arrivals]]
+set feeds {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk_* [$inst getName]]
+      || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+      || ![ungated $inst]} {
+    continue
+  }
+  lassign [$output getAvgXY] found x y
+  lappend feeds [list [[$output getNet] getName] [get_property [get_pins [$output getName]] arrival_max_rise] $x $y]
+}
+
+proc sram_estimate {feed pin_x pin_y correction} {
+  lassign $feed name arrival x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  return [expr {$arrival + 35.0 + 0.15 * $distance + $correction}]
+}
+
+proc sram_feed {pin_x pin_y correction target} {
+  set best ""
+  set best_offset 1e9
+  foreach feed $::msd_sram_feeds {
+    lassign $feed name arrival x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu 250.0]} {
+      continue
+    }
+    set offset [expr {abs([sram_estimate $feed $pin_x $pin_y $correction] - $target)}]
+    if {$offset < $best_offset} {
+      set best $feed
+      set best_offset $offset
+    }
+  }
+  return $best
+}
+set ::msd_sram_feeds $feeds
+
+set sram_buffers {}
+foreach entry $::msd_sram_clocks {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set feed [sram_feed $pin_x $pin_y 0.0 $sram_target]
+  set name clk_sram_[incr sram_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet [lindex $feed 0]]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - 2000}] [expr {$pin_y / 270 * 270}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer $iterm $feed 0.0]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach entry $sram_buffers {
+    lassign $entry buffer iterm feed correction
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set measured [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    set correction [expr {$measured - [sram_estimate $feed $pin_x $pin_y 0.0]}]
+    puts [format "SRAM %s pass %d: %.1f ps against %.1f ps" [[$iterm getInst] getName] $pass $measured $sram_target]
+    set feed [sram_feed $pin_x $pin_y $correction $sram_target]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[ord::get_db_block] findNet [lindex $feed 0]]
+    lappend moved [list $buffer $iterm $feed $correction]
+  }
+  set sram_buffers $moved
+}
+estimate_parasitics -placement
+
+# Tile gates timed as if the tiles had their tree
+source [file join [file dirname [info script]] tile_clock.tcl]
+
+# Arrivals at the slow corner
 proc tile_arrival {gate} {
   foreach iterm [[[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
