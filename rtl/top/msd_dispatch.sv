@@ -2,10 +2,12 @@
 // Descriptors wait in a two-entry buffer. The first one of a candidate waits
 // until the candidate's tag (its list index modulo 4) is free and sends the
 // start broadcast, and every in-range descriptor then reads its source block
-// and goes to the shared command register, which holds it until its tile
-// takes it. Out-of-range descriptors are reported instead of sent, and an
-// aborted candidate's descriptors are dropped here. Occupancy counts per tile
-// and tag follow commands placed on the bus minus SADs returned.
+// and goes to the shared command register. The register offers its command
+// only when the tile is known to take it in that cycle, judged from a
+// registered copy of the tile's cmd_ready. Out-of-range descriptors are
+// reported instead of sent, and an aborted candidate's descriptors are
+// dropped here. Occupancy counts per tile and tag follow commands placed on
+// the bus minus SADs returned.
 module msd_dispatch (
   input  logic                clk,
   input  logic                rst,
@@ -283,8 +285,8 @@ module msd_dispatch (
 
   // Holding queue and command register
   // A source block lands in the free holding slot in the cycle after its
-  // read whether or not it is kept, so neither the tiles' cmd_ready nor an
-  // abort reaches the slots' clock gates. While h_count is 2 the command
+  // read whether or not it is kept, so no abort reaches the slots' clock
+  // gates. While h_count is 2 the command
   // register is free and takes the head in the same edge, so the slot written
   // is never one still needed. The command bus comes straight from the
   // command register.
@@ -296,7 +298,6 @@ module msd_dispatch (
   logic [3:0]     c_tile;
   logic [CW-1:0]  c_word;
   logic [1:0]     c_tag;
-  logic           c_taken;
   logic           c_free;
   logic           c_load_h;
   logic           c_load_f;
@@ -308,18 +309,45 @@ module msd_dispatch (
   logic           load_ready;
   logic           load_live;
 
-  // cmd_valid is zero or one-hot at c_tile, so a local copy of its OR and
-  // the one cmd_ready that matters give the take without a round trip to
-  // the twelve cmd_valid registers, which sit near their tiles.
+  // cmd_valid is zero or one-hot at c_tile. The twelve cmd_valid registers
+  // sit near their tiles, so the dispatch reads its own copy of their OR.
   logic c_offered;
 
-  // The tiles' cmd_ready arrives late, so everything that a free command
-  // register would load is chosen from registers first, and c_free only
-  // selects at the end. The next command comes from the queue when it
-  // holds anything, else from the source read that lands.
+  // Tile readiness
+  // cmd_ready crosses the die from registers in the tiles, so it goes into
+  // ready_q and nowhere else. A tile is offered a command only when ready_q
+  // shows it ready and it was offered nothing in this or the previous cycle.
+  // A tile's cmd_ready falls only in the cycle after it accepts, so such an
+  // offer is always taken, and an offered command leaves the register.
+  logic [11:0] ready_q;
+  logic [11:0] offer_now;
+  logic [11:0] offer_last_q;
+  logic [11:0] tile_open;
+
+  assign offer_now = c_offered ? 12'(1) << c_tile : 12'd0;
+  assign tile_open = ready_q & ~offer_now & ~offer_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= '0;
+      offer_last_q <= '0;
+    end else begin
+      ready_q <= cmd_ready;
+      offer_last_q <= offer_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & checks_armed) begin
+      assert (cmd_valid == offer_now) else $error("cmd_valid %h differs from the offer copy %h", cmd_valid, offer_now);
+      assert (~|(cmd_valid & ~cmd_ready)) else $error("tile refused an offered command, cmd_valid %h cmd_ready %h", cmd_valid, cmd_ready);
+    end
+  end
+
+  // The next command comes from the queue when it holds anything, else from
+  // the source read that lands.
   assign c_tag = c_word[CW-1 -: 2];
-  assign c_taken = c_offered & cmd_ready[c_tile];
-  assign c_free = ~c_valid | c_taken;
+  assign c_free = ~c_valid | c_offered;
   assign f_land = f_valid & ~kill[f_tag];
   assign c_from_queue = h_count != 2'd0;
   assign c_load_h = c_free & c_from_queue;
@@ -389,12 +417,14 @@ module msd_dispatch (
   logic        load_offered;
   logic [11:0] load_valid;
   logic        held_live;
+  logic        held_offered;
   logic [11:0] held_valid;
 
-  assign load_offered = load_ready & tile_work[load_tile];
+  assign load_offered = load_ready & tile_work[load_tile] & tile_open[load_tile];
   assign load_valid = load_offered ? 12'(1) << load_tile : 12'd0;
   assign held_live = ~kill[c_tag];
-  assign held_valid = held_live ? 12'(1) << c_tile : 12'd0;
+  assign held_offered = held_live & tile_open[c_tile];
+  assign held_valid = held_offered ? 12'(1) << c_tile : 12'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -403,7 +433,7 @@ module msd_dispatch (
       cmd_valid <= '0;
     end else begin
       c_valid <= c_free ? load_ready : held_live;
-      c_offered <= c_free ? load_offered : held_live;
+      c_offered <= c_free ? load_offered : held_offered;
       cmd_valid <= c_free ? load_valid : held_valid;
     end
   end
