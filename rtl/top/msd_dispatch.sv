@@ -286,10 +286,9 @@ module msd_dispatch (
   // Holding queue and command register
   // A source block lands in the free holding slot in the cycle after its
   // read whether or not it is kept, so no abort reaches the slots' clock
-  // gates. While h_count is 2 the command
-  // register is free and takes the head in the same edge, so the slot written
-  // is never one still needed. The command bus comes straight from the
-  // command register.
+  // gates. While h_count is 2 the command register is free and takes the
+  // head in the same edge, so the slot written is never one still needed.
+  // The command bus comes straight from the command register.
   logic [CW-1:0]  h_word [1:0];
   logic [3:0]     h_tile [1:0];
   logic [159:0]   h_src [1:0];
@@ -339,8 +338,10 @@ module msd_dispatch (
 
   always_ff @(posedge clk) begin
     if (~rst & checks_armed) begin
-      assert (cmd_valid == offer_now) else $error("cmd_valid %h differs from the offer copy %h", cmd_valid, offer_now);
-      assert (~|(cmd_valid & ~cmd_ready)) else $error("tile refused an offered command, cmd_valid %h cmd_ready %h", cmd_valid, cmd_ready);
+      assert (cmd_valid == offer_now)
+        else $error("cmd_valid %h differs from the offer copy %h", cmd_valid, offer_now);
+      assert (~|(cmd_valid & ~cmd_ready))
+        else $error("tile refused an offered command, cmd_valid %h cmd_ready %h", cmd_valid, cmd_ready);
     end
   end
 
