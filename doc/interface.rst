@@ -352,6 +352,14 @@ port              dir  width  use
 ``scan_out``      out  4      scan chain outputs
 ================  ===  =====  ==============================================
 
+A command moves in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both
+high. ``cmd_ready`` is high while at least one of the tile's four command
+entries is free. It is low in reset, and after reset it falls only at the
+edge that ends a cycle in which the tile took a command, because only a
+command fills an entry. The top relies on this and raises ``cmd_valid`` only
+for a command that the tile will take in that cycle, so a command is never
+on the bus for more than one cycle.
+
 Column group ``g`` (window columns ``12g`` to ``12g+11``) of window row
 ``r`` is held in bank ``(g + r) mod 12``. The reference fetch keeps one
 requester per tile, which walks the patch rows in order, one bank on per

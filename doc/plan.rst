@@ -120,6 +120,32 @@ candidates and the others 105, which caps the rate at 0.776 a cycle. With the
 rotating start no tile takes more than 107. Each tile works through its own
 subblocks in order.
 
+Command bus
+~~~~~~~~~~~
+
+Dispatch keeps the next command in one register, which drives the bus to
+all twelve tiles, and raises one tile's ``cmd_valid`` only when that tile is
+sure to take the command in that cycle. A tile's ``cmd_ready`` comes from a
+register in the tile, up to 700 um from the dispatch, which leaves no time
+to decide anything with it in the same cycle. Each ``cmd_ready`` therefore
+goes straight into a register of its own in the dispatch (``ready_q``), and
+nothing else reads it.
+
+A tile is offered a command in cycle t+1 when ``ready_q`` shows it ready in
+cycle t-1 and it was offered nothing in cycles t-1 and t. Its ``cmd_ready``
+falls only after it takes a command, so it is still high in cycle t+1. Every
+offer is taken, and the command register is free again in the cycle after
+the offer. An aborted tag changes nothing here, because the tile takes a
+command of an aborted tag as well and frees its entry later.
+
+The rule costs two cycles whenever dispatch waits for a full tile, since a
+tile whose ``cmd_ready`` rises in cycle t is offered its command in cycle
+t+2. On the workload run this takes the rate from 655 to 643 subblocks per
+1,000 cycles. The condition on the two previous offers holds nothing back
+in practice, because consecutive commands go to different tiles. A count of
+free entries per tile would only allow offers to one tile in consecutive
+cycles, which dispatch never makes, so it would gain nothing.
+
 Tags
 ~~~~
 
