@@ -47,6 +47,8 @@ tile, 18% kept back     global route    +2.8        0              +15.0        
                         (tree)
 tile, margins and       sign-off        +2.6        0              +10.6         0          0       7,865        59,375     90420a7
 folded registers
+tile, slew repair on    detailed route  not taken   not taken      not taken     not taken  none    not taken    not taken  90420a7
+the routed tile         (stopped)
 top, fetch and regions  placement       -478.1      -1,065,240.6   not run       332,892    none    10,748       116,718    08ac131
 top, clock tree,        clock tree      -758.0      -1,810,973.8   -228.3        not run    none    13,492.8     98,137     08ac131
 balanced, no repair
@@ -62,8 +64,8 @@ placement
 top, loaders together   placement       -156.3      -13,315.7      not run       206,255    none    15,512       81,645     88b36f4
 top, loaders together,  placement       -6.2        -31.6          not run       not run    none    15,512       81,650     88b36f4
 repair
-top, 45 um strip, ports placement       -7.5        -70.9          not run       OVFL9      none    15,804       82,750     816ad4c
-south, repair
+top, 45 um strip,       placement       -7.5        -70.9          not run       OVFL9      none    15,804       82,750     816ad4c
+ports south, repair
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -87,3 +89,5 @@ Records:
 * ``2026-12-23-coverage.rst``, coverage at both levels and in CI
 * ``2026-12-23-tile-margins.rst``, the tile's repair margins, its global
   route capacity and the registers that synthesis folded
+* ``2026-12-23-tile-slew-eco.rst``, the tile's slew on three select nets
+  and a repair on the routed tile that did not finish
