@@ -60,6 +60,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_setup.tcl
+export PRE_RESIZE_TCL = $(MSD_FLOW)/msd_top/wire_rc.tcl
 export POST_RESIZE_TCL = $(MSD_FLOW)/msd_top/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_repair.tcl
 # The strip under the tile row is about 5 um high between the south edge
@@ -85,6 +86,7 @@ export MSD_TILE_INSERTION = 300
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
 # Finish
 export PRE_FINAL_REPORT_TCL  = $(MSD_FLOW)/msd_top/final_rc.tcl

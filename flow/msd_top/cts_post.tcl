@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MSD_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Tile gate trunk
 # From the west entry the trunk drops to the row of tile gates and runs

@@ -12,3 +12,15 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
 source [file join [file dirname [info script]] tile_clock.tcl]
+
+# Routing goes on with overflow
+# Each round of the router's congestion iterations costs five minutes at
+# the top, and the overflow left after ten is taken into detailed routing,
+# which resolves it or reports it. The flow's incremental routes after
+# repair take no argument for that, so every call gets the flag.
+if {[info commands msd_global_route] eq ""} {
+  rename global_route msd_global_route
+  proc global_route {args} {
+    msd_global_route {*}$args -allow_congestion
+  }
+}

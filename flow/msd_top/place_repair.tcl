@@ -1,6 +1,8 @@
 # Setup repair on the legal placement, then legalize again
 # Repair buffers that stand inside a region join its group first, or the
 # detailed placer moves them out of it.
+source [file join [file dirname [info script]] wire_rc.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] region_members.tcl]
 repair_timing_helper -setup
 msd_join_groups 1
