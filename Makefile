@@ -27,7 +27,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing early floorplan-check floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -73,6 +73,14 @@ tile-scan: tile-final
 	$(PYTHON) tb/scan/scan_shift.py $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan
 	! $(PYTHON) tb/scan/scan_shift.py --cut 2 $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan_cut
 	grep -q "^chain 2: .* [1-9][0-9]* wrong" $(WORK)/scan_cut/scan.log
+
+# The same through the top's eight chains, with the tiles' own netlists
+top-scan: top-final
+	$(PYTHON) tb/scan/top_scan_shift.py $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt \
+	  $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/top_scan
+	! $(PYTHON) tb/scan/top_scan_shift.py --cut 5 $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt \
+	  $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/top_scan_cut
+	grep -q "^chain 5: .* [1-9][0-9]* wrong" $(WORK)/top_scan_cut/scan.log
 
 tile-signoff: tile-abstract tile-scan
 	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --out build/signoff/msd_tile
@@ -130,7 +138,7 @@ top-views: top-final
 
 views: top-views
 
-top-signoff: top-views
+top-signoff: top-views top-scan
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --out build/signoff/msd_top
 
 # Both levels flat, from each level's sign-off netlist and parasitics

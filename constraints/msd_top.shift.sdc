@@ -58,9 +58,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Core to register clock crossing
-# The two shift clocks come from separate tester channels, so the
-# handshake synchronisers are still the only path between them and the
-# held words get the same bound as in functional mode.
+# The tester pulses both shift clocks on one edge, but each has its own
+# tree, so the handshake keeps its functional bound. The one scan chain
+# that runs through the register clock's flops goes over and back through
+# lockup latches, which take up to half a cycle of skew between the trees,
+# and this bound covers those two links as well.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -43,8 +43,20 @@ scheme = "synchroniser"
 from = ["u_regs.u_request_sync*", "u_reg_port.u_ack_sync*", "u_reset.u_core_to_reg_sync*"]
 reason = "four-phase request and acknowledge, and the core reset carried into the register clock"
 
+# Scan
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "one chain enters and leaves the register clock's flops through lockup latches, and the tester pulses both clocks together in shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the flow after synthesis"
+reason = "scan flops are swapped in and chained with the tiles' chains and the lockup latches by the flow after synthesis"

@@ -2,8 +2,9 @@
 
 # Every DFFHQN flop becomes the SDFH of the same drive and Vt. The two have
 # different pin lists, so odb refuses swapMaster and we rebuild each
-# instance under its own name, which equivalence needs.
-proc msd_scan_swap {} {
+# instance under its own name, which equivalence needs. Flops named in
+# keep stay as they are and join no chain.
+proc msd_scan_swap {{keep {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_en [$block findNet scan_en]
@@ -12,6 +13,7 @@ proc msd_scan_swap {} {
   foreach inst [$block getInsts] {
     set old_master [[$inst getMaster] getName]
     if {![string match DFFHQN* $old_master]} continue
+    if {[$inst getName] in $keep} continue
     set master [$db findMaster [string map {DFFHQN SDFH} $old_master]]
     if {$master eq "NULL"} {
       error "no scan twin for $old_master"
@@ -45,6 +47,9 @@ proc msd_scan_swap {} {
   }
 
   puts "Scan: $swapped flops replaced, $gates clock gates on scan_en"
+  if {[llength $keep] > 0} {
+    puts "Scan: [llength $keep] flops kept out of the chains"
+  }
 }
 
 # Chains by location: the core is cut into equal-count stripes along x,
@@ -132,4 +137,69 @@ proc msd_scan_remove_dead {net} {
     }
     odb::dbInst_destroy $driver
   }
+}
+
+# Clock port behind a clock net, back through buffers, inverters and
+# clock gates
+proc msd_scan_clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# What drives a data net, back through buffers and inverters: an input
+# port, a flop, or nothing that this trace can name
+proc msd_scan_data_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Synchroniser first stages: flops whose D comes straight from one of the
+# asynchronous inputs or from a flop on another clock
+proc msd_scan_first_stages {asynchronous} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    lassign [msd_scan_data_source [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "port" && $source in $asynchronous} {
+      lappend stages [$inst getName]
+    } elseif {$kind eq "flop"} {
+      set clock [msd_scan_clock_root [[$inst findITerm CLK] getNet]]
+      if {$clock ne [msd_scan_clock_root [[$source findITerm CLK] getNet]]} {
+        lappend stages [$inst getName]
+      }
+    }
+  }
+  return [lsort $stages]
 }

@@ -1,0 +1,210 @@
+# Eight chains on the west edge, stitched once global placement has placed the flops
+set flow [file dirname [file dirname [info script]]]
+source $flow/common/scan.tcl
+set block [ord::get_db_block]
+set chains 8
+
+# Tile chains
+# The tile's record lies beside the view that the top reads, and gives
+# each of its chains' length and parity.
+set tile_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */msd_tile.lef]
+set record [open [file join [file dirname $tile_lef] scan_chains.txt]]
+set tile_lengths {}
+set tile_parities {}
+foreach line [split [read $record] \n] {
+  if {[string match "chain *" $line]} {
+    set words [split $line]
+    lappend tile_lengths [lindex $words 3]
+    lappend tile_parities [lindex $words 5]
+  }
+}
+close $record
+set tile_chains [llength $tile_lengths]
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "msd_tile"} {
+    lappend tiles [list $inst [lindex [$inst getLocation] 0]]
+  }
+}
+set tiles [lsort -integer -index 1 $tiles]
+
+# Each chain takes the same tile chain of every second tile, west to east,
+# so chains 0 to 3 run through the even tiles and 4 to 7 through the odd.
+set groups [expr {$chains / $tile_chains}]
+if {$chains % $tile_chains != 0 || [llength $tiles] % $groups != 0} {
+  error "[llength $tiles] tiles of $tile_chains chains do not share out over $chains chains"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tile_chain [expr {$chain % $tile_chains}]
+  set segments($chain) {}
+  set lengths($chain) 0
+  for {set index [expr {$chain / $tile_chains}]} {$index < [llength $tiles]} {incr index $groups} {
+    lappend segments($chain) [list [lindex $tiles $index 0] $tile_chain]
+    incr lengths($chain) [lindex $tile_lengths $tile_chain]
+  }
+}
+
+# Top flops by clock
+set core {}
+set register {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set clock [msd_scan_clock_root [[$inst findITerm CLK] getNet]]
+  switch -- $clock {
+    clk {lappend core [list $inst $x $y]}
+    reg_clk {lappend register [list $inst $x $y]}
+    default {error "scan flop [$inst getName] on clock '$clock'"}
+  }
+}
+
+# Chain lengths
+# Every chain gets the same share of all scan flops, and its own flops
+# make up what its tile chains leave.
+set total [expr {[llength $core] + [llength $register]}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  incr total $lengths($chain)
+}
+
+# The register clock's flops sit at the west end of the SRAM band. They
+# join the chain whose band passes them, between two lockup latches, so
+# that every chain still starts and ends on a core clock flop.
+set core [lsort -integer -index 2 $core]
+set register_x 0
+set register_y 0
+foreach entry $register {
+  incr register_x [lindex $entry 1]
+  incr register_y [lindex $entry 2]
+}
+set register_x [expr {$register_x / max(1, [llength $register])}]
+set register_y [expr {$register_y / max(1, [llength $register])}]
+set register_chain [expr {$chains - 1}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set last [expr {($chain + 1) * [llength $core] / $chains - 1}]
+  if {[lindex $core $last 2] >= $register_y} {
+    set register_chain $chain
+    break
+  }
+}
+
+# Chains are cut from the core flops in bands along y. Each chain runs
+# east through its tiles and comes back west through its band, so both
+# ends lie on the west edge.
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set first 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set share [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+  set count [expr {$share - $lengths($chain)}]
+  if {$chain == $register_chain} {
+    incr count [expr {-[llength $register]}]
+  }
+  if {$count < 0} {
+    error "chain $chain is longer than its share through its tiles alone"
+  }
+  set band [lrange $core $first [expr {$first + $count - 1}]]
+  incr first $count
+  if {$chain == $chains - 1 && $first != [llength $core]} {
+    error "chains take $first of [llength $core] core flops"
+  }
+
+  set elements {}
+  foreach segment $segments($chain) {
+    lappend elements [list tile {*}$segment]
+  }
+  set walk [lsort -integer -decreasing -index 1 $band]
+  set split [llength $walk]
+  if {$chain == $register_chain && [llength $register] > 0} {
+    set split [expr {[llength $walk] - 1}]
+    for {set index 1} {$index < [llength $walk]} {incr index} {
+      if {[lindex $walk $index 1] < $register_x} {
+        set split $index
+        break
+      }
+    }
+  }
+  foreach entry [lrange $walk 0 [expr {$split - 1}]] {
+    lappend elements [list flop [lindex $entry 0]]
+  }
+  if {$split < [llength $walk]} {
+    lappend elements [list lockup]
+    foreach entry [lsort -integer -decreasing -index 1 $register] {
+      lappend elements [list flop [lindex $entry 0]]
+    }
+    lappend elements [list lockup]
+  }
+  foreach entry [lrange $walk $split end] {
+    lappend elements [list flop [lindex $entry 0]]
+  }
+
+  set source [$block findNet "scan_in\[$chain\]"]
+  set length 0
+  set parity 0
+  set own 0
+  set lines {}
+  set clock NULL
+  foreach element $elements {
+    switch -- [lindex $element 0] {
+      tile {
+        lassign $element kind tile tile_chain
+        set input [$tile findITerm "scan_in\[$tile_chain\]"]
+        set tied [$input getNet]
+        $input connect $source
+        msd_scan_remove_dead $tied
+        set output [$tile findITerm "scan_out\[$tile_chain\]"]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+          set source [odb::dbNet_create $block "[$tile getName]_scan_out_$tile_chain"]
+          $output connect $source
+        }
+        incr length [lindex $tile_lengths $tile_chain]
+        set parity [expr {$parity ^ [lindex $tile_parities $tile_chain]}]
+        lappend lines "tile [$tile getName] $tile_chain length [lindex $tile_lengths $tile_chain] inverting [lindex $tile_parities $tile_chain]"
+      }
+      flop {
+        set inst [lindex $element 1]
+        [$inst findITerm SI] connect $source
+        set source [[$inst findITerm QN] getNet]
+        if {$source eq "NULL"} {
+          set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          [$inst findITerm QN] connect $source
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        incr length
+        incr own
+        set parity [expr {$parity ^ 1}]
+        lappend lines "flop [$inst getName]"
+      }
+      lockup {
+        # The latch takes the launching flop's clock and is open while it
+        # is low, so the other clock's flop takes the bit half a shift
+        # cycle after it was launched. The tester pulses both clocks
+        # together in shift, and the latch allows up to half a cycle of
+        # skew between their trees.
+        if {$clock eq "NULL"} {
+          error "chain $chain has no flop ahead of its lockup latch"
+        }
+        set name "scan_lockup_${chain}_[llength [lsearch -all $lines lockup*]]"
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+        [$latch findITerm D] connect $source
+        [$latch findITerm CLK] connect $clock
+        set source [odb::dbNet_create $block "${name}_q"]
+        [$latch findITerm Q] connect $source
+        $latch setLocation {*}[$inst getLocation]
+        $latch setPlacementStatus PLACED
+        lappend lines "lockup [$latch getName]"
+      }
+    }
+  }
+
+  # The port leaves its tie for the chain's last element
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port connect $source
+  msd_scan_remove_dead $tied
+
+  puts $file "chain $chain length $length inverting $parity"
+  puts $file [join $lines \n]
+  puts "Scan: chain $chain has $length flops, $own of them in the top"
+}
+close $file
