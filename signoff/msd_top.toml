@@ -44,6 +44,15 @@ from = ["u_regs.u_request_sync*", "u_reg_port.u_ack_sync*", "u_reset.u_core_to_r
 reason = "four-phase request and acknowledge, and the core reset carried into the register clock"
 
 # Scan
+# In the functional mode scan_en is low, so the scan inputs reach no flop
+# and the outputs carry flops that nothing outside reads. They keep the
+# tester's budget of the shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[crossing]]
 scheme = "other"
 from = ["scan_lockup_*"]

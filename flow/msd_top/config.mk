@@ -47,9 +47,11 @@ export MACRO_PLACEMENT_TCL = $(MSD_FLOW)/msd_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export IO_CONSTRAINTS = $(MSD_FLOW)/msd_top/pins.tcl
 export PDN_TCL    = $(MSD_FLOW)/msd_top/pdn.tcl
-# Scan flops after the floorplan, chains after the first global placement
+# Scan flops after the floorplan, chains after global placement. The
+# placement without pins is no guide, because global placement starts
+# again from the centre.
 export POST_FLOORPLAN_TCL = $(MSD_FLOW)/msd_top/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MSD_FLOW)/msd_top/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(MSD_FLOW)/msd_top/scan_chains.tcl
 export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 
 # Placement

@@ -45,6 +45,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
+# West-bound walk in columns about as wide as the group is high, down one
+# column and up the next
+proc msd_scan_walk {entries} {
+  if {[llength $entries] == 0} {
+    return {}
+  }
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+  set width [expr {max([ord::microns_to_dbu 5], [lindex $ys end] - [lindex $ys 0])}]
+  set east [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+  set columns {}
+  foreach entry $entries {
+    dict lappend columns [expr {($east - [lindex $entry 1]) / $width}] $entry
+  }
+  set walk {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set order [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+    lappend walk {*}[lsort -integer $order -index 2 [dict get $columns $column]]
+  }
+  return $walk
+}
+
 # Top flops by clock
 set core {}
 set register {}
@@ -67,9 +88,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr total $lengths($chain)
 }
 
-# The register clock's flops sit at the west end of the SRAM band. They
-# join the chain whose band passes them, between two lockup latches, so
-# that every chain still starts and ends on a core clock flop.
+# The register clock's flops join the chain whose band passes through
+# them, between two lockup latches, so that every chain still starts and
+# ends on a core clock flop.
 set core [lsort -integer -index 2 $core]
 set register_x 0
 set register_y 0
@@ -112,7 +133,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach segment $segments($chain) {
     lappend elements [list tile {*}$segment]
   }
-  set walk [lsort -integer -decreasing -index 1 $band]
+  set walk [msd_scan_walk $band]
   set split [llength $walk]
   if {$chain == $register_chain && [llength $register] > 0} {
     set split [expr {[llength $walk] - 1}]
@@ -128,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {$split < [llength $walk]} {
     lappend elements [list lockup]
-    foreach entry [lsort -integer -decreasing -index 1 $register] {
+    foreach entry [msd_scan_walk $register] {
       lappend elements [list flop [lindex $entry 0]]
     }
     lappend elements [list lockup]
