@@ -35,6 +35,11 @@ if {![info exists ::env(MSD_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Transition limit
+# The tiles' input pins carry no limit of their own, and without one repair
+# left an 800 um net from one driver to six tiles unbuffered.
+set_max_transition 250 [current_design]
+
 # Port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -92,9 +97,10 @@ if {[info exists ::env(MSD_SCAN_FREE)]} {
 # The bound of one core period keeps assertion inside a cycle everywhere,
 # and the hold side is cut because release is synchronised.
 # Each pin is referred to the clock of its own synchroniser, so that the
-# bound has a start.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# bound has a start, and not to the mean clock arrival, which after the tree
+# would put the whole insertion delay ahead of the pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
