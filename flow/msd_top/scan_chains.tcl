@@ -45,15 +45,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
-# West-bound walk in columns about as wide as the group is high, down one
-# column and up the next
+# West-bound walk in columns, down one column and up the next. A column
+# of width w in a group of height h, length l and n flops costs about h for
+# each of the l / w columns and w / 3 for each flop, which is least at
+# w = sqrt(3 l h / n).
 proc msd_scan_walk {entries} {
   if {[llength $entries] == 0} {
     return {}
   }
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
   set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
-  set width [expr {max([ord::microns_to_dbu 5], [lindex $ys end] - [lindex $ys 0])}]
-  set east [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+  set length [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set width [expr {max([ord::microns_to_dbu 1], int(sqrt(3.0 * $length * $height / [llength $entries])))}]
+  set east [lindex $xs end]
   set columns {}
   foreach entry $entries {
     dict lappend columns [expr {($east - [lindex $entry 1]) / $width}] $entry
