@@ -121,7 +121,7 @@ scan, stitched without pins,    -1,065.9    -1,883.4       129,903
 in columns
 scan, stitched after global     -2,580.0    -5,245.1       159,844
 placement
-scan, 816ad4c, after the      -506.3      -97.3          114,118
+scan, 816ad4c, after the        -506.3      -97.3          114,118
 resize step
 ==============================  ==========  =============  =========
 
@@ -139,7 +139,7 @@ run                             scan flops, WNS / TNS    plain flops, WNS / TNS
 sorted by x                     -224.0 / -40.0           -208.4 / -33.3
 in columns                      -1,065.9 / -1,883.4      -1,044.4 / -1,834.5
 after global placement          -2,580.0 / -5,245.1      -2,557.3 / -5,128.5
-816ad4c, after the resize      -506.3 / -97.3           -501.2 / -84.5
+816ad4c, after the resize       -506.3 / -97.3           -501.2 / -84.5
 step
 ==============================  =======================  =======================
 
