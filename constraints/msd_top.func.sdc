@@ -71,25 +71,42 @@ set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports (west)
-# Until the flow has swapped in scan flops and stitched the chains, scan_in
-# drives nothing and scan_out is tied low, so these cuts would match no
-# path. They are set only once a scan flop exists.
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
-  # The chains are read only in shift mode. In this mode the scan inputs
-  # are deselected by scan_en and the outputs carry a functional flop that
-  # nothing reads, so they are cut here and timed in the shift mode file.
+# The ports keep the tester's budget of the shift mode.
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+if {![info exists ::env(MSD_SCAN_FREE)]} {
+  # Each scan input reaches only a tile's scan input, whose view keeps its
+  # check because the tile's view is written with scan_en free. With
+  # scan_en low no tile flop takes the bit, so the path is false here and
+  # is timed in the shift mode.
   set_false_path -from [get_ports scan_in*]
+  # Each scan output carries a functional flop of the top, which nothing
+  # outside reads in this mode. The path is timed in the shift mode.
   set_false_path -to [get_ports scan_out*]
 }
 
-# The flow leaves scan_en free. It and the chain inputs switch only in
-# shift at 100 MHz, so the flow times them with the shift budget across
-# ten core cycles. Sign-off holds scan_en low here and never sees this.
+# The flow leaves scan_en free, so that the shift paths get hold repair.
+# scan_en and the chain ends switch only in shift, at 100 MHz, so the flow
+# gives them the shift budget across ten core cycles. Sign-off holds
+# scan_en low and never reads this block.
 if {[info exists ::env(MSD_SCAN_FREE)]} {
-  set_input_delay {*}$core -max 2000 [get_ports {scan_en scan_in*}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_input_delay {*}$core -max 2000 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # One shift cycle from the tester's edge, hold at that edge
+  set_multicycle_path 10 -setup -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en scan_in*}]
+  # One shift cycle to the tester's edge, hold at the launching edge
+  set_multicycle_path 10 -setup -to [get_ports scan_out*]
+  set_multicycle_path 9 -hold -to [get_ports scan_out*]
+  # scan_en also reaches the register clock's flops and gates. The tester
+  # pulses both shift clocks from one edge, so these paths get the same
+  # shift cycle in place of the crossing bound set below, which would
+  # otherwise give them 1 ns against a 2 ns input delay. The hold side is
+  # cut with the crossing.
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # Asynchronous resets

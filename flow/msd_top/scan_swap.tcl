@@ -13,7 +13,3 @@ foreach name $first_stages {
   puts "Scan: first stage $name"
 }
 msd_scan_swap $first_stages
-
-# The functional constraints cut the scan ports once scan flops exist, so
-# they are read again for the stages that follow
-uplevel #0 [list source $::env(MSD_SDC)]
