@@ -39,6 +39,7 @@
       "rtl/top/msd_ref_loader.sv",
       "rtl/top/msd_reg_port.sv",
       "rtl/top/msd_regs.sv",
+      "rtl/top/msd_sync_stage.sv",
       "rtl/top/msd_reset.sv",
       "rtl/top/msd_src_loader.sv",
       "rtl/top/msd_src_read.sv",

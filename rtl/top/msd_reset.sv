@@ -57,9 +57,8 @@ module msd_reset #(
   );
 
   // Port first stages
-  // Each stage has its own keep so that synthesis neither merges the stages
-  // nor joins one with a synchroniser of the same pin. They hold the close
-  // flag (the inverted pin) for the same reason.
+  // Each holds the close flag (the inverted pin), so that no stage can be
+  // joined with a synchroniser of the same pin.
   logic ref_stage_q;
   logic src_stage_q;
   logic cand_stage_q;
@@ -67,35 +66,41 @@ module msd_reset #(
   logic ack_reg_stage_q;
   logic ack_core_stage_q;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    ref_stage_q <= ~rst_n;
-  end
+  msd_sync_stage u_ref_sync (
+    .clk (clk),
+    .d   (~rst_n),
+    .q   (ref_stage_q)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    src_stage_q <= ~rst_n;
-  end
+  msd_sync_stage u_src_sync (
+    .clk (clk),
+    .d   (~rst_n),
+    .q   (src_stage_q)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    cand_stage_q <= ~rst_n;
-  end
+  msd_sync_stage u_cand_sync (
+    .clk (clk),
+    .d   (~rst_n),
+    .q   (cand_stage_q)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    dec_stage_q <= ~rst_n;
-  end
+  msd_sync_stage u_dec_sync (
+    .clk (clk),
+    .d   (~rst_n),
+    .q   (dec_stage_q)
+  );
 
-  (* keep *)
-  always_ff @(posedge reg_clk) begin
-    ack_reg_stage_q <= ~reg_rst_n;
-  end
+  msd_sync_stage u_ack_reg_sync (
+    .clk (reg_clk),
+    .d   (~reg_rst_n),
+    .q   (ack_reg_stage_q)
+  );
 
-  (* keep *)
-  always_ff @(posedge reg_clk) begin
-    ack_core_stage_q <= ~rst_n;
-  end
+  msd_sync_stage u_ack_core_sync (
+    .clk (reg_clk),
+    .d   (~rst_n),
+    .q   (ack_core_stage_q)
+  );
 
   // internal resets
   (* keep *)

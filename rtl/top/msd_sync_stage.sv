@@ -1,0 +1,19 @@
+// First stage of a synchroniser whose second stage is the flop that reads it
+module msd_sync_stage (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage_q;
+
+  // Each stage has its own keep, so that synthesis neither merges the
+  // stages of one pin nor joins one with another synchroniser.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage_q <= d;
+  end
+
+  assign q = stage_q;
+
+endmodule
