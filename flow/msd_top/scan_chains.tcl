@@ -218,6 +218,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$latch findITerm Q] connect $source
         $latch setLocation {*}[$inst getLocation]
         $latch setPlacementStatus PLACED
+        # The latch joins the placement group of the flop beside it, or
+        # legalization moves it out of that flop's region
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $latch
+        }
         lappend lines "lockup [$latch getName]"
       }
     }
