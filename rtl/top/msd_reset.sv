@@ -67,39 +67,39 @@ module msd_reset #(
   logic ack_core_stage_q;
 
   msd_sync_stage u_ref_sync (
-    .clk (clk),
-    .d   (~rst_n),
-    .q   (ref_stage_q)
+    .clk     (clk),
+    .d       (~rst_n),
+    .stage_q (ref_stage_q)
   );
 
   msd_sync_stage u_src_sync (
-    .clk (clk),
-    .d   (~rst_n),
-    .q   (src_stage_q)
+    .clk     (clk),
+    .d       (~rst_n),
+    .stage_q (src_stage_q)
   );
 
   msd_sync_stage u_cand_sync (
-    .clk (clk),
-    .d   (~rst_n),
-    .q   (cand_stage_q)
+    .clk     (clk),
+    .d       (~rst_n),
+    .stage_q (cand_stage_q)
   );
 
   msd_sync_stage u_dec_sync (
-    .clk (clk),
-    .d   (~rst_n),
-    .q   (dec_stage_q)
+    .clk     (clk),
+    .d       (~rst_n),
+    .stage_q (dec_stage_q)
   );
 
   msd_sync_stage u_ack_reg_sync (
-    .clk (reg_clk),
-    .d   (~reg_rst_n),
-    .q   (ack_reg_stage_q)
+    .clk     (reg_clk),
+    .d       (~reg_rst_n),
+    .stage_q (ack_reg_stage_q)
   );
 
   msd_sync_stage u_ack_core_sync (
-    .clk (reg_clk),
-    .d   (~rst_n),
-    .q   (ack_core_stage_q)
+    .clk     (reg_clk),
+    .d       (~rst_n),
+    .stage_q (ack_core_stage_q)
   );
 
   // internal resets

@@ -2,10 +2,8 @@
 module msd_sync_stage (
   input  logic clk,
   input  logic d,
-  output logic q
+  output logic stage_q
 );
-
-  logic stage_q;
 
   // Each stage has its own keep, so that synthesis neither merges the
   // stages of one pin nor joins one with another synchroniser.
@@ -13,7 +11,5 @@ module msd_sync_stage (
   always_ff @(posedge clk) begin
     stage_q <= d;
   end
-
-  assign q = stage_q;
 
 endmodule
