@@ -57,6 +57,47 @@ clocks and resets    west
 ``scan_*``           west    shift mode   2.0 ns
 ===================  ======  ===========  ==========
 
+Scan
+----
+
+The block has one test mode, scan shift. The tester holds ``scan_en`` high
+for the whole of a load and unload and pulses ``clk`` and ``reg_clk``
+together at 100 MHz, both from one tester edge. Both resets are held
+inactive while shifting. In function ``scan_en`` must be tied low, and
+``scan_out`` then carries functional values that must be ignored. With
+``scan_en`` high every clock gate passes the clock through its test enable,
+so no register setting is needed before a shift.
+
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on the west
+edge. Every flop of the block is in a chain except the eleven first stages of
+the reset and handshake synchronisers.
+
+=========  ==========  =========================  ==========
+chain      length      tiles                      inverting
+=========  ==========  =========================  ==========
+0          14,054      even tiles, tile chain 0   no
+1          14,054      even tiles, tile chain 1   no
+2          14,055      even tiles, tile chain 2   yes
+3          14,054      even tiles, tile chain 3   no
+4          14,054      odd tiles, tile chain 0    no
+5          14,055      odd tiles, tile chain 1    yes
+6          14,054      odd tiles, tile chain 2    no
+7          14,055      odd tiles, tile chain 3    yes
+=========  ==========  =========================  ==========
+
+A full load and unload takes 14,055 shift cycles, 140.6 us. The scan flops
+(``SDFH``) have an inverting output, so a chain of odd length hands out
+every bit inverted, and the tester must invert what it expects there.
+
+Each tile has four chains of its own. A chain leaves its ``scan_in`` pin
+eastwards through the same tile chain of six tiles (the even tiles 0 to 10
+or the odd tiles 1 to 11), and then comes back west to its ``scan_out`` pin through
+a band of the top's own flops, about 1,175 of them. The 65 flops on
+``reg_clk`` sit in one chain between two lockup latches. Each latch is
+transparent while the clock of the flop before it is low, so the chain
+tolerates up to half a shift cycle of skew between the two clock trees.
+This is why both shift clocks must come from one tester edge.
+
 Supply
 ------
 

@@ -386,13 +386,15 @@ it in ``tag_busy``, at least four cycles after its abort.
 SRAM and cell wrappers
 ----------------------
 
-=============  ==============================================================
-module         ports
-=============  ==============================================================
-``msd_sram``   ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
-               ``rdata[127:0]``; one ``fakeram_256x128``; read data is valid
-               in the cycle after a read and is undefined after a cycle with
-               ``ce`` low, so it is used only in that cycle
-``msd_cgate``  ``clk``, ``en``, ``test_en``, ``gclk``; ``ICGx1_ASAP7_75t_R``
-``msd_sync``   ``clk``, ``d``, ``q``; two flip-flops, parameter ``WIDTH``
-=============  ==============================================================
+==================  ==============================================================
+module              ports
+==================  ==============================================================
+``msd_sram``        ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
+                    ``rdata[127:0]``; one ``fakeram_256x128``; read data is valid
+                    in the cycle after a read and is undefined after a cycle with
+                    ``ce`` low, so it is used only in that cycle
+``msd_cgate``       ``clk``, ``en``, ``test_en``, ``gclk``; ``ICGx1_ASAP7_75t_R``
+``msd_sync``        ``clk``, ``d``, ``q``; two flip-flops, parameter ``WIDTH``
+``msd_sync_stage``  ``clk``, ``d``, ``stage_q``; one flip-flop, the first stage of
+                    a synchroniser whose second stage is the flop that reads it
+==================  ==============================================================

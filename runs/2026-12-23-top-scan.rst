@@ -5,8 +5,10 @@ The top's flops are swapped for their scan twins right after the floorplan
 (``flow/msd_top/scan_swap.tcl``) and stitched into eight chains on the west
 edge once global placement has placed them (``flow/msd_top/scan_chains.tcl``).
 Each chain also runs through six of the tiles' 48 chains. The first four
-runs used the RTL and placement settings of commit 691bbc0, the last one
-those of 816ad4c (45 um strip, placement by wirelength). All took the
+runs used the RTL and placement settings of commit 691bbc0, the fifth
+those of 816ad4c (45 um strip, placement by wirelength), and the last one
+the branch merged with main at f9b6eba (section on the merged branch). All
+took the
 tile's views, netlist and chain record from the tile's own build (8,587
 scan flops in chains of 2,146, 2,147, 2,147 and 2,147).
 
@@ -18,10 +20,14 @@ stages stay plain ``DFFHQNx1`` flops outside the chains, because each must
 feed its second stage and nothing else. The flow finds them by structure:
 a flop whose D comes, through buffers and inverters only, from ``rst_n``,
 ``reg_rst_n`` or a flop on the other clock. It finds eleven, which are the
-five ``msd_sync`` first stages and the six port stages of ``msd_reset``::
+five ``msd_sync`` first stages and the six port stages of ``msd_reset``.
+The port stages were plain flops in ``msd_reset`` at first and took the
+names of its outputs (``u_reset.cand_close``). They now sit in
+``msd_sync_stage`` wrappers, so every first stage carries a synchroniser's
+stage name, which the floorplan check relies on::
 
   Scan: first stage u_reg_port.u_ack_sync.stage_q$_DFF_P_
-  Scan: first stage u_reset.cand_close$_DFF_P_
+  Scan: first stage u_reset.u_cand_sync.stage_q$_DFF_P_
   ...
   Scan: 9391 flops replaced, 171 clock gates on scan_en
   Scan: 11 flops kept out of the chains
@@ -192,38 +198,146 @@ The placed netlist of the third run at 691bbc0 gave the same pass, and
 7,023 bits wrong in chain 5 when cut. ``make top-scan`` runs both on
 ``6_final.v``.
 
-Sign-off before routing
------------------------
+Functional constraints
+----------------------
 
 ``signoff run signoff/msd_top.toml --early`` on the stitched, placed
-database of the third run passes its shift mode and fails the functional
-mode twice:
+database of the third run passed its shift mode and failed the functional
+mode twice::
 
-* ``constrained``: the scan ports have no input or output delay in the
-  functional constraints, which set them only in the flow.
-* ``exceptions``: the cuts from ``scan_in`` and to ``scan_out`` match no
-  path, because without a delay on the ports there is no path to cut.
+  fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], ...
+  fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], ...
+  fail paths: 2 of 20 exceptions match no path in any mode: set_false_path at
+    constraints/msd_top.func.sdc:76, set_false_path at constraints/msd_top.func.sdc:77
 
-A copy of the functional constraints with both scan ports given the
-tester's 2.0 ns and only the outputs cut (and, in the flow, the scan ports
-on ten cycles and ``scan_en`` cut from the register clock), together with
-the functional entry for ``scan_*`` now in ``signoff/msd_top.toml``, passed
-every early check (SIGNOFF PARTIAL). That copy is not committed here. The
-early run on the synthesized netlist, as CI runs it, still passes.
+The scan ports had delays only in the flow's reading (``MSD_SCAN_FREE``),
+so in sign-off's reading there was no path for the two cuts to match. In
+the flow's reading ``scan_en`` had a 2.0 ns input delay against ``clk``, and
+the 1 ns bound between the clocks then applied to ``scan_en`` into the 65
+scan flops on ``reg_clk``. The setup repair after detailed placement started
+at -1,408 ps on ``u_reg_port.reg_rdata[2]/SE`` and never left it.
+
+The functional constraints now give ``scan_in`` and ``scan_out`` the
+tester's 2.0 ns in both readings. Sign-off's reading holds ``scan_en`` low
+and cuts the paths from ``scan_in``, which reach only the tiles' scan
+inputs (the tile's view keeps their check because it is written with
+``scan_en`` free), and to ``scan_out``, which carries a functional flop that
+nothing outside reads. The flow's reading puts ``scan_en``, ``scan_in`` and
+``scan_out`` on ten core cycles, the 100 MHz shift cycle, and gives
+``scan_en`` into the register clock a ``set_max_delay`` of 10 ns that wins
+over the 1 ns crossing bound. The hold side of that path stays cut with the
+crossing. The cuts no longer depend on scan flops being in the design, so
+``scan_swap.tcl`` no longer reads the constraints a second time.
+
+================================  ==================  ==================
+early run                         before              after
+================================  ==================  ==================
+816ad4c placement, stitched       FAIL: constrained,  PARTIAL, 5 of 5
+                                  exceptions
+merged branch, resize step        not run             PARTIAL, 5 of 5
+================================  ==================  ==================
+
+On the merged branch the run gave ``constrained`` 19 of 19,
+``exceptions`` 3 of 3 and ``sdc`` 21 of 21, with 53,078 timed endpoints
+and 20 exceptions. It was run on ``3_4_place_resized.odb``, because the
+detailed placement step had not ended when this record was written. The
+early run on the synthesized netlist, as CI runs it, was not repeated with
+these constraints.
+
+On the merged branch
+--------------------
+
+The branch was merged with main at f9b6eba without conflicts. Main's
+placement scripts run as before: buffers are removed ahead of global
+placement, the chains are stitched after it (``POST_GLOBAL_PLACE_TCL``),
+and the regions are dissolved after the repair that follows detailed
+placement. The two lockup latches now join the placement group of the flop
+beside them, so that legalization does not move them out of its region.
+The top took the tile's views, routed netlist and chain record from main's
+build.
+
+The flow ran with four threads from synthesis. The swap replaced 9,391
+flops and kept the eleven first stages out, and the chains came out as
+before, 14,054 or 14,055 flops long, with the register clock's flops and
+their lockup latches in chain 6. Legalization lengthened the wires by 18%
+(HPWL 3,139 mm to 3,709 mm).
+
+======================================  ==========  ==========
+placement, slow corner                  WNS (ps)    TNS (ns)
+======================================  ==========  ==========
+main p9, 816ad4c, no scan,              -7.5        -0.071
+flow's reading, after repair
+816ad4c with scan, flow's reading,      -1,408.2    -409.0
+before repair
+merged branch, flow's reading,          -360.0      -398.4
+before repair
+merged branch, flow's reading,          -189.3      -329.4
+after 4,950 repair iterations
+merged branch, sign-off's reading       -151.8      -58.4
+(functional), resize step
+======================================  ==========  ==========
+
+The repair's worst endpoint is now a trunk lane into tile 0
+(``u_tile_0/lane_a_data``), not ``scan_en``, and 1,678 endpoints miss. Hold
+in sign-off's reading at the resize step was +12.6 ps at SS and -6.4 ps
+(-8.4 ps in all) at FF. The resize step inserted 61,146 buffers in 3,679
+nets, against 28,886 in main's build, as the earlier scan runs did (61,413).
+Only 269 of them drive ``scan_en``, and the cause of the rest was not found.
+These runs miss main's placement by far more than the 5 to 23 ps that scan
+cost on one placement, so the placed top with scan is not yet comparable.
+
+The shift simulation ran on the netlist written from
+``3_4_place_resized.odb``, whose chains are stitched, and passed::
+
+  9391 top scan flops, 12 tiles of 4 chains and 8587 scan flops
+  chain 0: 14054 flops, 14056 bits checked, 0 wrong
+  ...
+  chain 7: 14055 flops, 14055 bits checked, 0 wrong
+  SCAN SHIFT PASS
+
+With ``--cut 5`` it failed as it must::
+
+  chain 5 cut at u_vec_derive.setup_valid[1]$_SDFF_PP0_
+  chain 5: 14055 flops, 14055 bits checked, 7023 wrong
+  SCAN SHIFT FAIL
+
+The benches (``--only lock,design,bench``) pass with the wrapped port
+stages, 16 of 16 runs, with the same figures as before
+(``bench_cycles`` 12,057, ``subblocks_per_kcycle`` 655).
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` on the top's floorplan after the swap no
+longer lists the port stages. It still fails, for reasons outside scan:
+
+* ``26 flops are not scan flops, for example u_ref_bank_0.u_ram``: the 14
+  SRAMs and 12 tiles, whose masters are sequential, are counted as flops.
+* ``pin channel of 30.37 um between u_ref_bank_0.u_ram and
+  u_ref_bank_1.u_ram, not 12 um``, and the same for the other pairs: the
+  plan now sets 30 um, and the source banks stand 200 um apart with the
+  control area between them.
+* On the floorplan, before placement, 48 cells (``u_tile_0_231`` and
+  others) lie inside the tiles' keep-outs. The check was not run on the
+  placed top.
+
+Before the wrapper the flop count read 32, the six port stages included.
 
 Not checked
 -----------
 
-No clock tree was built, so hold on the chain links and across the lockup
-latches was not timed with a real tree, and the shift mode was timed only
-by the early checks. ``crossings`` was run on the placed database of the
-first scan run with a trial configuration. It says that its shift mode
-"only shifts scan chains, and was not searched", so the lockup entry is
-taken on its reason. Its functional failures (the register handshake's
-held words, logic behind the reset port stages, and the synchroniser entry
-naming the first stages instead of their sources) were the same on the
-placement without scan. The simulation has no delays, so it shows
-connections and parity, not timing. The floorplan check
-(``scripts/check_floorplan.tcl``) was not run on the top. It would report
-the six port stages of ``msd_reset`` as flops left out of scan, because it
-knows first stages only by the name ``*sync*stage_q*``.
+The detailed placement step of the merged run had not ended when this
+record was written, so the placed figures, the early run and the shift
+simulation are from the resize step before it, and the floorplan check was
+run on the floorplan only. No clock tree was built, so hold on the chain
+links and across the lockup latches was not timed with a real tree, and
+the shift mode was timed only by the early checks. ``crossings`` was run on
+the placed database of the first scan run with a trial configuration. It
+says that its shift mode "only shifts scan chains, and was not searched",
+so the lockup entry is taken on its reason. Its functional failures (the
+register handshake's held words, logic behind the reset port stages, and
+the synchroniser entry naming the first stages instead of their sources)
+were the same on the placement without scan. The simulation has no
+delays, so it shows connections and parity, not timing. The tile's routed
+netlist and its chain record come from main's build, and the shift
+simulation's own check found the same 8,587 scan flops in both.
