@@ -234,14 +234,13 @@ early run                         before              after
 ================================  ==================  ==================
 816ad4c placement, stitched       FAIL: constrained,  PARTIAL, 5 of 5
                                   exceptions
-merged branch, resize step        not run             PARTIAL, 5 of 5
+merged branch, placed             not run             PARTIAL, 5 of 5
 ================================  ==================  ==================
 
 On the merged branch the run gave ``constrained`` 19 of 19,
 ``exceptions`` 3 of 3 and ``sdc`` 21 of 21, with 53,078 timed endpoints
-and 20 exceptions. It was run on ``3_4_place_resized.odb``, because the
-detailed placement step had not ended when this record was written. The
-early run on the synthesized netlist, as CI runs it, was not repeated with
+and 20 exceptions, on ``3_place.odb`` as on the database of the resize
+step. The early run on the synthesized netlist, as CI runs it, was not repeated with
 these constraints.
 
 On the merged branch
@@ -271,23 +270,24 @@ flow's reading, after repair
 before repair
 merged branch, flow's reading,          -360.0      -398.4
 before repair
-merged branch, flow's reading,          -189.3      -329.4
-after 4,950 repair iterations
+merged branch, placed, after repair,    -205.3      -134.9
+both readings
 merged branch, sign-off's reading       -151.8      -58.4
 (functional), resize step
 ======================================  ==========  ==========
 
-The repair's worst endpoint is now a trunk lane into tile 0
-(``u_tile_0/lane_a_data``), not ``scan_en``, and 1,678 endpoints miss. Hold
-in sign-off's reading at the resize step was +12.6 ps at SS and -6.4 ps
-(-8.4 ps in all) at FF. The resize step inserted 61,146 buffers in 3,679
+The repair after detailed placement took 21 minutes and ended at -205.3
+ps on a trunk lane into tile 0 (``u_tile_0/lane_a_data``), not on
+``scan_en``. Both readings give the same placed setup figures, because the
+worst paths are functional. Hold in sign-off's reading on the placed top is
++12.3 ps at SS and +0.6 ps at FF. The resize step inserted 61,146 buffers in 3,679
 nets, against 28,886 in main's build, as the earlier scan runs did (61,413).
 Only 269 of them drive ``scan_en``, and the cause of the rest was not found.
 These runs miss main's placement by far more than the 5 to 23 ps that scan
 cost on one placement, so the placed top with scan is not yet comparable.
 
-The shift simulation ran on the netlist written from
-``3_4_place_resized.odb``, whose chains are stitched, and passed::
+The shift simulation ran on the netlist written from ``3_place.odb``
+(and before that from the resize step, with the same result) and passed::
 
   9391 top scan flops, 12 tiles of 4 chains and 8587 scan flops
   chain 0: 14054 flops, 14056 bits checked, 0 wrong
@@ -308,8 +308,8 @@ stages, 16 of 16 runs, with the same figures as before
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.tcl`` on the top's floorplan after the swap no
-longer lists the port stages. It still fails, for reasons outside scan:
+``scripts/check_floorplan.tcl`` on the placed top no longer lists the port
+stages. It still fails 8 times, for reasons outside scan:
 
 * ``26 flops are not scan flops, for example u_ref_bank_0.u_ram``: the 14
   SRAMs and 12 tiles, whose masters are sequential, are counted as flops.
@@ -317,19 +317,16 @@ longer lists the port stages. It still fails, for reasons outside scan:
   u_ref_bank_1.u_ram, not 12 um``, and the same for the other pairs: the
   plan now sets 30 um, and the source banks stand 200 um apart with the
   control area between them.
-* On the floorplan, before placement, 48 cells (``u_tile_0_231`` and
-  others) lie inside the tiles' keep-outs. The check was not run on the
-  placed top.
+* On the floorplan alone, before placement, it also reports 48 cells
+  (``u_tile_0_231`` and others) inside the tiles' keep-outs. The placed top
+  has none.
 
 Before the wrapper the flop count read 32, the six port stages included.
 
 Not checked
 -----------
 
-The detailed placement step of the merged run had not ended when this
-record was written, so the placed figures, the early run and the shift
-simulation are from the resize step before it, and the floorplan check was
-run on the floorplan only. No clock tree was built, so hold on the chain
+No clock tree was built, so hold on the chain
 links and across the lockup latches was not timed with a real tree, and
 the shift mode was timed only by the early checks. ``crossings`` was run on
 the placed database of the first scan run with a trial configuration. It
