@@ -27,7 +27,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -73,6 +73,14 @@ tile-scan: tile-final
 	$(PYTHON) tb/scan/scan_shift.py $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan
 	! $(PYTHON) tb/scan/scan_shift.py --cut 2 $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/scan_cut
 	grep -q "^chain 2: .* [1-9][0-9]* wrong" $(WORK)/scan_cut/scan.log
+
+# The same through the top's eight chains, with the tiles' own netlists
+top-scan: top-final
+	$(PYTHON) tb/scan/top_scan_shift.py $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt \
+	  $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/top_scan
+	! $(PYTHON) tb/scan/top_scan_shift.py --cut 5 $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt \
+	  $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/top_scan_cut
+	grep -q "^chain 5: .* [1-9][0-9]* wrong" $(WORK)/top_scan_cut/scan.log
 
 tile-signoff: tile-abstract tile-scan
 	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --out build/signoff/msd_tile
@@ -130,7 +138,7 @@ top-views: top-final
 
 views: top-views
 
-top-signoff: top-views
+top-signoff: top-views top-scan
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --out build/signoff/msd_top
 
 # Both levels flat, from each level's sign-off netlist and parasitics
@@ -144,7 +152,7 @@ top-flat-timing: top-signoff
 FINAL_CHECKS = CHECK_STAGE=final CHECK_TILE_ODB=$(TILE_OUT)/6_final.odb CHECK_TOP_ODB=$(TOP_OUT)/6_final.odb \
                CHECK_TILE_SPEF=$(TILE_OUT)/6_final.spef CHECK_TOP_SPEF=$(TOP_OUT)/6_final.spef \
                CHECK_TILE_SYNTH=$(TILE_OUT)/6_final.v CHECK_TOP_SYNTH=$(TOP_OUT)/6_final.v
-signoff: tile-signoff top-flat-timing
+signoff: tile-signoff top-scan top-flat-timing
 	$(MAKE) own-checks $(FINAL_CHECKS)
 
 # Constraints at each level before routing. The tile's views let the top's
