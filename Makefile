@@ -116,8 +116,11 @@ top-cts: top-place
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_cts_slow run
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_cts_fast run
 
+# Routing runs on eight threads, fixed like the rest, because detailed
+# routing is most of the top's run time
+ROUTE_CORES := 8
 top-route: top-cts
-	$(TOP) route
+	$(TOP) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
 top-final: top-route
 	$(TOP) finish

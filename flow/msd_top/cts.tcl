@@ -33,6 +33,35 @@ foreach inst [$block getInsts] {
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   lappend ::msd_tile_gates [$gate getName]
+
+  # The enable register and any inverter or buffer after it go next to the
+  # gate. The gate is clocked a tile's insertion delay ahead of the
+  # registers, so an enable register left in the control area missed the
+  # gate's setup by 271 ps.
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    $cell setLocation $gate_x [expr {$gate_y + ($depth + 1) * $row_height}]
+    $cell setPlacementStatus PLACED
+    if {[$master isSequential]} {
+      break
+    }
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend input $iterm
+      }
+    }
+    if {[llength $input] != 1} {
+      break
+    }
+    set net [[lindex $input 0] getNet]
+  }
 }
 
 # Tile gates and SRAMs off the tree
