@@ -71,6 +71,22 @@ iterations by 5,342 (42 minutes). The router's incremental passes after
 repair stop on any overflow, so the flow gives every global route call
 ``-allow_congestion`` and takes what is left into detailed routing.
 
+On this run's tree, ten congestion iterations (52 minutes) left an
+overflow of 303, against 131,606 for the tree of commit 816ad4c with the
+platform's adjustment and three iterations:
+
+=====  ===========  ===========  =========
+layer  resource     demand       overflow
+=====  ===========  ===========  =========
+M2     5,472,473    1,688,484    26
+M3     7,445,764    1,460,401    15
+M4     5,816,708    1,818,026    97
+M5     5,962,905    1,101,422    22
+M6     6,024,042    1,639,921    125
+M7     8,105,736    425,933      18
+total  38,827,628   8,134,187    303
+=====  ===========  ===========  =========
+
 Not run or not met
 ------------------
 
