@@ -33,14 +33,14 @@ after the tree fell from 2,163 to 319.
 Clock arrivals from ``scripts/top_clock_tree.tcl`` on ``4_cts``, one
 corner a session (ps):
 
-==================  ==========================  ==========================
-sinks               SS (min / mean / max)       FF (min / mean / max)
-==================  ==========================  ==========================
-top registers       1,202.9 / 1,289.3 / 1,414.2 727.3 / 783.4 / 906.0
-port registers      1,265.0 / 1,288.3 / 1,333.3 756.6 / 781.5 / 844.5
-SRAM clock pins     1,231.1 / 1,292.8 / 1,373.9 766.9 / 807.0 / 871.2
-tile registers      1,301.5 to 1,331.8          922.0 to 949.1
-==================  ==========================  ==========================
+==================  ===========================  ==========================
+sinks               SS (min / mean / max)        FF (min / mean / max)
+==================  ===========================  ==========================
+top registers       1,202.9 / 1,289.3 / 1,414.2  727.3 / 783.4 / 906.0
+port registers      1,265.0 / 1,288.3 / 1,333.3  756.6 / 781.5 / 844.5
+SRAM clock pins     1,231.1 / 1,292.8 / 1,373.9  766.9 / 807.0 / 871.2
+tile registers      1,301.5 to 1,331.8           922.0 to 949.1
+==================  ===========================  ==========================
 
 The tiles are balanced at SS only. At FF their registers come 140 to
 165 ps after the top's mean, because the tile gates' trunk and the tile's
@@ -87,12 +87,24 @@ M7     8,105,736    425,933      18
 total  38,827,628   8,134,187    303
 =====  ===========  ===========  =========
 
+The flow's repair on global-route parasitics that follows had checked
+11,000 of about 100,000 nets after some eight minutes and would have taken
+well over an hour, so it was stopped, and the flow now leaves it out
+(``SKIP_INCREMENTAL_REPAIR``). Timing is to be repaired on the routed
+database by an ECO stage that is not written yet. The global route was
+started again without that repair, so that its database is kept for
+detailed routing. Detailed routing has not been run.
+
 Not run or not met
 ------------------
 
 * The top scan (merged after this run) is not in this database. A placement
   with it (commit efcfb22) inserted 64,050 repair buffers against 29,530
   here and started detailed-placement repair at -398 ps on the trunk into
-  tile 0. It was stopped, and the cause is not known.
+  tile 0. It was stopped. Its extra buffers sit on the trunk: the resize
+  step put about 4,280 long-wire buffers behind each trunk lane's launch
+  registers, against about 1,680 without scan, while the global placements
+  of the two runs have the same wirelength (3.045 and 3.047 m). The cause
+  is not known yet.
 * Throughput, abort latency and the bench are unchanged by the flow. The
   RTL of this run reaches 643 subblocks per kcycle.

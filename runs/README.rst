@@ -64,8 +64,17 @@ placement
 top, loaders together   placement       -156.3      -13,315.7      not run       206,255    none    15,512       81,645     88b36f4
 top, loaders together,  placement       -6.2        -31.6          not run       not run    none    15,512       81,650     88b36f4
 repair
-top, 45 um strip,       placement       -7.5        -70.9          not run       OVFL9      none    15,804       82,750     816ad4c
+top, 45 um strip,       placement       -7.5        -70.9          not run       54,692     none    15,804       82,750     816ad4c
 ports south, repair
+top, 45 um strip, tree  clock tree      -333.7      -94,000        -126.3        131,606    none    not taken    not taken  816ad4c
+top, routed tile        placement       -8.5        -119.4         not run       not run    none    not taken    not taken  733b815
+views, M4 estimate
+top, routed tile        clock tree      -95.9       -26,395.0      -93.2         not run    none    not taken    not taken  733b815
+views, SRAM buffers
+top, routed tile        global route    not taken   not taken      not taken     303        none    not taken    not taken  733b815
+views, eight threads    (tree)
+top, scan               placement       -398.2      -424,539.4     not run       not run    none    not taken    not taken  efcfb22
+                        (stopped)
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -91,3 +100,8 @@ Records:
   route capacity and the registers that synthesis folded
 * ``2026-12-23-tile-slew-eco.rst``, the tile's slew on three select nets
   and a repair on the routed tile that did not finish
+* ``2026-12-23-dispatch-ready.rst``, the tiles' cmd_ready ending in a
+  register of the dispatch
+* ``2026-12-23-top-scan.rst``, the top's scan chains through the tiles
+* ``2026-12-23-top-route.rst``, the top with the routed tile's views through
+  the clock tree and global route
