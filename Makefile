@@ -90,9 +90,16 @@ top-synth:
 	scripts/stage_inputs.sh msd_top $(WORK) $(TOP_INPUTS)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk $(TOP_OUT)/1_2_yosys.v
 
-top-place: tile-abstract
+# As in the tile, the scan flops appear after synthesis, and from then on
+# repair may size them. With them barred, repair could not size the trunk's
+# launch registers and put 2.5 times the buffers behind them.
+TOP = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
+      NUM_CORES=$(NUM_CORES) OPENROAD_THREADS=$(NUM_CORES) DONT_USE_CELLS="$(filter-out SDF*,$(DONT_USE))" \
+      DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk
+
+top-place: tile-abstract top-synth
 	scripts/stage_inputs.sh msd_top $(WORK) $(TOP_INPUTS)
-	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk place
+	$(TOP) place
 
 # Global route of the placed top, before the clock tree, with pictures of
 # placement density and routing congestion. The heat maps come from the
@@ -107,7 +114,6 @@ top-route-trial: top-place
 # Top from the clock tree to GDS. The clock report and the views take one
 # corner a session, because with both loaded the pin properties and the
 # fast view get the slow corner's figures.
-TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/msd_top/config.mk
 TOP_CLOCK_REPORT = $(TOP) RUN_SCRIPT=$(PROJECT)/scripts/top_clock_tree.tcl
 VIEWS := build/views/msd_top
 
