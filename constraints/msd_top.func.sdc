@@ -77,7 +77,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-if {![info exists ::env(MSD_SCAN_FREE)]} {
+# Until the flow has stitched the chains, scan_in drives nothing and
+# scan_out is tied low, so the cuts below would match no path. They are
+# set once a scan flop exists.
+if {![info exists ::env(MSD_SCAN_FREE)]
+    && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
   # Each scan input reaches only a tile's scan input, whose view keeps its
   # check because the tile's view is written with scan_en free. With
   # scan_en low no tile flop takes the bit, so the path is false here and
