@@ -338,3 +338,19 @@ were the same on the placement without scan. The simulation has no
 delays, so it shows connections and parity, not timing. The tile's routed
 netlist and its chain record come from main's build, and the shift
 simulation's own check found the same 8,587 scan flops in both.
+
+After the merge
+---------------
+
+The clean-checkout run of the early checks reads the synthesized netlist,
+where the chains are not yet stitched, and there the two scan port cuts
+matched no path (exceptions 2 of 3). They are now set only once a scan
+flop exists, and the early run on ``1_2_yosys.v`` passes 3 of 3.
+
+The placed top with scan had 64,050 repair buffers against 29,530 without,
+about 4,280 of them behind each trunk lane's launch registers against
+1,680. Its resize step sized 1,036 cells against 3,151, because the top's
+flow barred ``SDF*`` after synthesis as well, so the scan flops that launch
+the trunk could not be sized. From commit 9ce75bb the top's stages after
+synthesis may size them, as the tile's do. A resize step with that setting
+had not finished when this record was written.
