@@ -104,7 +104,9 @@ Not run or not met
   tile 0. It was stopped. Its extra buffers sit on the trunk: the resize
   step put about 4,280 long-wire buffers behind each trunk lane's launch
   registers, against about 1,680 without scan, while the global placements
-  of the two runs have the same wirelength (3.045 and 3.047 m). The cause
-  is not known yet.
+  of the two runs have the same wirelength (3.045 and 3.047 m). Its resize
+  step sized 1,036 cells against 3,151 here, because the top's flow barred
+  the scan flops from sizing after synthesis. From commit 9ce75bb it no
+  longer does, which has not yet been run to the end of placement.
 * Throughput, abort latency and the bench are unchanged by the flow. The
   RTL of this run reaches 643 subblocks per kcycle.
