@@ -89,11 +89,13 @@ total  38,827,628   8,134,187    303
 
 The flow's repair on global-route parasitics that follows had checked
 11,000 of about 100,000 nets after some eight minutes and would have taken
-well over an hour, so it was stopped, and the flow now leaves it out
-(``SKIP_INCREMENTAL_REPAIR``). Timing is to be repaired on the routed
-database by an ECO stage that is not written yet. The global route was
-started again without that repair, so that its database is kept for
-detailed routing. Detailed routing has not been run.
+well over an hour, so it was stopped. The global route was then run again
+with that repair left out (``SKIP_INCREMENTAL_REPAIR = 1``). It reached the
+same overflow of 303, but the stage then stopped at
+``estimate_parasitics -global_routing`` after the antenna check (EST-0005,
+"Run global_route before estimating parasitics"), so no global-route
+database was written. The flow keeps the repair, and detailed routing has
+not been run.
 
 Not run or not met
 ------------------

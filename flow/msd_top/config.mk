@@ -91,10 +91,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-# Repair on global-route parasitics had checked 11,000 of about 100,000
-# nets after about eight minutes at the top, so it is left out here and timing is
-# repaired on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finish
 export PRE_FINAL_REPORT_TCL  = $(MSD_FLOW)/msd_top/final_rc.tcl
