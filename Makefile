@@ -1,8 +1,11 @@
 # Lobaye-MSD build
 PROJECT   := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-# Placement results depend on the thread count, so every run uses the same
-NUM_CORES := 4
+# Placement results depend on the thread count, so every run uses the same.
+# Routing runs on eight threads, fixed like the rest, because detailed
+# routing is most of each level's run time.
+NUM_CORES   := 4
+ROUTE_CORES := 8
 WORK      := $(PROJECT)/build/flow
 TILE_OUT  := $(WORK)/results/asap7/msd_tile/base
 TOP_OUT   := $(WORK)/results/asap7/msd_top/base
@@ -52,7 +55,7 @@ tile-cts: tile-place
 	$(TILE) MSD_TREE_SOURCE=4_cts RUN_SCRIPT=$(PROJECT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_cts run
 
 tile-route: tile-cts
-	$(TILE) route
+	$(TILE) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
 tile-final: tile-route
 	$(TILE) finish
@@ -62,7 +65,7 @@ tile-final: tile-route
 # One session a corner, because with both corners loaded the fast view
 # gets the slow clock-to-output and hides hold misses at the top
 TILE_VIEWS_FROM ?= 6_final
-tile-abstract: $(if $(filter 3_place,$(TILE_VIEWS_FROM)),tile-place,tile-final)
+tile-abstract: $(if $(filter 3_place,$(TILE_VIEWS_FROM)),tile-place,$(if $(filter 4_cts,$(TILE_VIEWS_FROM)),tile-cts,tile-final))
 	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=slow RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
 	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=fast RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
 	$(TILE) MSD_VIEW_SOURCE=$(TILE_VIEWS_FROM) CORNERS=typical RUN_SCRIPT=$(PROJECT)/flow/msd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run
@@ -122,9 +125,6 @@ top-cts: top-place
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_cts_slow run
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_cts_fast run
 
-# Routing runs on eight threads, fixed like the rest, because detailed
-# routing is most of the top's run time
-ROUTE_CORES := 8
 top-route: top-cts
 	$(TOP) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 

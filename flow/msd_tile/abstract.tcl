@@ -4,20 +4,26 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source $::env(RESULTS_DIR)/$::env(MSD_VIEW_SOURCE)
 read_db $source.odb
 
-# A routed tile has its tree, so its views carry the insertion delay. The
+# A routed tile has its tree, so its views carry the insertion delay. So
+# does a tile after its tree (4_cts), with placement estimates for the
+# wires, which lets the top start before the tile is routed. The
 # parasitics come first because the SDC measures the clock arrival.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [file exists $source.spef]
+set has_tree [expr {$routed || [string match 4_cts* $::env(MSD_VIEW_SOURCE)]}]
 if {$routed} {
   set ::clock_tree_built 1
   read_spef $source.spef
+} elseif {$has_tree} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
 }
 
 # The SDC sees MSD_VIEW and leaves out the ports' driving cell, because the
 # timing model would otherwise count its delay into every arc.
 set ::env(MSD_VIEW) 1
 read_sdc $::env(MSD_SDC)
-if {$routed} {
+if {$has_tree} {
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

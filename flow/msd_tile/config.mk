@@ -69,6 +69,11 @@ export POST_CTS_TCL      = $(MSD_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
+# Repair aims 10% under the slew limits. Three nets that placement repair
+# left at up to 320 ps read 331 to 339 ps once extracted
+# (runs/2026-12-23-tile-slew-eco.rst); the repair after global route, on
+# its parasitics, is the one that sees them.
+export SLEW_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_tile/global_route.tcl
