@@ -14,21 +14,39 @@
 # 1,288 ps). Sign-off reads the view as it is.
 set ::msd_insertion $::env(MSD_TILE_INSERTION)
 set ::msd_routed_view 0
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {![string match *msd_tile* [file tail $lib]]} {
+set ::msd_insertions {}
+foreach corner {slow fast} {
+  set variable [string toupper $corner]_LIB_FILES
+  if {![info exists ::env($variable)]} {
     continue
   }
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest] &&
-      [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest]} {
-    puts [format "Tile view clock tree path: %.1f to %.1f ps" $shortest $longest]
-    if {$shortest > 0} {
-      set ::msd_insertion [expr {($shortest + $longest) / 2.0}]
-      set ::msd_routed_view 1
+  foreach lib $::env($variable) {
+    if {![string match *msd_tile* [file tail $lib]]} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest] &&
+        [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest]} {
+      puts [format "Tile view clock tree path, %s corner: %.1f to %.1f ps" $corner $shortest $longest]
+      if {$shortest > 0} {
+        dict set ::msd_insertions $corner [expr {($shortest + $longest) / 2.0}]
+      }
     }
   }
+}
+
+# Balancing works at the slow corner. A report of one corner takes that
+# corner's insertion, because the fast view's tree is about 0.56 times the
+# slow one's.
+if {[dict exists $::msd_insertions slow]} {
+  set ::msd_routed_view 1
+  set report_corner [expr {[llength $::env(CORNERS)] == 1 ? $::env(CORNERS) : "slow"}]
+  if {![dict exists $::msd_insertions $report_corner]} {
+    set report_corner slow
+  }
+  set ::msd_insertion [dict get $::msd_insertions $report_corner]
 }
 puts [format "Tile registers taken at %.1f ps after the tile clock pin%s" $::msd_insertion \
   [expr {$::msd_routed_view ? ", from the view" : ", on the wire into it"}]]
