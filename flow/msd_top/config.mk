@@ -91,6 +91,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# The flow's repair on global-route parasitics went through 11,000 of
+# about 100,000 nets in eight minutes. Timing is repaired after the tree
+# and again on the routed database (msd_top/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finish
 export PRE_FINAL_REPORT_TCL  = $(MSD_FLOW)/msd_top/final_rc.tcl
