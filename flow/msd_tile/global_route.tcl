@@ -6,13 +6,4 @@
 # north edge, and the stage stopped.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
 
-# Routing goes on with overflow
-# A few tracks short in a gcell is left to detailed routing, which resolves
-# it or reports it. The flow's incremental routes after repair take no
-# argument for that, so every call gets the flag.
-if {[info commands msd_global_route] eq ""} {
-  rename global_route msd_global_route
-  proc global_route {args} {
-    msd_global_route {*}$args -allow_congestion
-  }
-}
+source [file join [file dirname [info script]] .. common global_route_allow.tcl]

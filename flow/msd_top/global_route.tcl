@@ -13,24 +13,4 @@ set_global_routing_layer_adjustment M7 0.10
 
 source [file join [file dirname [info script]] tile_clock.tcl]
 
-# Routing goes on with overflow
-# Each round of the router's congestion iterations costs five minutes at
-# the top, and the overflow left after ten is taken into detailed routing,
-# which resolves it or reports it. The flow's incremental routes after
-# repair take no argument for that, so every call gets the flag.
-#
-# Without the flow's repair on global-route parasitics the stage still
-# opens and closes an incremental route around its power recovery, which
-# we don't run. That empty pair left no routes behind, and the next
-# estimate stopped with EST-0005, so it is skipped.
-if {[info commands msd_global_route] eq ""} {
-  rename global_route msd_global_route
-  proc global_route {args} {
-    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
-    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
-      puts "Skipped: global_route $args"
-      return
-    }
-    msd_global_route {*}$args -allow_congestion
-  }
-}
+source [file join [file dirname [info script]] .. common global_route_allow.tcl]
