@@ -240,3 +240,67 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "Scan: chain $chain has $length flops, $own of them in the top"
 }
 close $file
+
+# Scan enable fan-out
+# The flow's repair re-estimates a net after every buffer it puts on it,
+# and on the one scan_en net of 9,599 pins it had not finished after 15
+# minutes. The pins are first shared out over buffers of at most 64 pins,
+# one set for each 40 um bin and placement group, and repair then sees a
+# net of a few hundred pins.
+set bin [ord::microns_to_dbu 40.0]
+set nets {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    dict set nets [[$pin getNet] getName] 1
+  }
+}
+set fanout_count 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= 200} {
+    continue
+  }
+  set clusters {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set group [[$iterm getInst] getGroup]
+    set key [list [expr {$group eq "NULL" ? "" : [$group getName]}] [expr {$x / $bin}] [expr {$y / $bin}]]
+    dict lappend clusters $key [list $iterm $x $y]
+  }
+  dict for {key members} $clusters {
+    set members [lsort -integer -index 1 $members]
+    set pieces [expr {([llength $members] + 63) / 64}]
+    set size [expr {([llength $members] + $pieces - 1) / $pieces}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set piece [lrange $members $first [expr {$first + $size - 1}]]
+      set buffer_name scan_en_fanout_[incr fanout_count]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+      set output [odb::dbNet_create $block $buffer_name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach member $piece {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $piece]}] [expr {$sum_y / [llength $piece]}]
+      $buffer setPlacementStatus PLACED
+      set group [lindex $key 0]
+      if {$group ne ""} {
+        [$block findGroup $group] addInst $buffer
+      }
+    }
+  }
+  puts "Scan: [llength $sinks] pins of $name on $fanout_count buffers"
+}
