@@ -4,9 +4,7 @@
 # argument for that, so every call gets the flag.
 #
 # The flow closes an incremental route around its power recovery, which we
-# don't run (RECOVER_POWER is 0). With congestion left, that empty route
-# dropped every route, and the next estimate stopped with EST-0005, so it
-# is skipped.
+# don't run (RECOVER_POWER is 0), so that empty route is skipped.
 if {[info commands msd_global_route] eq ""} {
   rename global_route msd_global_route
   proc global_route {args} {

@@ -77,6 +77,10 @@ export SLEW_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_tile/global_route.tcl
+# The platform has no antenna diode, so the repair after global routing
+# can insert nothing. With overflow left it dropped every route, and the
+# stage then stopped at its parasitics estimate (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M3

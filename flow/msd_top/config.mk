@@ -90,6 +90,10 @@ export MSD_TILE_INSERTION = 300
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
+# The platform has no antenna diode, so the repair after global routing
+# can insert nothing. With overflow left it dropped every route, and the
+# stage then stopped at its parasitics estimate (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 # The flow's repair on global-route parasitics went through 11,000 of
 # about 100,000 nets in eight minutes. Timing is repaired after the tree

@@ -1,0 +1,55 @@
+# Timing repair on the routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(MSD_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(MSD_ECO_SETUP)]} {
+  source $::env(MSD_ECO_SETUP)
+}
+
+# Extracted wires at every corner
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_report {when} {
+  puts "ECO $when: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
+    TNS [format %.1f [sta::total_negative_slack_cmd max]] ps,\
+    hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+}
+
+extract eco_before
+report_parasitic_annotation
+slack_report before
+
+# Setup by threshold voltage
+# The LVT and SLVT cells of a size share their layout, so swapping one for
+# the other leaves every wire in place. Only the swap moves are allowed.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $::env(MSD_ECO_SETUP_MARGIN) -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
+  -verbose
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+puts "ECO: $swapped cells swapped"
+
+# The repair estimated the wires it touched, so the routed ones are read again
+extract eco_after
+report_parasitic_annotation
+slack_report after
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
