@@ -97,7 +97,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 # The flow's repair on global-route parasitics went through 11,000 of
 # about 100,000 nets in eight minutes. Timing is repaired after the tree
-# and again on the routed database (msd_top/eco.tcl).
+# and again on the routed database (flow/eco/routed.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finish
