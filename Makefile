@@ -30,7 +30,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -57,7 +57,17 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
-tile-final: tile-route
+# Setup repair on the routed database by threshold voltage alone, since an
+# LVT cell and its SLVT twin share their layout and every wire stays. The
+# routed database before it is kept beside it.
+ECO_SETUP_MARGIN := 10
+tile-eco: tile-route
+	test -f $(TILE_OUT)/5_2_route_pre_eco.odb || { \
+	  $(TILE) MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run && \
+	  cp $(TILE_OUT)/5_2_route.odb $(TILE_OUT)/5_2_route_pre_eco.odb && \
+	  cp $(TILE_OUT)/5_2_route_eco.odb $(TILE_OUT)/5_2_route.odb; }
+
+tile-final: tile-eco
 	$(TILE) finish
 	$(TILE) MSD_TREE_SOURCE=6_final RUN_SCRIPT=$(PROJECT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_final run
 	MSD_ODB=$(TILE_OUT)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/vt_mix.tcl
@@ -128,7 +138,13 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
-top-final: top-route
+top-eco: top-route
+	test -f $(TOP_OUT)/5_2_route_pre_eco.odb || { \
+	  $(TOP) MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run && \
+	  cp $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/5_2_route_pre_eco.odb && \
+	  cp $(TOP_OUT)/5_2_route_eco.odb $(TOP_OUT)/5_2_route.odb; }
+
+top-final: top-eco
 	$(TOP) finish
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_final_slow run
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_final_fast run

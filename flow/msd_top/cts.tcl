@@ -34,12 +34,14 @@ foreach inst [$block getInsts] {
   $gate setPlacementStatus PLACED
   lappend ::msd_tile_gates [$gate getName]
 
-  # The enable register and any inverter or buffer after it go next to the
-  # gate. The gate is clocked a tile's insertion delay ahead of the
+  # The enable register and every inverter or buffer after it go next to
+  # the gate. The gate is clocked a tile's insertion delay ahead of the
   # registers, so an enable register left in the control area missed the
-  # gate's setup by 271 ps.
+  # gate's setup by 271 ps. Placement repair puts up to a few buffers on
+  # that net, and with only the last three moved the register stayed 700 um
+  # away and missed by 342 ps.
   set net [[$gate findITerm ENA] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
