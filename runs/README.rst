@@ -75,6 +75,14 @@ top, routed tile        global route    not taken   not taken      not taken    
 views, eight threads    (tree)
 top, scan               placement       -398.2      -424,539.4     not run       not run    none    not taken    not taken  efcfb22
                         (stopped)
+tile, fan-out 40, slew  placement and   not taken   not taken      not taken     51         not     not taken    not taken  90420a7
+margin, 12% held back   global route                                                        ended
+tile, as above, 18%     global route    not taken   not taken      not taken     384        not     not taken    not taken  90420a7
+held back                                                                                   ended
+top, scan, scan_en      placement       -8.3        -95.0          not run       not run    none    not taken    not taken  efcfb22
+shared out
+top, scan, scan_en      clock tree      -342.3      -90,375.6      -123.8        1,464      not     not taken    not taken  efcfb22
+shared out                                                                                  ended
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -105,3 +113,9 @@ Records:
 * ``2026-12-23-top-scan.rst``, the top's scan chains through the tiles
 * ``2026-12-23-top-route.rst``, the top with the routed tile's views through
   the clock tree and global route
+* ``2026-12-24-workload-rate-limits.rst``, where the tiles' cycles go on the
+  workload run, and dispatch and fetch changes measured on copies
+* ``2026-12-24-tile-fanout.rst``, the tile rebuilt with a fan-out limit and
+  a slew margin, and its routing capacity
+* ``2026-12-24-top-scan-tree.rst``, the top with scan through placement, the
+  clock tree and global route

@@ -1,0 +1,111 @@
+Top with scan through the clock tree and global route
+=====================================================
+
+This run takes the top of commit 7cd437d (RTL of efcfb22, eight scan
+chains) from synthesis through placement, the clock tree and global
+routing, and starts its detailed route. The tile was built again from its
+sources in the same run (``runs/2026-12-24-tile-fanout.rst``), and the
+top read the tile's views written from the tile's clock tree stage
+(``4_cts``, clock tree path 249.4 to 323.0 ps at SS), because the tile was
+not yet routed. Placement and the tree used four threads, routing eight.
+
+Placement with scan
+-------------------
+
+The last placement with scan had stopped at -398 ps with 61,146 repair
+buffers, and a run that allowed the scan flops to be sized stalled in the
+resize step. A backtrace of the stalled step showed ``repair_design``
+re-estimating the wires of one net after each buffer it added, and the
+only net of that size is ``scan_en`` after its port buffer (9,599 pins).
+The chain script now shares the scan enable pins out over BUFx4 buffers
+right after stitching, at most 64 pins each, one set per 40 um bin and
+placement group (230 buffers). The resize step then took 146 s::
+
+  [INFO RSZ-0034] Found 3805 slew violations.
+  [INFO RSZ-0036] Found 1933 capacitance violations.
+  [INFO RSZ-0039] Resized 3180 instances.
+  [INFO RSZ-0038] Inserted 26083 buffers in 3777 nets.
+
+=====================================  ============  ===============  ==========
+placement, slow corner                 WNS (ps)      TNS (ps)         buffers
+=====================================  ============  ===============  ==========
+733b815, no scan                       -8.5          -119.4           not taken
+efcfb22, scan, scan flops not sized    -398.2        -424,539.4       61,146
+7cd437d, scan, this run                -8.3          -95.0            26,083
+=====================================  ============  ===============  ==========
+
+Scan now costs the placed top nothing measurable. The repair after
+detailed placement found 113 endpoints and took 53 s. Detailed placement
+with the top's wide displacement limit took 21 minutes of the stage.
+
+Clock tree
+----------
+
+The tree stage took 61 minutes, 56 of them in timing repair. Balancing
+ended with the top registers 1,205 to 1,449 ps and the tile registers
+1,345 to 1,377 ps at SS. ``scripts/top_clock_tree.tcl`` on ``4_cts``, one
+corner a session, then read:
+
+===========================  =====================  =====================
+sinks                        SS (ps)                FF (ps)
+===========================  =====================  =====================
+top registers (9,356)        1,220 to 1,464,        731 to 938,
+                             mean 1,313             mean 793
+port registers (490)         1,269 to 1,379         774 to 868
+SRAM clock pins (14)         1,246 to 1,476         773 to 942
+tile registers (12 tiles)    1,212 to 1,297         806 to 854
+===========================  =====================  =====================
+
+The report now takes the tile's insertion from the view of its own corner
+(commit 7c8ba60). Before, a fast-corner report added the slow tree to the
+tile registers, and that is where the 140 to 165 ps by which the tiles
+seemed late at FF came from. Here they lie 13 to 61 ps after the mean of
+the top's registers at FF and 16 to 101 ps before it at SS.
+
+The flow's estimate after the tree, read again by a script with the
+tile's views and the functional constraints, gives setup -342.3 ps (TNS
+-90.4 ns) and hold -123.8 ps. The repair left 1,890 hold buffers and
+warned that it could not meet every hold check (RSZ-0064). The failing
+endpoints are mostly the far tiles' inputs (364 at tile 11, 338 at tile
+10, 308 at tile 0, 269 at tile 1). Two causes stand out in the paths:
+
+* The enable register of tile 11's clock gate stood about 700 um from the
+  gate, behind a BUFx24 whose wire took 370 ps with a 1,116 ps slew. The
+  gate is clocked about 450 ps ahead of the registers, so the enable
+  missed by 342 ps. The tree step moved only the last three cells of the
+  enable's chain. From commit 22dd543 it moves the whole chain; that
+  change comes after this run.
+* A trunk lane register (``u_trunk.g_lane[2].lane_data_q[73]``) drives
+  tile 11 across about 1,000 um of BUFx16f repeaters, and the lane tap's
+  logic at the tile takes the rest of the cycle (-273 ps). The register
+  tree's root sits behind 20 BUFx2 balancing buffers and 11 long-wire
+  repeaters (about 820 ps before the first tree buffer), so the whole
+  insertion is about 1.3 ns and the 5% derate alone takes about 130 ps
+  from a path between the register tree and the tile trunk, which share
+  only the clock port.
+
+Global route
+------------
+
+Ten congestion iterations (57 minutes, flow's repair on global-route
+parasitics left out) ended with an overflow of 1,464, against 303 for the
+top of 733b815 without scan::
+
+  Total         38920165       8356032           21.47%            19 / 13 / 1464
+
+The stage needed two fixes. The antenna repair after global routing can
+insert nothing on this platform, which has no diode cell, and with
+overflow left it dropped every route, so that the next parasitics
+estimate stopped with EST-0005 (``SKIP_ANTENNA_REPAIR``, both levels). A
+trial on the tile's tree showed that the empty incremental route around
+the power recovery keeps the routes.
+
+Not done
+--------
+
+Detailed routing of this run was started on eight threads and had not
+ended when this record was written (see the status in ``README.rst``). So the
+top still has no routed database, no GDS and no whole sign-off run. The
+routed-database ECO stage (``flow/eco/routed.tcl``, threshold voltage
+swaps only) is written but has not run on either level. Nothing here was
+timed with extracted wires.
