@@ -30,7 +30,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -123,6 +123,13 @@ top-route-trial: top-place
 	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_OUT=$(TRIAL) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -threads $(NUM_CORES) -log $(TRIAL)/global_route.log scripts/top_global_route.tcl
 	$(PYTHON) scripts/draw_top.py $(TRIAL) doc/images/msd_top_place.png doc/images/msd_top_congestion.png
+
+# Placement density of the top after its clock tree
+PICTURE := $(WORK)/reports/asap7/msd_top/base/picture_cts
+top-picture:
+	MSD_ODB=$(TOP_OUT)/4_cts.odb MSD_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -threads $(NUM_CORES) -log $(PICTURE).log scripts/top_place_picture.tcl
+	$(PYTHON) scripts/draw_top.py $(PICTURE) doc/images/msd_top_cts_place.png
 
 # Top from the clock tree to GDS. The clock report and the views take one
 # corner a session, because with both loaded the pin properties and the

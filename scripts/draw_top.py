@@ -89,6 +89,7 @@ def draw(folder, heatmap, steps, picture, outline_only):
     view.save_image(picture, WIDTH_PX, height_px)
 
 
-folder, place_picture, congestion_picture = sys.argv[1:4]
+folder, place_picture = sys.argv[1:3]
 draw(folder, "placement.csv", DENSITY_STEPS, place_picture, False)
-draw(folder, "routing.csv", CONGESTION_STEPS, congestion_picture, True)
+if len(sys.argv) > 3:
+    draw(folder, "routing.csv", CONGESTION_STEPS, sys.argv[3], True)
