@@ -103,8 +103,9 @@ the power recovery keeps the routes.
 Not done
 --------
 
-Detailed routing of this run was started on eight threads and had not
-ended when this record was written (see the status in ``README.rst``). So the
+Detailed routing of this run was started on eight threads and stopped
+after 14 minutes, 30% into its first pass with 23,116 violations, to leave
+memory (15.9 GB) and threads for the tile's route running beside it. So the
 top still has no routed database, no GDS and no whole sign-off run. The
 routed-database ECO stage (``flow/eco/routed.tcl``, threshold voltage
 swaps only) is written but has not run on either level. Nothing here was
