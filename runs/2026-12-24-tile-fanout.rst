@@ -39,7 +39,8 @@ capacity held back              global overflow    detailed routing
 18% (flow of the last build)    384, stopped       not run
 12%                             51                 5,939 violations after
                                                    seven iterations, stopped
-18%, congestion allowed         384                under way at this commit
+18%, congestion allowed         384                21,919 violations after
+                                                   two passes, stopped
 ==============================  =================  ========================
 
 At 18% the overflow lay in 251 gcells, each one or two tracks short, all
@@ -51,8 +52,11 @@ fifth iteration placed every violation above y = 90 um, under the pins,
 nearly all in the western 30 um and the eastern 18 um of the edge
 (end-of-line keep-out 2,679, shorts 1,792, metal spacing 678). The last
 build of the tile, without the fan-out limit and the margin, routed clean
-at 18% in 1 h 46 min on four threads. The buffers that the two changes
-add under the pin edge are the likely cause, but this was not measured.
+at 18% in 1 h 46 min on four threads. At 18% with the overflow allowed,
+on six threads, the first pass left 39,797 violations and the second
+21,919, 22 minutes each, so that route was stopped as well. The buffers
+that the two changes add under the pin edge are the likely cause, but
+this was not measured.
 
 Global routing also stopped at its parasitics estimate (EST-0005) once
 overflow was allowed. A trial on this tile's tree showed that the routes
