@@ -48,11 +48,6 @@ set outside [at_mean_arrival clk]
 set input_min 20
 if {[info exists ::env(MSD_SCAN_FREE)] && ![info exists ::env(MSD_VIEW)]} {
   set input_min 0
-  # The flow alone splits nets of more than 40 loads. A select net of 114
-  # loads that placement repair left under one BUFx10 met the 320 ps slew
-  # limit on placement estimates and missed it by 19 ps once extracted
-  # (runs/2026-12-23-tile-slew-eco.rst). Sign-off checks the Liberty's limits.
-  set_max_fanout 40 [current_design]
 }
 
 set data_inputs [get_ports {rst_n cmd_valid cmd_tag* cmd_pred* cmd_six_tap cmd_l0_* cmd_l1_* cmd_src* lane_* start_* abort_*}]

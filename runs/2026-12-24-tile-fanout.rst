@@ -54,9 +54,23 @@ nearly all in the western 30 um and the eastern 18 um of the edge
 build of the tile, without the fan-out limit and the margin, routed clean
 at 18% in 1 h 46 min on four threads. At 18% with the overflow allowed,
 on six threads, the first pass left 39,797 violations and the second
-21,919, 22 minutes each, so that route was stopped as well. The buffers
-that the two changes add under the pin edge are the likely cause, but
-this was not measured.
+21,919, 22 minutes each, so that route was stopped as well.
+
+The fan-out limit
+-----------------
+
+A third build from the same sources, with the slew margin but without the
+fan-out limit, took the tile through global routing at 18% on four
+threads. Global placement's repair then found no fan-out violations
+(283 slew and 41 capacitance violations, 929 buffers in 283 nets), and
+the global route ended without overflow::
+
+  Total          1320548        422359           31.98%             0 /  0 /  0
+
+against an overflow of 384 with the limit. The limit is therefore taken
+out again in the commit of this record. The slew margin stays. Whether the
+margin alone closes the slew item needs the routed tile, which this
+build did not reach: its detailed route was not started.
 
 Global routing also stopped at its parasitics estimate (EST-0005) once
 overflow was allowed. A trial on this tile's tree showed that the routes
