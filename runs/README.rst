@@ -79,6 +79,8 @@ tile, fan-out 40, slew  placement and   not taken   not taken      not taken    
 margin, 12% held back   global route                                                        ended
 tile, as above, 18%     global route    not taken   not taken      not taken     384        not     not taken    not taken  90420a7
 held back                                                                                   ended
+tile, slew margin, no   global route    not taken   not taken      not taken     0          not     not taken    not taken  90420a7
+fan-out limit, 18%                                                                          run
 top, scan, scan_en      placement       -8.3        -95.0          not run       not run    none    not taken    not taken  efcfb22
 shared out
 top, scan, scan_en      clock tree      -342.3      -90,375.6      -123.8        1,464      not     not taken    not taken  efcfb22
