@@ -73,8 +73,7 @@ endpoints are mostly the far tiles' inputs (364 at tile 11, 338 at tile
   gate, behind a BUFx24 whose wire took 370 ps with a 1,116 ps slew. The
   gate is clocked about 450 ps ahead of the registers, so the enable
   missed by 342 ps. The tree step moved only the last three cells of the
-  enable's chain. From commit 22dd543 it moves the whole chain; that
-  change comes after this run.
+  enable's chain. From commit 22dd543 it moves the whole chain (see below).
 * A trunk lane register (``u_trunk.g_lane[2].lane_data_q[73]``) drives
   tile 11 across about 1,000 um of BUFx16f repeaters, and the lane tap's
   logic at the tile takes the rest of the cycle (-273 ps). The register
@@ -83,6 +82,21 @@ endpoints are mostly the far tiles' inputs (364 at tile 11, 338 at tile
   insertion is about 1.3 ns and the 5% derate alone takes about 130 ps
   from a path between the register tree and the tile trunk, which share
   only the clock port.
+
+Tree step again
+---------------
+
+The tree step was run once more on the same placement with the flow of
+commit 22dd543, which moves each tile gate's whole enable chain next to
+the gate (56 minutes). The same script then read setup -169.4 ps (TNS
+-92.7 ns) and hold -155.6 ps. Seven clock gate endpoints still miss, but
+the worst paths are now the trunk lanes into tiles 11, 10, 0 and 1 (358,
+329, 302 and 255 endpoints), at up to -169.4 ps. The worst hold misses are
+source data inputs (``src_data`` into ``u_src_loader.write_data``), whose
+registers the balanced tree clocks late against the port budget, and scan
+links in the register port. Repair put in 802 hold buffers and again
+warned that it could not meet every hold check. Its global route was not
+run.
 
 Global route
 ------------
