@@ -84,3 +84,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M3
+# The route reached 3 violations at the north-west pin corner in 34 passes
+# and kept them for twenty more, some passes taking an hour. It stops there,
+# and the ECO stage reroutes the nets that the report names.
+export DETAILED_ROUTE_END_ITERATION = 34

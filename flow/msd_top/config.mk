@@ -94,6 +94,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
 # can insert nothing. With overflow left it dropped every route, and the
 # stage then stopped at its parasitics estimate (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
+# The first routed top stops after five passes, since its global route still
+# overflows at the two crowded pin channel mouths and a pass there takes a
+# quarter of an hour. The violations left are listed, not mended.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 # The flow's repair on global-route parasitics went through 11,000 of
 # about 100,000 nets in eight minutes. Timing is repaired after the tree
