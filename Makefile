@@ -57,13 +57,16 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
-# Setup repair on the routed database by threshold voltage alone, since an
-# LVT cell and its SLVT twin share their layout and every wire stays. The
-# routed database before it is kept beside it.
+# The nets of the violations that the router left are routed again, then
+# setup is repaired by threshold voltage alone, since an LVT cell and its
+# SLVT twin share their layout and every wire stays. The routed database
+# before it is kept beside it.
 ECO_SETUP_MARGIN := 10
+ECO = MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MSD_REPAIR_ROUTE_PASSES=10 MSD_REPAIR_ROUTE_LIMIT=300 NUM_CORES=$(ROUTE_CORES) \
+      OPENROAD_THREADS=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run
 tile-eco: tile-route
 	test -f $(TILE_OUT)/5_2_route_pre_eco.odb || { \
-	  $(TILE) MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run && \
+	  $(TILE) $(ECO) && \
 	  cp $(TILE_OUT)/5_2_route.odb $(TILE_OUT)/5_2_route_pre_eco.odb && \
 	  cp $(TILE_OUT)/5_2_route_eco.odb $(TILE_OUT)/5_2_route.odb; }
 
@@ -147,7 +150,7 @@ top-route: top-cts
 
 top-eco: top-route
 	test -f $(TOP_OUT)/5_2_route_pre_eco.odb || { \
-	  $(TOP) MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run && \
+	  $(TOP) $(ECO) && \
 	  cp $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/5_2_route_pre_eco.odb && \
 	  cp $(TOP_OUT)/5_2_route_eco.odb $(TOP_OUT)/5_2_route.odb; }
 

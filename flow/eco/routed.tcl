@@ -1,4 +1,4 @@
-# Timing repair on the routed database
+# Routed database: leftover violations, then timing
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -8,6 +8,8 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(MSD_ECO_SETUP)]} {
   source $::env(MSD_ECO_SETUP)
 }
+
+source [file join [file dirname [info script]] route_repair.tcl]
 
 # Extracted wires at every corner
 proc extract {name} {
