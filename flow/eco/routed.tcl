@@ -22,9 +22,9 @@ proc extract {name} {
 }
 
 proc slack_report {when} {
-  puts "ECO $when: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
-    TNS [format %.1f [sta::total_negative_slack_cmd max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  puts "ECO $when: setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
+    TNS [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps,\
+    hold WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
 }
 
 extract eco_before
