@@ -91,6 +91,10 @@ top, scan, enable       clock tree      -169.4      -92,724.6      -155.6       
 chains moved (22dd543)                                                                      ended
 top, clock network      clock tree      -77.6       -22,025.5      -153.2        2,189      not     not taken    not taken  efcfb22
 held, repair_design                                                                         run
+top, lane slots in      clock tree      -41.6       not taken      -116.3        not ended  none    not taken    not taken  efcfb22
+global placement
+top, six route passes   final report    -1,487.4    -4,535,091.5   -824.0        2,189      21,778  not taken    645,708    efcfb22
+markers as DRC
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -130,3 +134,6 @@ Records:
 * ``2026-12-24-top-tree-held.rst``, the top's tree step with its clock
   network held through repair
 * ``2026-12-24-tile-route.rst``, the tile's route without the fan-out limit
+* ``2026-12-24-first-routed.rst``, both levels routed with a fixed number of
+  passes and streamed out, the tile's sign-off run, and lane slots at
+  placement

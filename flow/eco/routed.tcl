@@ -11,6 +11,12 @@ if {[info exists ::env(MSD_ECO_SETUP)]} {
 
 source [file join [file dirname [info script]] route_repair.tcl]
 
+# Extraction drops the router's patches (the metal it adds for minimum
+# area), so the database is written here, ahead of it, and the swaps below
+# are applied to this copy.
+set repaired $::env(RESULTS_DIR)/5_2_route_repaired.odb
+orfs_write_db $repaired
+
 # Extracted wires at every corner
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -41,17 +47,25 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $::env(MSD_ECO_SETUP_MARGIN) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
   -verbose
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr swapped
+    dict set swaps $name [[$inst getMaster] getName]
   }
 }
-puts "ECO: $swapped cells swapped"
+puts "ECO: [dict size $swaps] cells swapped"
 
 # The repair estimated the wires it touched, so the routed ones are read again
 extract eco_after
 report_parasitic_annotation
 slack_report after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+
+# Swaps onto the copy written before extraction
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $repaired
+set copy_block [[$copy getChip] getBlock]
+dict for {name master} $swaps {
+  [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+}
+odb::write_db $copy $::env(RESULTS_DIR)/5_2_route_eco.odb
