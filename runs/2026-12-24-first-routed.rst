@@ -41,9 +41,34 @@ sign-off run below.
 
 Fill, the final report, GDS, the clock tree report, the Vt count and the
 three timing views (one session a corner) were then written from
-``6_final``, and ``signoff run signoff/msd_tile.toml`` was started in full
-on them. Its verdict is in the README's target table if it ended before
-this record was committed.
+``6_final``, and ``signoff run signoff/msd_tile.toml -j 6`` was run in full
+on them. Timing closes at every corner in both modes:
+
+=====  ======  ============  ===========
+mode   corner  setup (ps)    hold (ps)
+=====  ======  ============  ===========
+func   SS      +19.0         +30.2
+func   FF      +175.2        +2.4
+shift  SS      +7,619.0      +13.8
+shift  FF      +7,775.2      +2.4
+=====  ======  ============  ===========
+
+``slack``, ``clocks``, ``corners``, ``bench``, ``coverage``, ``rtl``,
+``equiv``, ``power``, ``structure`` and the constraint checks pass, and
+``electrical`` passes on slew for the first time, so its pending row is
+removed. Hold at FF is 2.4 ps, under the 4 to 6 ps that hold inside a
+block loses in flat timing.
+
+Two checks fail. ``lvs`` finds the short VDD to ``_02169_`` (one of the
+router's 3) and 9 M2 wires of the database missing from the GDS.
+``routing`` finds 13,580 Min_Area markers on M2, 1,122 on M3 and 990 on
+M4, and 6,277 corner spacing markers on M2 to M4, where the router listed
+3. The run notes that no wire has a patch, because extraction drops them.
+The ECO stage extracted the routed tile and then wrote it, so every
+minimum-area patch of the router was lost there. The stage now writes the
+database ahead of extraction and applies the swaps to that copy
+(commit 9a4298f); the tile was being rebuilt from the ECO stage with it
+when this record was committed.
 
 Top
 ---
