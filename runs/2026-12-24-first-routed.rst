@@ -59,7 +59,14 @@ shift  FF      +7,775.2      +2.4
 removed. Hold at FF is 2.4 ps, under the 4 to 6 ps that hold inside a
 block loses in flat timing.
 
-Two checks fail. ``lvs`` finds the short VDD to ``_02169_`` (one of the
+The verdict::
+
+  SIGNOFF FAIL msd_tile (not signed off): 23 passed; failed: routing, drc, lvs, electrical
+
+``electrical`` failed only on its stale pending row. ``gatesim`` (24
+items) and ``mutants`` pass, as does ``ir``. ``drc`` finds 13,496
+V1.M2.EN.2 (V1 enclosure by M2), 1,217 M3.S.6 and 265 M2.S.6 corner
+spacing and 2 V1.S.3 markers. Of the others, ``lvs`` finds the short VDD to ``_02169_`` (one of the
 router's 3) and 9 M2 wires of the database missing from the GDS.
 ``routing`` finds 13,580 Min_Area markers on M2, 1,122 on M3 and 990 on
 M4, and 6,277 corner spacing markers on M2 to M4, where the router listed
