@@ -74,8 +74,21 @@ M4, and 6,277 corner spacing markers on M2 to M4, where the router listed
 The ECO stage extracted the routed tile and then wrote it, so every
 minimum-area patch of the router was lost there. The stage now writes the
 database ahead of extraction and applies the swaps to that copy
-(commit 9a4298f); the tile was being rebuilt from the ECO stage with it
-when this record was committed.
+(commit 9a4298f).
+
+The tile was then rebuilt from the ECO stage with that fix (no swap, the
+same 3 router violations), through fill, GDS and its three views, and run
+again in full::
+
+  SIGNOFF FAIL msd_tile (not signed off): 24 passed; failed: drc; open: routing, lvs
+
+``drc`` now passes on every rule and fails only on its pending row, which
+is removed, so with the rows of this commit the tile reads OPEN on
+``routing`` and ``lvs``: the three router violations at the north-west pin
+corner (the short VDD to ``_02169_`` on M3, M3 spacing VSS to ``net11404``
+and M5 spacing VDD to ``lane_a_data[10]``). The 9 wires missing from the
+GDS are gone as well, so they were patches too. Timing is unchanged
+(setup +19.0 ps at SS, hold +2.4 ps at FF).
 
 Top
 ---
