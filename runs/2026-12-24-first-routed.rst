@@ -115,7 +115,7 @@ fetch region (``doc/images/msd_top_final_route.png``, the white clusters).
 The ECO stage was not run on the top: with more than 300 violations the
 route repair skips, and the threshold-voltage swap was left out for time.
 Fill, the final report and the GDS merge with the tile's ``6_final.gds``
-ran (``6_final.gds``, 645,708 instances in the top's cell report with fill
+ran (``6_final.gds``, merged with the first tile build, before the ECO fix below; 645,708 instances in the top's cell report with fill
 and taps, 320,398 um2). The final report, on the routed top with the
 tile's views of the earlier 4_cts abstract, reads::
 
