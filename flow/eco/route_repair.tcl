@@ -84,8 +84,37 @@ if {[llength $markers] > $limit} {
   }
   puts "Route repair: wires of $cleared nets cleared"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-    -droute_end_iter $::env(MSD_REPAIR_ROUTE_PASSES) -verbose 1
+  # The router can stop with DRT-1231 on a pin of a net whose wires were
+  # kept, when it finds no access point beside the rerouted neighbours. That
+  # net loses its wires too and the route starts again, a few times at most.
+  set attempts 0
+  while {1} {
+    incr attempts
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+        -droute_end_iter $::env(MSD_REPAIR_ROUTE_PASSES) -verbose 1} message]} {
+      break
+    }
+    set pin ""
+    regexp {Pin (\S+) does not have access point} $message -> pin
+    if {$pin eq "" || $attempts >= 4} {
+      error "Route repair: detailed_route stopped: $message"
+    }
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "Route repair: no instance for the pin $pin named by: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "Route repair: the pin $pin has no routed net to clear: $message"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "Route repair: DRT-1231 on $pin, wires of [$net getName] cleared, route started again"
+  }
   set left 0
   set file [open $::env(REPORTS_DIR)/5_route_repair_drc.rpt]
   while {[gets $file line] >= 0} {

@@ -90,6 +90,9 @@ export MSD_TILE_INSERTION = 300
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MSD_FLOW)/msd_top/global_route.tcl
+# The tile's current abstract, whose obstructions the master takes on
+# before routing (tile_master.tcl)
+export MSD_TILE_LEF = $(TILE_RESULTS)/msd_tile.lef
 # The platform has no antenna diode, so the repair after global routing
 # can insert nothing. With overflow left it dropped every route, and the
 # stage then stopped at its parasitics estimate (EST-0005).

@@ -11,6 +11,8 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+source [file join [file dirname [info script]] tile_master.tcl]
+
 source [file join [file dirname [info script]] tile_clock.tcl]
 
 source [file join [file dirname [info script]] .. common global_route_allow.tcl]

@@ -5,3 +5,44 @@
 # to the first tile. Repair after placement buffers the nets again along
 # their routes.
 remove_buffers
+
+# Trunk lane slots for global placement
+# The 1,440 trunk lane registers belong to the fetch region. Left to density
+# alone, global placement crowded them at the region's two ends, at the
+# mouths of the SRAM pin channels, and the global route overflowed there
+# (runs/2026-12-24-first-routed.rst). Each lane gets its own slot, an equal
+# share of the fetch region's width, for global placement only: its cells
+# rejoin the fetch group before legalization (resize_post.tcl). After the
+# tree this read setup -41.6 ps and hold -116.3 ps against -77.6 and -153.2
+# without slots (runs/2026-12-24-first-routed.rst).
+set block [ord::get_db_block]
+if {[$block findRegion lane_0] eq "NULL"} {
+  set fetch [$block findRegion fetch]
+  set box [lindex [$fetch getBoundaries] 0]
+  set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_trunk\.g_lane\\?\[([0-9]+)\\?\]\.lane_data_q} [$inst getName] -> lane]} {
+      dict lappend lanes $lane $inst
+    }
+  }
+  if {[dict size $lanes] == 0} {
+    error "place_setup: no trunk lane registers found for the lane slots"
+  }
+  set count [dict size $lanes]
+  # Slot edges on the placement site grid (0.054 um)
+  set site 54
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    set sx0 [expr {$x0 + ($x1 - $x0) * $lane / $count / $site * $site}]
+    set sx1 [expr {$x0 + ($x1 - $x0) * ($lane + 1) / $count / $site * $site}]
+    set region [odb::dbRegion_create $block lane_$lane]
+    odb::dbBox_create $region $sx0 $y0 $sx1 $y1
+    set group [odb::dbGroup_create $region lane_$lane]
+    foreach inst [dict get $lanes $lane] {
+      set old [$inst getGroup]
+      if {$old ne "NULL"} { $old removeInst $inst }
+      $group addInst $inst
+    }
+    puts "lane $lane: [llength [dict get $lanes $lane]] registers in x [ord::dbu_to_microns $sx0] to [ord::dbu_to_microns $sx1]"
+  }
+}
