@@ -90,12 +90,22 @@ if {[llength $markers] > $limit} {
   set attempts 0
   while {1} {
     incr attempts
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-        -droute_end_iter $::env(MSD_REPAIR_ROUTE_PASSES) -verbose 1} message]} {
+    # The router's messages go to a log of their own, which names the pin
+    # (the Tcl error carries only the message's number)
+    set route_log $::env(LOG_DIR)/5_route_repair_$attempts.log
+    utl::redirectFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+      -droute_end_iter $::env(MSD_REPAIR_ROUTE_PASSES) -verbose 1} message]
+    utl::redirectFileEnd
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    puts $text
+    if {!$failed} {
       break
     }
     set pin ""
-    regexp {Pin (\S+) does not have access point} $message -> pin
+    regexp {Pin (\S+) does not have access point} $text -> pin
     if {$pin eq "" || $attempts >= 4} {
       error "Route repair: detailed_route stopped: $message"
     }
