@@ -57,12 +57,16 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
 
-# The nets of the violations that the router left are routed again, then
-# setup is repaired by threshold voltage alone, since an LVT cell and its
+# Setup is repaired by threshold voltage alone, since an LVT cell and its
 # SLVT twin share their layout and every wire stays. The routed database
-# before it is kept beside it.
+# before it is kept beside it. The repair route of the violations that the
+# router left (flow/eco/route_repair.tcl) is off (limit 0): on the routed
+# tile its first pass found 396 to 3,079 violations however few nets it
+# cleared (3 or 247), and it was still at 1,571 after six passes, where the
+# router had left 3 (runs/2026-12-24-lane-slot-route.rst).
 ECO_SETUP_MARGIN := 10
-ECO = MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MSD_REPAIR_ROUTE_PASSES=10 MSD_REPAIR_ROUTE_LIMIT=300 NUM_CORES=$(ROUTE_CORES) \
+ECO_REPAIR_LIMIT ?= 0
+ECO = MSD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MSD_REPAIR_ROUTE_PASSES=10 MSD_REPAIR_ROUTE_LIMIT=$(ECO_REPAIR_LIMIT) NUM_CORES=$(ROUTE_CORES) \
       OPENROAD_THREADS=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT)/flow/eco/routed.tcl RUN_LOG_NAME_STEM=eco run
 tile-eco: tile-route
 	test -f $(TILE_OUT)/5_2_route_pre_eco.odb || { \

@@ -6,7 +6,11 @@
 # earlier choices. Supply and clock nets are never touched. A route that left more
 # than a few hundred violations has not converged, and is left as it is.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# Microns around a marker within which a cell's nets are cleared too
 set window 1.5
+if {[info exists ::env(MSD_REPAIR_ROUTE_WINDOW)]} {
+  set window $::env(MSD_REPAIR_ROUTE_WINDOW)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
