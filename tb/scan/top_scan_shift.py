@@ -52,7 +52,14 @@ def check_record(chains, tile_chains):
 
 
 def without_physical(text):
-    return re.sub(r"^\s*\w+\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
+    text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
+    # OpenROAD may give a buffer the name of a wire (clk_pad*), which
+    # Verilog's one name space forbids and Verilator refuses: such an
+    # instance is renamed in the copy. Nets keep their names.
+    wires = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
+    return re.sub(r"^(\s*\w+\s+)(\S+)(\s*\()",
+                  lambda m: m.group(1) + (m.group(2) + "_inst" if m.group(2) in wires else m.group(2)) + m.group(3),
+                  text, flags=re.M)
 
 
 def main():

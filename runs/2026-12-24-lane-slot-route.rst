@@ -1,0 +1,100 @@
+Top routed on the lane-slot placement; the tile's repair route
+===============================================================
+
+This pass adopts the lane slots of ``runs/2026-12-24-first-routed.rst`` in
+the top's flow (commit f3c927e), routes the top on them, and tries again to
+mend the tile's 3 router violations on the routed database. The top's
+placement and tree step are those of the scratch build of that record
+(the flow of f3c927e with the tile's views of its tree stage), copied into
+the build; every later step ran from the flow of this commit. Runs used
+eight threads for detailed routing and four to six elsewhere.
+
+Top: global route
+-----------------
+
+Before the route, the top's tile master now takes the obstructions of the
+tile's current abstract (``flow/msd_top/tile_master.tcl``). The placed
+abstract that the floorplan read obstructs the tile from 0.432 um to
+108.54 um; the routed tile reaches 0.025 um from each side, and 11
+obstruction boxes were added. The script compares every signal pin as
+well and stops the stage if one has moved; it was run once on a copy of
+the abstract with ``lane_a_data[10]`` moved and stopped there.
+
+The global route (six threads, 1 h 16 min, 8.3 GB) ends with overflow::
+
+  Layer   Resource   Demand    Usage   Total overflow
+  M2      5437285    1670813   30.73%  615
+  M3      7439114    1481378   19.91%  9
+  M4      5812948    1920112   33.03%  888
+  M5      5957585    1269260   21.30%  8
+  M6      6020498    1890552   31.40%  1096
+  M7      8105736     525057    6.48%  5
+  Total                                2621
+
+2,024 global cells overflow, against 669 in the route of 26c8d91 without
+slots (total 2,189). The slots take the two hot spots at the fetch region's
+ends apart, but the lanes now cross the whole fetch region (x 500 to
+900 um), and the overflow lies there, on the horizontal layers.
+
+Timing on the global route's parasitics (scratch script, the flow's SDC,
+propagated clocks, ``estimate_parasitics -global_routing``)::
+
+  worst slack max -831.7 ps
+  worst slack min -305.4 ps
+  tns max         -919,280.9 ps
+
+The tree step had read -41.6 and -116.3 ps on placement parasitics. The
+worst setup path runs from ``u_trunk.g_lane[6].lane_data_q[1]`` to tile
+11: between its repeaters the wires have 691 and 1,146 ps of slew and
+229 and 381 ps of delay, where the placement estimate (``wire_rc.tcl``, M4)
+had the repeaters about 150 ps apart. The worst hold path ends at
+``u_dec_out.dec_valid``: its capture clock runs through the register
+tree, whose buffers took 126 to 140 ps a stage on the global route's
+wires, and arrived 520 ps after the launch clock on the main tree. The
+tree was built and balanced on M5's resistance, and the global route was
+free to put its nets on M2 and M3. Setup endpoints by group: 450 into tile
+11, 438 into tile 0, 433 into tile 10, 394 into tile 1, down to 19 into
+tile 6, then the intake, fetch and dispatch registers.
+
+Detailed routing was started on this global route all the same, as the
+second first pass of the top.
+
+Tile: the repair route
+----------------------
+
+The tile's routed database (34 passes, 3 violations at the north-west pin
+corner) was given to the ECO stage's repair route twice, each time on
+eight threads from the router's own output:
+
+1. With the wires of the 247 signal nets within 1.5 um of the markers
+   cleared, the router stopped in its first pass with DRT-1231 on
+   ``u_ctrl.g_entry\[0\].src_q\[92\]$_DFF_P_/SE``, a scan-enable pin at
+   (103.5, 88.6 um), far from the corner and on a net that was not
+   touched. The stage now reads the pin from the router's own log, clears
+   that net's wires as well and starts again (commit of this record). The
+   second start counted 3,079, 2,302, 2,269, 1,609, 1,601 and 1,571
+   violations after its passes 0 to 5, and was stopped there.
+2. With the window at zero, so that only the 3 nets that the report names
+   lose their wires, the first pass had 396 violations at 70% before the
+   same DRT-1231, and 951 at 90% of the next start, which was stopped.
+
+However few nets are cleared, the router's first pass on the reloaded
+database finds hundreds of violations away from them, and ten passes do
+not bring them back to 3. The repair route is off in the flow
+(``ECO_REPAIR_LIMIT`` 0), as it was for the tile's build, whose database
+keeps the router's 3.
+
+The corner's cause lies in the pins. The tile's 531 signal pins all stand
+on M5 along the north edge, and 42 of them sit 0.024 um beside an M5 strap
+(the straps are 0.12 um wide in pairs 0.072 um apart, every 2.976 um).
+``lane_a_data[10]`` is one of them, next to the first VDD strap at
+5.04 to 5.16 um; the router left its wire running 0.3 um down along the
+strap (the M5 spacing marker), and the two M3 markers are the via stacks
+of the same strap pair at the rails below. The router cleared the other 41
+pins. Keeping the pins off the tracks beside the straps changes the tile's
+abstract, and the top must then be placed again; that was not started.
+
+The tile's scan shift ran on its final netlist (``tb/scan/scan_shift.py``,
+Icarus, 6 min): four chains of 2,146 to 2,147 flops, every bit out
+unchanged; with chain 2 cut the run fails with 1,069 wrong bits on that
+chain alone.
