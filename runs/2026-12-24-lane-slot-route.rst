@@ -98,3 +98,29 @@ The tile's scan shift ran on its final netlist (``tb/scan/scan_shift.py``,
 Icarus, 6 min): four chains of 2,146 to 2,147 flops, every bit out
 unchanged; with chain 2 cut the run fails with 1,069 wrong bits on that
 chain alone.
+
+Top: global route by resistance, with the tree on M5 to M7
+----------------------------------------------------------
+
+A scratch copy of the flow (not in the flow of this commit) ran the same
+global route from the same tree-step database with two changes:
+``set_routing_layers -clock M5-M7`` in the route's hook, since the tree was
+built and balanced on M5's resistance, and ``-critical_nets_percentage 10
+-resistance_aware`` in ``GLOBAL_ROUTE_ARGS``. Four threads, 1 h 17 min::
+
+                 plain route    this route
+  overflow       2,621          2,780   (M6 1,340, M4 831, M2 579)
+  setup WNS      -831.7 ps      -679.0 ps
+  setup TNS      -919.3 ns      -658.4 ns
+  hold WNS       -305.4 ps      -178.3 ps
+
+The worst hold path moves from the register tree to an input port
+(``ref_data[39]`` into ``u_ref_loader.write_data[39]``). Setup still ends
+in the far tiles (449 endpoints into tile 11, 432 into tiles 0 and 10): the
+worst path leaves ``u_trunk.g_lane[8].lane_data_q[99]`` at 1,473 ps and
+reaches tile 0's pin at 2,795 ps, 1,322 ps for some 700 um of lane. A lane
+register that serves all twelve tiles from the middle of the row cannot
+reach the end tiles in one cycle at SS on these wires; a register stage
+for each half of the row, or for each group of tiles, is the change that
+this report gives a reason for. Neither change is in the flow yet: the
+route of this record was already under way on the plain global route.
