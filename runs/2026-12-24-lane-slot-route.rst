@@ -124,3 +124,60 @@ reach the end tiles in one cycle at SS on these wires; a register stage
 for each half of the row, or for each group of tiles, is the change that
 this report gives a reason for. Neither change is in the flow yet: the
 route of this record was already under way on the plain global route.
+
+Top: detailed route
+-------------------
+
+Six passes (0 to 5, ``DETAILED_ROUTE_END_ITERATION`` 5) on eight threads
+took 2 h 39 min, peak 22.0 GB:
+
+=====  ===========  =========  ==========================
+pass   violations   minutes    route of 26c8d91 (no slots)
+=====  ===========  =========  ==========================
+0      81,606       37         92,136
+1      37,581       39         51,112
+2      39,504       23         54,082
+3      16,011       21         27,966
+4      12,615       15         23,834
+5      10,698       13         21,778
+=====  ===========  =========  ==========================
+
+Half as many violations as the route without slots after the same passes,
+and each pass shorter. 45% of them (4,857) lie in one 100 x 50 um window
+at x 600 to 700 um, y 100 to 150 um, the middle of the fetch region below
+the innermost reference banks; the windows at x 800 and x 500 hold 1,868
+and 1,551. By kind: shorts on M2 (1,488), M3 (698) and M4 (670),
+end-of-line keep-outs on M2 to M5 (4,146) and spacing. Wire length is
+5,018,751 um (M2 934,444, M3 853,358, M4 1,123,638, M5 727,393, M6
+1,080,020, M7 299,896).
+
+Top: fill, final report and GDS
+-------------------------------
+
+The ECO stage was not run on the top (the repair route is off, and the
+threshold-voltage swap was left out for time). Fill, the final report and
+the GDS merge with the tile's ``6_final.gds`` (the tile build of
+``runs/2026-12-24-first-routed.rst``) ran on six threads in 27 min. The
+final report, with the tile's views of that build::
+
+  Corner slow   setup  u_tile_0/lane_a_data[10]            -1,594.5 ps
+                hold   u_ref_fetch.seq_in_q[6]$_SDFF_PP0_/D  -804.2 ps
+  Corner fast   setup  u_tile_0/lane_a_data[10]              -985.9 ps
+                hold   g_tile[11].u_tap.swap_q$_DFF_P_/SI     -639.6 ps
+  IR drop, VDD 6.03 %, VSS 5.93 %
+
+Its SPEF is read with 1,001 STA-1652 warnings (the message limit), on
+nodes of nets such as ``scan_en_fanout_145`` and ``clk_trunk_20``: the
+flow's own buffers drive nets that carry their instance's name, and the
+reader takes the nets' internal nodes for the instances' pins, so those
+nets, the clock trunk among them, are not annotated and the report's
+figures are not the routed timing. The same names stopped Yosys in the
+first start of the sign-off run below (``Cannot add cell \clk_pad27238
+because a signal with the same name was already created``).
+``scripts/unique_names.tcl`` now gives each of the 297 such instances the
+suffix ``_inst`` in ``6_final.odb`` after the GDS (``make top-final``);
+no wire or cell moves.
+
+The picture (``doc/images/msd_top_final_route.png``, from the report's
+``final_routing.webp.png``) shows the violation markers in white in the
+fetch region below the innermost reference banks.
