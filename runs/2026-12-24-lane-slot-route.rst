@@ -181,3 +181,51 @@ no wire or cell moves.
 The picture (``doc/images/msd_top_final_route.png``, from the report's
 ``final_routing.webp.png``) shows the violation markers in white in the
 fetch region below the innermost reference banks.
+
+Top: sign-off groups and flat timing
+------------------------------------
+
+With the top's function checks run on their own first (``signoff run
+signoff/msd_top.toml --only lock,design,bench,coverage,mutants``, three
+cores): lock, design, bench (16 of 16), coverage and mutants pass.
+
+On the routed top (commit de52c11's database, names made unique),
+``signoff run signoff/msd_top.toml -j 12 --only timing,logic,layout
+--out build/signoff/msd_top_layout`` was started at 21:07. A first start
+had stopped in Yosys on the instance names above. The checks that had
+ended when this record was committed:
+
+* size passes; placement passes its four items (and fails only on its
+  stale pending row, which is removed); antenna is not applicable (the kit
+  has no antenna rules), so its row is removed; frozen is not applicable.
+* equiv: 48 of 7,790 macro inputs differ from the synthesised netlist,
+  the twelve tiles' ``scan_in`` pins, which the scan chains join after
+  synthesis (compared with ``scan_en`` = 0).
+* rtl: the same 48 pins, and the next state of one of 9,520 registers,
+  ``u_vec_derive.fallback_q``, differs from the RTL. Not yet analysed.
+* structure: 28 constant outputs (``dec_data[14]`` and on) and 92 unread
+  inputs (``cand_data[111]`` and on) are not listed under ``[[allow]]``.
+* crossings: 69 crossings with no ``[[crossing]]`` entry, the register
+  port's address, data and write enable into ``u_regs`` and the top's
+  ``scan_in`` into the tiles' scan inputs.
+* grid: 94 supply pins on no net, those of 47 clock buffers that the tree
+  step adds while the clock network is held, since ``global_connect``
+  skips held cells (ODB-0383). ``scripts/supply_connect.tcl`` now connects
+  them in ``make top-final`` (all 47 on a copy of the database); the grid
+  check has not been run again.
+
+Routing, macros, power, ir and the timing group had not ended, and drc,
+lvs and gatesim were not started: no whole sign-off run of the top exists.
+
+``scripts/flat_timing.tcl`` ran on that run's netlist and parasitics with
+the tile's sign-off run of ``runs/2026-12-24-first-routed.rst``, all
+twelve tiles linked from the tile's netlist, func mode::
+
+  FLAT func SS setup -53.0 ps hold -277.1 ps
+  FLAT func FF setup 272.6 ps hold -163.4 ps
+
+Flat, the worst setup path ends inside tile 9 (``u_patch.joined[104]``,
+-53.0 ps) and the worst hold at ``u_ref_fetch.g_tile[6].rows_in_q[1]``
+(-277.1 ps). With the sign-off extraction, which reads every net, the far
+lanes do not lead as they do in the flow's final report, whose SPEF left
+the clock trunk unannotated. The paths have not been analysed further.
