@@ -137,3 +137,6 @@ Records:
 * ``2026-12-24-first-routed.rst``, both levels routed with a fixed number of
   passes and streamed out, the tile's sign-off run, and lane slots at
   placement
+* ``2026-12-24-lane-slot-route.rst``, the top routed on the lane-slot
+  placement, its sign-off groups and flat timing, a global route by
+  resistance, and the tile's repair routes
