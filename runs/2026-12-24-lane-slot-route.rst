@@ -229,3 +229,17 @@ Flat, the worst setup path ends inside tile 9 (``u_patch.joined[104]``,
 (-277.1 ps). With the sign-off extraction, which reads every net, the far
 lanes do not lead as they do in the flow's final report, whose SPEF left
 the clock trunk unannotated. The paths have not been analysed further.
+
+Later in the same run, before it ended: ``corners`` and ``parasitics``
+pass (failing only on their stale pending rows, which are removed).
+``slack`` reads setup -883.3 ps at SS (``u_trunk.g_lane[11].lane_data_q[10]``
+to ``u_tile_0/lane_a_data[10]``, 4,724 of 26,506 endpoints miss), -610.9
+ps at TT and -462.6 ps at FF, and hold -356.0 ps at SS (``u_dec_out.data_q[3]``
+to ``u_dec_out.dec_valid``), -338.6 ps at TT and -322.4 ps at FF.
+``electrical`` finds 8,438 pins over the slew limit at SS (worst
+``u_ref_fetch.g_tile[0].rows_in_q[2]/D``, 3.146 ns) and one over the
+capacitance limit. The flat timing above reads far less setup miss on the
+same extraction (-53.0 ps): the two disagree by 830 ps on the lanes into
+the end tiles, and which of them is right has not been analysed. Flat
+timing in shift mode: setup +745.0 ps and hold -89.8 ps at SS, +860.2 and
+-81.5 ps at FF.
