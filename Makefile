@@ -192,10 +192,14 @@ views: tile-views top-views
 top-signoff: top-views top-scan
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --out build/signoff/msd_top
 
-# Both levels flat, from each level's sign-off netlist and parasitics
+# Both levels flat, from each level's sign-off netlist and parasitics, one
+# mode and one corner a session (scripts/flat_timing.tcl says why)
+FLAT = FLOW_HOME=$(FLOW_HOME) sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
 top-flat-timing: top-signoff
-	FLOW_HOME=$(FLOW_HOME) MSD_MODE=func sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_func.log
-	FLOW_HOME=$(FLOW_HOME) MSD_MODE=shift sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(WORK)/flat_timing_shift.log
+	MSD_MODE=func MSD_CORNER=SS $(FLAT) > $(WORK)/flat_timing_func_SS.log
+	MSD_MODE=func MSD_CORNER=FF $(FLAT) > $(WORK)/flat_timing_func_FF.log
+	MSD_MODE=shift MSD_CORNER=SS $(FLAT) > $(WORK)/flat_timing_shift_SS.log
+	MSD_MODE=shift MSD_CORNER=FF $(FLAT) > $(WORK)/flat_timing_shift_FF.log
 
 # Every level from its sources: the tile and the top to GDS with their
 # views, both sign-off runs, flat timing and the own checks on the final
