@@ -255,11 +255,15 @@ Trunk, lane taps and fetch
 The trunk has one lane per reference bank. A lane is {valid, list,
 row[6:0], 12 samples}, 129 bits, so the trunk is 1,548 bits wide. Each bank
 read is placed on its lane once, from a launch register in the middle of the
-strip, and is taken by every tile whose patch needs that row. The path from
-the launch register through the trunk and the tap into the tile's lane
-register is one cycle. From the middle the farthest tap is about 650 um
-away, and the same wire from a register at either end of the row would be
-twice as long.
+strip, and is taken by every tile whose patch needs that row. From the
+middle the farthest tap is about 650 um away, which took 1,431 ps on the
+routed top (``runs/2026-12-25-half-row-trunk.rst``). Each half of the row
+(tiles 0 to 5 and tiles 6 to 11) therefore takes the lanes from its own copy
+of the launch registers, one cycle later, placed above the middle of its
+half. From a copy through the trunk and the tap into the tile's lane
+register is one cycle, over at most a quarter of the row. The launch
+register holds the row as read and the copy its inverse, so that each
+flop's inverting output drives the next stage with no inverter between.
 
 Lane valid comes from an ungated register that clears in every cycle without
 a read. Only the list, row and data registers are gated, because a held lane
@@ -271,9 +275,9 @@ group, whether it spans the next group, top row, height) and toggles
 ``fetch_seq`` for each new patch. It keeps two capture buffers, and states
 the next patch as soon as the fetch has taken the previous request, so the
 fetch issues the rows of two patches back to back. From a request to its
-first row there are eight registers (request, requester, address, bank pins,
-SRAM, launch, lane, capture), so with one patch at a time an 11-row patch
-would take about 19 cycles against 15 for the filter.
+first row there are nine registers (request, requester, address, bank pins,
+SRAM, launch, half-row copy, lane, capture), so with one patch at a time an
+11-row patch would take about 20 cycles against 15 for the filter.
 
 The fetch keeps one requester per tile. A patch row of groups g and g+1 lies
 in two neighbouring banks, so the requester holds a mask of one or two banks
@@ -287,7 +291,7 @@ and the address registers are followed by a second stage next to the macros.
 The arbitration and the requesters form a loop of one cycle and are placed
 together in the middle of the strip.
 
-The fetch tells each tap, four cycles after a row's arbitration, the bank of
+The fetch tells each tap, five cycles after a row's arbitration, the bank of
 group g and whether the row has a second group. Of two neighbouring banks
 one is even and one is odd, so the tap selects one even and one odd trunk
 lane (a six-way multiplexer each) and swaps them when group g lies in an odd
@@ -421,9 +425,10 @@ outline of about 6:1.
   with channels of 8 um (at most 10 um) that carry only routing and supply
   straps.
 * Between the SRAM band and the tile row a central strip holds the trunk,
-  the twelve taps in regions above their tiles, and the fetch's requesters
+  the twelve taps in regions above their tiles, the fetch's requesters
   and arbitration with the lane launch registers in a 320 um region in the
-  middle, under the control area.
+  middle, under the control area, and each half-row copy of the launch
+  registers in a 120 um region above the middle of its half.
 * The west end of the band holds the register port, its synchronisers, the
   reset synchronisers and the clock entry.
 
