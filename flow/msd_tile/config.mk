@@ -44,6 +44,10 @@ export IO_CONSTRAINTS  = $(MSD_FLOW)/msd_tile/pins.tcl
 # edge. At two tracks the pin placer packed 246 of them into the western
 # 30 um and global routing overflowed in the rows below them.
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
+# The pins keep two tracks clear of each M5 strap pair: on the track next
+# to a strap the router found no clean access (flow/msd_tile/pin_tracks.tcl)
+export PRE_IO_PLACEMENT_TCL = $(MSD_FLOW)/msd_tile/pin_tracks.tcl
+export POST_IO_PLACEMENT_TCL = $(MSD_FLOW)/msd_tile/pin_tracks_check.tcl
 export PDN_TCL    = $(MSD_FLOW)/msd_tile/pdn.tcl
 export POST_PDN_TCL = $(MSD_FLOW)/common/check_supply.tcl
 

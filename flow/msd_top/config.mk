@@ -101,7 +101,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # overflows at the two crowded pin channel mouths and a pass there takes a
 # quarter of an hour. The violations left are listed, not mended.
 export DETAILED_ROUTE_END_ITERATION ?= 5
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# Layer assignment by resistance, and the most critical nets first: the
+# trunk lanes, estimated on M4 for placement, reached slews of 0.7 to 1.1 ns
+# between their repeaters on the plain global route (setup -831.7 ps)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -critical_nets_percentage 10 -resistance_aware -verbose
 # The flow's repair on global-route parasitics went through 11,000 of
 # about 100,000 nets in eight minutes. Timing is repaired after the tree
 # and again on the routed database (flow/eco/routed.tcl).

@@ -11,6 +11,13 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+# Clock nets on M5 to M7
+# The tree was built and balanced on M5's resistance (cts.tcl). Left on
+# the signal range, the global route put parts of it on M2 and M3, and at
+# global route one register tree branch came 520 ps after another that the
+# tree step had balanced against it (hold -305.4 ps).
+set_routing_layers -clock M5-M7
+
 source [file join [file dirname [info script]] tile_master.tcl]
 
 source [file join [file dirname [info script]] tile_clock.tcl]

@@ -240,14 +240,31 @@ for {set t 0} {$t < 12} {incr t} {
 # row whatever its place, and the placer then lets it drift with density
 # towards either end of the die, 1.3 mm from the far tap. Held in the middle
 # beside the fetch, the far tap is 650 um away.
+# The trunk's second stage, one copy for each half of the row, stands in
+# the middle of its half (rtl/top/msd_trunk.sv), so that no lane runs more
+# than about a quarter of the row in one cycle.
 foreach inst [$block getInsts] {
-  if {[string first u_trunk. [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string first u_trunk. $name] != 0 || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[regexp {^u_trunk\.g_half\[([01])\]\.} $name -> half]} {
+    dict lappend cones half_$half [$inst getName]
+  } else {
     dict lappend cones fetch [$inst getName]
   }
 }
 set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
 region_for fetch [expr {$middle - 160.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 160.0}] $strip_y1 \
   [own_members [dict get $cones fetch]]
+foreach half {0 1} west {u_tile_2 u_tile_8} east {u_tile_3 u_tile_9} {
+  if {![dict exists $cones half_$half]} {
+    error "regions: no registers of the trunk's half $half"
+  }
+  set centre [expr {([lindex [bounds $west] 2] + [lindex [bounds $east] 0]) / 2.0}]
+  region_for half_$half [expr {$centre - 60.0}] [expr {$tap_y1 + 1.0}] [expr {$centre + 60.0}] $strip_y1 \
+    [own_members [dict get $cones half_$half]]
+}
 
 # Control between the source banks, above the fetch
 set control_x0 [lindex [bounds u_src_bank_0.u_ram] 2]

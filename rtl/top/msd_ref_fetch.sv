@@ -61,7 +61,8 @@ module msd_ref_fetch (
 
   localparam int TILES = 12;
   localparam int BANKS = 12;
-  localparam int SELECT_STAGES = 3;
+  // matches the read, pin, launch and half-row registers ahead of the tap
+  localparam int SELECT_STAGES = 4;
 
   function automatic logic [3:0] modulo12(input logic [4:0] value);
     return 4'(value % 5'd12);
@@ -240,8 +241,9 @@ module msd_ref_fetch (
     assign mask[t] = mask_q;
     assign write_hit[t] = |(mask_q & write_select);
 
-    // Tap select, three stages here and one in the tap, matching the
-    // address, pin and launch registers between a read and the trunk.
+    // Tap select, four stages here and one in the tap, matching the
+    // address, pin, launch and half-row registers between a read and the
+    // tap.
     always_ff @(posedge clk) begin
       if (rst) begin
         select_valid_q <= '0;

@@ -347,11 +347,11 @@ module msd_top (
 
   `undef MSD_REF_BANK
 
-  // Trunk
-  logic [BANKS-1:0]          trunk_valid;
-  logic [BANKS-1:0]          trunk_list;
-  logic [BANKS-1:0][6:0]     trunk_row;
-  logic [BANKS-1:0][119:0]   trunk_data;
+  // Trunk, one copy for each half of the tile row
+  logic [1:0][BANKS-1:0]          trunk_valid;
+  logic [1:0][BANKS-1:0]          trunk_list;
+  logic [1:0][BANKS-1:0][6:0]     trunk_row;
+  logic [1:0][BANKS-1:0][119:0]   trunk_data;
 
   msd_trunk u_trunk (
     .clk               (clk),
@@ -752,10 +752,10 @@ module msd_top (
       .select_bank  (select_bank[t]),
       .select_two   (select_two[t]),
       .select_seq   (select_seq[t]),
-      .trunk_valid  (trunk_valid),
-      .trunk_list   (trunk_list),
-      .trunk_row    (trunk_row),
-      .trunk_data   (trunk_data),
+      .trunk_valid  (trunk_valid[t / 6]),
+      .trunk_list   (trunk_list[t / 6]),
+      .trunk_row    (trunk_row[t / 6]),
+      .trunk_data   (trunk_data[t / 6]),
       .lane_seq     (lane_seq[t]),
       .lane_a_valid (lane_a_valid[t]),
       .lane_a_list  (lane_a_list[t]),
