@@ -91,4 +91,14 @@ foreach box $lef_obs {
   odb::dbBox_create $master $tech_layer $x1 $y1 $x2 $y2
   incr added
 }
+
+# The master must now equal the LEF that the top's sign-off reads. The
+# tile's views obstruct the whole die on every layer they use
+# (flow/msd_tile/abstract.tcl), so a placed and a routed tile agree, and a
+# master that still differs means that the tile's views changed in another
+# way since the floorplan.
+set left [tile_master_boxes [$master getObstructions]]
+if {$left ne [lsort -unique $lef_obs]} {
+  error "tile_master: the master's obstructions differ from $lef; place the top again"
+}
 puts "tile_master: [llength $lef_obs] obstructions in $lef, $added added to the master"
