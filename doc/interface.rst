@@ -403,6 +403,6 @@ module              ports
                     ``ce`` low, so it is used only in that cycle
 ``msd_cgate``       ``clk``, ``en``, ``test_en``, ``gclk``; ``ICGx1_ASAP7_75t_R``
 ``msd_sync``        ``clk``, ``d``, ``q``; two flip-flops, parameter ``WIDTH``
-``msd_sync_stage``  ``clk``, ``d``, ``stage_q``; one flip-flop, the first stage of
-                    a synchroniser whose second stage is the flop that reads it
+``msd_sync_stage``  ``clk``, ``d``, ``stage_q``; one flip-flop kept apart from
+                    every other, a stage of a port's close synchroniser
 ==================  ==============================================================

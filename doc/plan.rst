@@ -369,9 +369,11 @@ pin is synchronised to its clock for both assertion and release, and a second
 synchroniser carries ``rst_n`` into the ``reg_clk`` domain. When a reset pin
 falls, the handshake outputs of the ports it closes go low at the second edge
 of the port's clock, and the logic behind those ports is reset one edge
-later. The handshake outputs come from flip-flops, so a neighbour that is not
-in reset never samples a changing output, and no port accepts a transfer
-while the logic behind it is in reset. The full rules, including what is
+later. Each port has a two-flop synchroniser of its own for its close flag,
+which masks the port flop's output and clears the flop an edge later. The
+handshake outputs come from those two flip-flops through one gate, so a
+neighbour that is not in reset never samples a changing output, and no port
+accepts a transfer while the logic behind it is in reset. The full rules, including what is
 lost and when a port opens again, are in ``doc/interface.rst``.
 
 The tiles get a registered copy of the core reset, which is an ordinary

@@ -36,7 +36,11 @@ module msd_dec_out (
   logic              pop;
   logic [35:0]       data_q;
 
-  assign pop = offered_q & dec_ready;
+  logic              offered;
+
+  // The close flag masks the port flop from the second edge of a reset on
+  assign offered = offered_q & ~port_close;
+  assign pop = offered & dec_ready;
   assign in_ready = count_q != 3'd4;
   assign push = in_valid & in_ready;
   assign count_pushed = count_q + {2'd0, push};
@@ -105,7 +109,7 @@ module msd_dec_out (
   assign written_skip = written_skip_q;
   assign queue_full = count_q == 3'd4;
   assign queue_not_empty = count_q != 3'd0;
-  assign dec_valid = dec_valid_q;
+  assign dec_valid = dec_valid_q & ~port_close;
   // Port register
   // While a decision is offered it holds until dec_ready, and then takes
   // the entry behind the head, or the word written in that cycle when the
@@ -118,7 +122,7 @@ module msd_dec_out (
   assign head_next = head_q + 2'd1;
 
   always_comb begin
-    if (offered_q) begin
+    if (offered) begin
       data_next = (count_q == 3'd1) ? in_word : word_q[head_next];
     end else begin
       data_next = (count_q == 3'd0) ? in_word : word_q[head_q];
@@ -127,7 +131,7 @@ module msd_dec_out (
 
   msd_cgate u_data_gate (
     .clk     (clk),
-    .en      (~offered_q | dec_ready),
+    .en      (~offered | dec_ready),
     .test_en (scan_en),
     .gclk    (data_gclk)
   );

@@ -68,7 +68,10 @@ module msd_intake #(
   logic [127:0] head;
   // verilator lint_on UNUSEDSIGNAL
   logic         take;
+  logic         ready_q;
 
+  // The close flag masks the port flop from the second edge of a reset on
+  assign cand_ready = ready_q & ~port_close;
   assign beat_write = cand_valid & cand_ready;
   assign head_valid = beat_count != 2'd0;
   assign head = beat[beat_read];
@@ -78,13 +81,13 @@ module msd_intake #(
     if (rst) begin
       beat_count <= '0;
       beat_read <= 1'b0;
-      cand_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
       if (take) begin
         beat_read <= ~beat_read;
       end
-      cand_ready <= ~port_close & (beat_count_next != 2'd2);
+      ready_q <= ~port_close & (beat_count_next != 2'd2);
     end
   end
 

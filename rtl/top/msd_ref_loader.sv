@@ -50,7 +50,9 @@ module msd_ref_loader (
   logic [7:0]   write_addr_q;
   logic [119:0] write_data_q;
 
-  assign accept = ref_valid & ready_q;
+  // The close flag masks the port flop from the second edge of a reset on
+  assign ref_ready = ready_q & ~port_close;
+  assign accept = ref_valid & ref_ready;
   assign header_accept = accept & expect_header_q;
   assign row_accept = accept & ~expect_header_q;
   assign last_beat = (rows_left_q == 7'd0) & (bank_q == 4'd11);
@@ -125,7 +127,6 @@ module msd_ref_loader (
     write_data_q <= ref_data[119:0];
   end
 
-  assign ref_ready = ready_q;
   assign window_load_start = window_load_start_q;
   assign write_valid = write_valid_q;
   assign write_bank = write_bank_q;

@@ -78,7 +78,8 @@ module msd_reg_port (
     end
   end
 
-  assign reg_ack = ack_q;
+  // The close flag masks the port flop from the second edge of a reset on
+  assign reg_ack = ack_q & ~ack_close;
   assign reg_rdata = rdata_q;
   assign cross_req = request_q;
   assign cross_we = we_q;

@@ -3,10 +3,10 @@
 // Each pin is synchronised for assertion and release, and the internal reset
 // follows the synchroniser output one edge later. Every unit and every tile
 // has its own copy of that last stage, so that each copy can be placed next to
-// the logic it resets. The handshake output flops
-// must close at the second edge after a pin falls, so every port has a first
-// stage of its own whose output goes to the port flop's input, and the port
-// flop acts as the second stage. A first stage feeds exactly one port flop.
+// the logic it resets. The handshake outputs must close at the second edge
+// after a pin falls, so every port has a two-flop synchroniser of its own,
+// whose output masks the port flop's output and clears the flop an edge
+// later.
 module msd_reset #(
   parameter int TILES = 12,
   parameter int UNITS = 1
@@ -65,6 +65,12 @@ module msd_reset #(
   logic dec_stage_q;
   logic ack_reg_stage_q;
   logic ack_core_stage_q;
+  logic ref_close_q;
+  logic src_close_q;
+  logic cand_close_q;
+  logic dec_close_q;
+  logic ack_reg_close_q;
+  logic ack_core_close_q;
 
   msd_sync_stage u_ref_sync (
     .clk     (clk),
@@ -102,6 +108,45 @@ module msd_reset #(
     .stage_q (ack_core_stage_q)
   );
 
+  // Port second stages
+  // The close flags reach the port logic from a second stage of their own,
+  // so that nothing but the next flop reads a first stage.
+  msd_sync_stage u_ref_close (
+    .clk     (clk),
+    .d       (ref_stage_q),
+    .stage_q (ref_close_q)
+  );
+
+  msd_sync_stage u_src_close (
+    .clk     (clk),
+    .d       (src_stage_q),
+    .stage_q (src_close_q)
+  );
+
+  msd_sync_stage u_cand_close (
+    .clk     (clk),
+    .d       (cand_stage_q),
+    .stage_q (cand_close_q)
+  );
+
+  msd_sync_stage u_dec_close (
+    .clk     (clk),
+    .d       (dec_stage_q),
+    .stage_q (dec_close_q)
+  );
+
+  msd_sync_stage u_ack_reg_close (
+    .clk     (reg_clk),
+    .d       (ack_reg_stage_q),
+    .stage_q (ack_reg_close_q)
+  );
+
+  msd_sync_stage u_ack_core_close (
+    .clk     (reg_clk),
+    .d       (ack_core_stage_q),
+    .stage_q (ack_core_close_q)
+  );
+
   // internal resets
   (* keep *)
   always_ff @(posedge clk) begin
@@ -133,11 +178,11 @@ module msd_reset #(
     reg_rst_q <= ~reg_open_sync;
   end
 
-  assign ref_close = ref_stage_q;
-  assign src_close = src_stage_q;
-  assign cand_close = cand_stage_q;
-  assign dec_close = dec_stage_q;
-  assign ack_close = ack_reg_stage_q | ack_core_stage_q;
+  assign ref_close = ref_close_q;
+  assign src_close = src_close_q;
+  assign cand_close = cand_close_q;
+  assign dec_close = dec_close_q;
+  assign ack_close = ack_reg_close_q | ack_core_close_q;
   assign rst = rst_q;
   assign unit_rst = unit_rst_q;
   assign tile_rst = tile_rst_q;

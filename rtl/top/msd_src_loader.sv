@@ -54,7 +54,9 @@ module msd_src_loader (
   logic [7:0]  write_addr_q;
   logic [79:0] write_data_q;
 
-  assign accept = src_valid & ready_q;
+  // The close flag masks the port flop from the second edge of a reset on
+  assign src_ready = ready_q & ~port_close;
+  assign accept = src_valid & src_ready;
   assign header_accept = accept & expect_header_q;
   assign row_accept = accept & ~expect_header_q;
   assign last_accept = row_accept & last_position_q;
@@ -138,7 +140,6 @@ module msd_src_loader (
     write_data_q <= src_data[79:0];
   end
 
-  assign src_ready = ready_q;
   assign load_open = load_open_q;
   assign load_open_next = open_next;
   assign source_busy_next = busy_next;

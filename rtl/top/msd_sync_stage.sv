@@ -1,4 +1,4 @@
-// First stage of a synchroniser whose second stage is the flop that reads it
+// One stage of a port's close synchroniser, kept apart from every other flop
 module msd_sync_stage (
   input  logic clk,
   input  logic d,
