@@ -28,7 +28,9 @@ module msd_ref_fetch (
   input  logic [11:0][3:0]   fetch_bank,
   input  logic [11:0]        fetch_two,
   input  logic [11:0][6:0]   fetch_row,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0][3:0]   fetch_rows,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [11:0]        fetch_seq,
   input  logic [11:0]        tile_clock_enable,
   input  logic               window_load_start,
@@ -142,7 +144,7 @@ module msd_ref_fetch (
     logic [3:0]      bank_in_q;
     logic            two_in_q;
     logic [6:0]      row_in_q;
-    logic [3:0]      rows_in_q;
+    logic            eleven_in_q;
     logic            list_q;
     logic            seq_q;
     logic            pending_q;
@@ -186,12 +188,15 @@ module msd_ref_fetch (
       .gclk    (field_gclk)
     );
 
+    // A patch is 11 rows, or 9 for the six-tap filter, so one bit of
+    // fetch_rows tells them apart. The tile ties the other three, and their
+    // wires across the row would hang on tie cells inside the tile.
     always_ff @(posedge field_gclk) begin
       list_in_q <= fetch_list[t];
       bank_in_q <= fetch_bank[t];
       two_in_q <= fetch_two[t];
       row_in_q <= fetch_row[t];
-      rows_in_q <= fetch_rows[t];
+      eleven_in_q <= fetch_rows[t][1];
     end
 
     // Group 11 is the window's last, so a patch there has no second bank.
@@ -216,12 +221,12 @@ module msd_ref_fetch (
         seq_q <= seq_in_q[t];
         pending_q <= 1'b0;
         loaded_q <= 1'b1;
-        active_q <= (rows_in_q != 4'd0);
+        active_q <= 1'b1;
         two_q <= two_groups;
         bank_q <= first_bank;
         mask_q <= bank_mask(first_bank) | (two_groups ? bank_mask(second_bank) : '0);
         row_q <= row_in_q;
-        left_q <= rows_in_q;
+        left_q <= eleven_in_q ? 4'd11 : 4'd9;
       end else begin
         if (start[t]) begin
           pending_q <= 1'b1;
