@@ -2,10 +2,14 @@
 // neighbouring banks, one even and one odd, so the tap picks one even and
 // one odd trunk lane and swaps them when the row starts on an odd bank:
 // lane a carries the bank named by the fetch, lane b the next one. Both are
-// 0 in every cycle in which the tile took no row. lane_seq tells the tile
-// which of its requests the lanes were tapped for. The select registers have
-// no reset of their own: they take the fetch's reset values one edge after
-// the fetch, well within the 16 cycles that the core reset lasts.
+// 0 in every cycle in which the tile took no row. The lane of lane b is
+// selected only for a patch of two groups, and its bank is then read in the
+// same cycle as lane a's, for the same row, so lane b takes valid, list and
+// row from lane a and only the samples go through the swap. lane_seq tells
+// the tile which of its requests the lanes were tapped for. The select
+// registers have no reset of their own: they take the fetch's reset values
+// one edge after the fetch, well within the 16 cycles that the core reset
+// lasts.
 module msd_lane_tap (
   input  logic                clk,
   input  logic                select_valid,
@@ -45,13 +49,14 @@ module msd_lane_tap (
   logic [6:0]   odd_row;
   logic [119:0] odd_data;
 
-  // bank pair selects, one-hot and all zero without a row
+  // bank pair selects, one-hot and all zero without a row, and the lane of
+  // lane b zero for a patch of one group
   assign pair = 3'(select_bank >> 1);
   assign next_pair = (pair == 3'd5) ? 3'd0 : pair + 3'd1;
 
   for (genvar i = 0; i < 6; i++) begin : g_select
-    assign odd_select[i] = select_valid & (pair == 3'(i));
-    assign even_select[i] = select_valid & ((select_bank[0] ? next_pair : pair) == 3'(i));
+    assign odd_select[i] = select_valid & (select_bank[0] | select_two) & (pair == 3'(i));
+    assign even_select[i] = select_valid & (~select_bank[0] | select_two) & ((select_bank[0] ? next_pair : pair) == 3'(i));
   end
 
   always_ff @(posedge clk) begin
@@ -85,13 +90,13 @@ module msd_lane_tap (
   end
 
   assign lane_seq = select_seq_q;
-  assign lane_a_valid = swap_q ? odd_valid : even_valid;
-  assign lane_a_list = swap_q ? odd_list : even_list;
-  assign lane_a_row = swap_q ? odd_row : even_row;
+  assign lane_a_valid = even_valid | odd_valid;
+  assign lane_a_list = even_list | odd_list;
+  assign lane_a_row = even_row | odd_row;
   assign lane_a_data = swap_q ? odd_data : even_data;
-  assign lane_b_valid = two_q & (swap_q ? even_valid : odd_valid);
-  assign lane_b_list = swap_q ? even_list : odd_list;
-  assign lane_b_row = swap_q ? even_row : odd_row;
+  assign lane_b_valid = two_q & lane_a_valid;
+  assign lane_b_list = lane_a_list;
+  assign lane_b_row = lane_a_row;
   assign lane_b_data = swap_q ? even_data : odd_data;
 
 endmodule
