@@ -339,8 +339,11 @@ module msd_ref_fetch (
     .gclk    (data_gclk)
   );
 
+  // The library's flops have only an inverting output, so the write data
+  // and the address alternate in polarity from one register to the next and
+  // each register takes the one before it straight from its output.
   always_ff @(posedge data_gclk) begin
-    wdata_q <= write_data;
+    wdata_q <= ~write_data;
   end
 
   // bank pins
@@ -364,8 +367,9 @@ module msd_ref_fetch (
     .gclk    (pin_gclk)
   );
 
+  // address held inverted
   always_ff @(posedge pin_gclk) begin
-    pin_addr_q <= addr_q;
+    pin_addr_q <= ~addr_q;
   end
 
   msd_cgate u_pin_data_gate (
@@ -376,12 +380,12 @@ module msd_ref_fetch (
   );
 
   always_ff @(posedge pin_data_gclk) begin
-    pin_wdata_q <= wdata_q;
+    pin_wdata_q <= ~wdata_q;
   end
 
   assign bank_ce = pin_read_q | pin_write_q;
   assign bank_we = pin_write_q;
-  assign bank_addr = pin_addr_q;
+  assign bank_addr = ~pin_addr_q;
   assign bank_wdata = {8'd0, pin_wdata_q};
 
   // read data cycle
@@ -409,8 +413,8 @@ module msd_ref_fetch (
     );
 
     always_ff @(posedge gclk) begin
-      list_q <= pin_addr_q[b][7];
-      row_q <= pin_addr_q[b][6:0];
+      list_q <= ~pin_addr_q[b][7];
+      row_q <= ~pin_addr_q[b][6:0];
     end
 
     assign read_list[b] = list_q;
