@@ -59,12 +59,14 @@ module msd_lane_tap (
     assign even_select[i] = select_valid & (~select_bank[0] | select_two) & ((select_bank[0] ? next_pair : pair) == 3'(i));
   end
 
+  // two_q and select_seq_q hold their values inverted, so that the
+  // tile's lane_seq pin comes straight from the inverting output
   always_ff @(posedge clk) begin
     even_select_q <= even_select;
     odd_select_q <= odd_select;
     swap_q <= select_bank[0];
-    two_q <= select_two;
-    select_seq_q <= select_seq;
+    two_q <= ~select_two;
+    select_seq_q <= ~select_seq;
   end
 
   // and-or multiplexers
@@ -89,12 +91,12 @@ module msd_lane_tap (
     end
   end
 
-  assign lane_seq = select_seq_q;
+  assign lane_seq = ~select_seq_q;
   assign lane_a_valid = even_valid | odd_valid;
   assign lane_a_list = even_list | odd_list;
   assign lane_a_row = even_row | odd_row;
   assign lane_a_data = swap_q ? odd_data : even_data;
-  assign lane_b_valid = two_q & lane_a_valid;
+  assign lane_b_valid = ~two_q & lane_a_valid;
   assign lane_b_list = lane_a_list;
   assign lane_b_row = lane_a_row;
   assign lane_b_data = swap_q ? even_data : odd_data;

@@ -243,7 +243,8 @@ module msd_ref_fetch (
 
     // Tap select, four stages here and one in the tap, matching the
     // address, pin, launch and half-row registers between a read and the
-    // tap.
+    // tap. Each stage takes the one before it inverted, straight from its
+    // inverting output, so the fourth holds the true select.
     always_ff @(posedge clk) begin
       if (rst) begin
         select_valid_q <= '0;
@@ -253,9 +254,9 @@ module msd_ref_fetch (
     end
 
     always_ff @(posedge field_gclk) begin
-      select_bank_q <= {select_bank_q[SELECT_STAGES-2:0], bank_q};
-      select_two_q <= {select_two_q[SELECT_STAGES-2:0], two_q};
-      select_seq_q <= {select_seq_q[SELECT_STAGES-2:0], seq_q};
+      select_bank_q <= ~{select_bank_q[SELECT_STAGES-2:0], bank_q};
+      select_two_q <= ~{select_two_q[SELECT_STAGES-2:0], two_q};
+      select_seq_q <= ~{select_seq_q[SELECT_STAGES-2:0], seq_q};
     end
 
     assign select_valid[t] = select_valid_q[SELECT_STAGES-1];
