@@ -440,8 +440,12 @@ module msd_dispatch (
   end
 
   // While the register is free, a load comes from the queue when it holds
-  // anything, so the data select needs only the queue count.
-  logic c_gclk;
+  // anything, so the data select needs only the queue count. Word and source
+  // block are held inverted, so that the tiles' command pins come straight
+  // from the register's inverting outputs.
+  logic           c_gclk;
+  logic [CW-1:0]  c_word_q;
+  logic [159:0]   c_src_q;
 
   msd_cgate u_command_gate (
     .clk     (clk),
@@ -451,10 +455,13 @@ module msd_dispatch (
   );
 
   always_ff @(posedge c_gclk) begin
-    c_word <= c_from_queue ? h_word[h_read] : f_word;
+    c_word_q <= ~(c_from_queue ? h_word[h_read] : f_word);
     c_tile <= c_from_queue ? h_tile[h_read] : f_tile;
-    cmd_src <= c_from_queue ? h_src[h_read] : block_data;
+    c_src_q <= ~(c_from_queue ? h_src[h_read] : block_data);
   end
+
+  assign c_word = ~c_word_q;
+  assign cmd_src = ~c_src_q;
 
   assign {cmd_tag, cmd_pred, cmd_six_tap, cmd_l0_bank, cmd_l0_off, cmd_l0_row, cmd_l0_fx, cmd_l0_fy, cmd_l1_bank, cmd_l1_off, cmd_l1_row, cmd_l1_fx, cmd_l1_fy} = c_word;
 
