@@ -4,8 +4,8 @@
 // lane a carries the bank named by the fetch, lane b the next one. Both are
 // 0 in every cycle in which the tile took no row. The lane of lane b is
 // selected only for a patch of two groups, and its bank is then read in the
-// same cycle as lane a's, for the same row, so lane b takes valid, list and
-// row from lane a and only the samples go through the swap. lane_seq tells
+// same cycle as lane a's, for the same row, so lane b takes list and row
+// from lane a and only valid and samples go through the swap. lane_seq tells
 // the tile which of its requests the lanes were tapped for. The select
 // registers have no reset of their own: they take the fetch's reset values
 // one edge after the fetch, well within the 16 cycles that the core reset
@@ -36,7 +36,6 @@ module msd_lane_tap (
   logic [5:0]   even_select_q;
   logic [5:0]   odd_select_q;
   logic         swap_q;
-  logic         two_q;
   logic         select_seq_q;
   logic [2:0]   pair;
   logic [2:0]   next_pair;
@@ -59,13 +58,12 @@ module msd_lane_tap (
     assign even_select[i] = select_valid & (~select_bank[0] | select_two) & ((select_bank[0] ? next_pair : pair) == 3'(i));
   end
 
-  // two_q and select_seq_q hold their values inverted, so that the
-  // tile's lane_seq pin comes straight from the inverting output
+  // select_seq_q holds its value inverted, so that the tile's lane_seq pin
+  // comes straight from the inverting output
   always_ff @(posedge clk) begin
     even_select_q <= even_select;
     odd_select_q <= odd_select;
     swap_q <= select_bank[0];
-    two_q <= ~select_two;
     select_seq_q <= ~select_seq;
   end
 
@@ -96,7 +94,7 @@ module msd_lane_tap (
   assign lane_a_list = even_list | odd_list;
   assign lane_a_row = even_row | odd_row;
   assign lane_a_data = swap_q ? odd_data : even_data;
-  assign lane_b_valid = ~two_q & lane_a_valid;
+  assign lane_b_valid = swap_q ? even_valid : odd_valid;
   assign lane_b_list = lane_a_list;
   assign lane_b_row = lane_a_row;
   assign lane_b_data = swap_q ? even_data : odd_data;
