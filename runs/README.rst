@@ -140,3 +140,5 @@ Records:
 * ``2026-12-24-lane-slot-route.rst``, the top routed on the lane-slot
   placement, its sign-off groups and flat timing, a global route by
   resistance, and the tile's repair routes
+* ``2026-12-25-top-size-cut.rst``, where the top's synthesised cells go,
+  and five changes that bring it under the size bar
