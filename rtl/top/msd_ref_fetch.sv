@@ -248,7 +248,8 @@ module msd_ref_fetch (
 
     // Tap select, four stages here and one in the tap, matching the
     // address, pin, launch and half-row registers between a read and the
-    // tap.
+    // tap. Each stage takes the one before it inverted, straight from its
+    // inverting output, so the fourth holds the true select.
     always_ff @(posedge clk) begin
       if (rst) begin
         select_valid_q <= '0;
@@ -258,9 +259,9 @@ module msd_ref_fetch (
     end
 
     always_ff @(posedge field_gclk) begin
-      select_bank_q <= {select_bank_q[SELECT_STAGES-2:0], bank_q};
-      select_two_q <= {select_two_q[SELECT_STAGES-2:0], two_q};
-      select_seq_q <= {select_seq_q[SELECT_STAGES-2:0], seq_q};
+      select_bank_q <= ~{select_bank_q[SELECT_STAGES-2:0], bank_q};
+      select_two_q <= ~{select_two_q[SELECT_STAGES-2:0], two_q};
+      select_seq_q <= ~{select_seq_q[SELECT_STAGES-2:0], seq_q};
     end
 
     assign select_valid[t] = select_valid_q[SELECT_STAGES-1];
@@ -344,8 +345,11 @@ module msd_ref_fetch (
     .gclk    (data_gclk)
   );
 
+  // The library's flops have only an inverting output, so the write data
+  // and the address alternate in polarity from one register to the next and
+  // each register takes the one before it straight from its output.
   always_ff @(posedge data_gclk) begin
-    wdata_q <= write_data;
+    wdata_q <= ~write_data;
   end
 
   // bank pins
@@ -369,8 +373,9 @@ module msd_ref_fetch (
     .gclk    (pin_gclk)
   );
 
+  // address held inverted
   always_ff @(posedge pin_gclk) begin
-    pin_addr_q <= addr_q;
+    pin_addr_q <= ~addr_q;
   end
 
   msd_cgate u_pin_data_gate (
@@ -381,12 +386,12 @@ module msd_ref_fetch (
   );
 
   always_ff @(posedge pin_data_gclk) begin
-    pin_wdata_q <= wdata_q;
+    pin_wdata_q <= ~wdata_q;
   end
 
   assign bank_ce = pin_read_q | pin_write_q;
   assign bank_we = pin_write_q;
-  assign bank_addr = pin_addr_q;
+  assign bank_addr = ~pin_addr_q;
   assign bank_wdata = {8'd0, pin_wdata_q};
 
   // read data cycle
@@ -414,8 +419,8 @@ module msd_ref_fetch (
     );
 
     always_ff @(posedge gclk) begin
-      list_q <= pin_addr_q[b][7];
-      row_q <= pin_addr_q[b][6:0];
+      list_q <= ~pin_addr_q[b][7];
+      row_q <= ~pin_addr_q[b][6:0];
     end
 
     assign read_list[b] = list_q;
