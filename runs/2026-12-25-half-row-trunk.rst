@@ -72,13 +72,69 @@ The port bits that the interface leaves unused (``cand_data[124:111]``,
 ``reg_wdata[31:12]``) and the decision word's zero bits are now listed
 under ``[[allow]]`` with the interface's reasons, and the register port's
 request, acknowledge and held data under ``[[crossing]]``. A second run of
-the remaining groups without drc and lvs (``-j 3``, own ``--out``) then
-reads:
+the groups that had not ended, without drc and lvs (``-j 3``, own
+``--out``), then read:
 
-(figures of that run)
+=============  ======  ==================================================
+group          result  figure
+=============  ======  ==================================================
+structure      pass    the listed port bits (its row is removed)
+gatesim        pass    every simulation of the final netlist
+grid           pass    (row removed)
+crossings      open    only the reset entry, below
+power          pass    (row removed)
+macros         open    11 obstruction differences in the tile's LEF
+electrical     open    8,438 slew misses at SS, as before
+parasitics     pass
+corners        pass
+slack          open    setup -883.3 ps, hold -356.0 ps at SS, as before
+ir             open    drop 2.39% on VDD, 2.42% on VSS (at most 2%)
+clocks         open    port skew 217 ps (at most 50), clock slew 224 ps
+sdc            pass    (row removed)
+constrained    pass    (row removed)
+exceptions     pass    (row removed)
+routing        none    stopped, below
+=============  ======  ==================================================
+
+The run was stopped at 01:26 while its routing group read the shapes of
+the 10,698-violation route, when 1 GB of memory was left beside the tile's
+detailed route (18 GB), so routing, levels, goals, faults and record did
+not end. No whole sign-off run of the top exists yet.
+
+The reset entry fails where a port flop acts as the second stage of its
+reset synchroniser: the port's handshake logic lies between the stages.
+Each port now has a two-flop synchroniser of its own for its close flag
+(commit 99e10d4), whose output masks the port flop's output, so that the
+port still closes at the second edge after the pin falls, and clears the
+flop an edge later. Internal accepts use the masked signal. Bench (16 of
+16), coverage and mutants pass on it; the crossing check itself needs a
+new top layout and has not been run on it.
+
+The macro check compares the tile master in the top's database with the
+tile's current LEF. The top was placed against the tile's tree-stage view,
+whose obstructions end at the core (0.432 um in), and the route step only
+adds the routed view's obstructions (0.025 um from the edges) to it, so
+the master keeps both. The tile's views now obstruct the whole die on
+every layer they use (``flow/msd_tile/abstract.tcl``), so that a placed
+and a routed tile give the same LEF, and ``tile_master.tcl`` stops the
+top's route if the master still differs from the LEF.
+
+Of the 8,438 slew misses, 3,540 are at the inputs of the repeaters that
+repair put on long nets, and most of the rest at gates behind them, on the
+lanes and other long nets whose routed wires are slower than the
+placement's estimate. 25 are at the fetch registers behind tile outputs
+that the tile ties to a constant (``fetch_rows`` bits 0, 2 and 3, since a
+patch is 9 or 11 rows), the worst of all (3.146 ns): the tile's Liberty
+gives such pins no arc, so the top's repair sees no driver to judge, and up
+to 620 um of wire hangs on a tie cell inside the tile.
 
 The top's drc needs about 739 windows and the sign-off process more than
 27 GB, so a whole run of the top must have the machine to itself.
+
+The fetch now reads only ``fetch_rows[1]`` of each tile (commit 8bbdd21):
+a patch is 11 rows, or 9 for the six-tap filter, so the other three bits
+are tied inside the tile, and their wires to the fetch were the 25 worst
+slew misses. This also takes 36 registers out of the fetch.
 
 Trunk: a register stage for each half of the row
 ------------------------------------------------
@@ -110,12 +166,13 @@ coverage, mutants          pass        pass
 synthesised cells (size)   51,934      54,204
 =========================  ==========  ==========
 
-The size check now fails by 204 cells against its 54,000 (1.5 times the
+The size check then failed by 204 cells against its 54,000 (1.5 times the
 36,000 planned): the stage adds 3,120 registers and 24 clock gates, and
 taking the inverters out saved about as many cells as the first synthesis
 had over 54,000 (57,051). Synthesis of the flat top moves by about 200
-cells for any small change of the RTL, so a cut of a few dozen cells
-would not hold. The miss is in ``signoff/pending``.
+cells for any small change of the RTL, so a cut of a few dozen cells would
+not hold. The cut that brings the top back under the bar is in
+``runs/2026-12-25-top-size-cut.rst``.
 
 Tile: pins off the strap tracks
 -------------------------------

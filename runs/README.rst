@@ -140,5 +140,9 @@ Records:
 * ``2026-12-24-lane-slot-route.rst``, the top routed on the lane-slot
   placement, its sign-off groups and flat timing, a global route by
   resistance, and the tile's repair routes
+* ``2026-12-25-half-row-trunk.rst``, flat timing corrected, the top's
+  sign-off groups on the lane-slot route, the trunk's half-row stage, port
+  close synchronisers, the tiles' tied height bits, tile pins off the
+  straps, and the first place and route with them
 * ``2026-12-25-top-size-cut.rst``, where the top's synthesised cells go,
   and five changes that bring it under the size bar
