@@ -178,11 +178,27 @@ Tile: pins off the strap tracks
 -------------------------------
 
 ``flow/msd_tile/pin_tracks.tcl`` runs before the pin placer and excludes
-each M5 strap pair that reaches the north edge, widened by 0.1 um on each
-side (two tracks), from the placer's north edge: 36 spans.
+each M5 strap pair that reaches the north edge, widened by a margin on
+each side, from the placer's north edge: 36 spans.
 ``pin_tracks_check.tcl`` runs after it and stops on any signal pin within
-those spans. On the tile of the previous record it stopped as it should::
+those spans. On the tile of the previous record, with a margin of 0.1 um,
+it stopped as it should::
 
   pin_tracks_check: 531 M5 pin shapes, 36 strap spans, 50 pins within 0.1 um of a strap
 
-and on the new placement it passes (0 pins). (route and sign-off figures)
+With a margin of 0.1 um (two tracks) the new placement passes the check,
+but the pins then fill the edge: 54 to 59 pins in every 10 um, against
+about 57 free slots at three tracks apart. Global route overflowed by 66
+(0 before), all at the north-west and north-east corners, and the router
+(eight threads) counted::
+
+  pass        0       1       2       3       4      5      6
+  this tile   32,744  14,956  14,202  10,004  9,567  9,398  (stopped)
+  last tile   24,417  6,055   5,403   1,184   ...
+
+All 9,398 markers of pass 5 lie in the top 18 um, 53% of them in the
+north-west 20 um, so the route was stopped there. Pins on M3 as well as
+M5 (``IO_PLACER_V``) were tried next to give the edge more slots: global
+route overflowed by 1,632 (599 on M3), so that was dropped. A margin of
+0.05 um, which keeps only the track next to each strap free, is being
+tried: (PLACEHOLDER_TILE3)

@@ -44,11 +44,6 @@ export IO_CONSTRAINTS  = $(MSD_FLOW)/msd_tile/pins.tcl
 # edge. At two tracks the pin placer packed 246 of them into the western
 # 30 um and global routing overflowed in the rows below them.
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
-# On M5 alone, with the strap tracks kept free, the pins filled the north
-# edge (54 to 59 of about 57 slots in every 10 um), and the route left 9,398
-# violations after seven passes, all in the top 18 um at both corners. The
-# pins may stand on M3 as well, which doubles the edge's slots.
-export IO_PLACER_V = M3 M5
 # The pins keep two tracks clear of each M5 strap pair: on the track next
 # to a strap the router found no clean access (flow/msd_tile/pin_tracks.tcl)
 export PRE_IO_PLACEMENT_TCL = $(MSD_FLOW)/msd_tile/pin_tracks.tcl

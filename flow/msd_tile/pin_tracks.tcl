@@ -6,8 +6,10 @@
 # router without clean access: the tile's route kept 3 violations at such a
 # pin after 34 passes (runs/2026-12-24-lane-slot-route.rst). Before the pins
 # are placed (PRE_IO_PLACEMENT_TCL), every strap pair that reaches the north
-# edge, widened by MSD_PIN_STRAP_MARGIN um on each side (0.1 unless set,
-# two tracks), is excluded from the pin placer's north edge. The check in
+# edge, widened by MSD_PIN_STRAP_MARGIN um on each side (0.05 unless set,
+# the track next to the strap), is excluded from the pin placer's north
+# edge. A margin of 0.1 um (two tracks) filled the rest of the edge, and
+# the route stalled at 9,398 violations at both corners. The check in
 # pin_tracks_check.tcl reads the placed pins against the same spans.
 
 # Spans {x0 x1} in um of the supply straps on a layer that reach the die's
@@ -49,7 +51,7 @@ proc msd_pin_strap_margin {} {
   if {[info exists ::env(MSD_PIN_STRAP_MARGIN)]} {
     return $::env(MSD_PIN_STRAP_MARGIN)
   }
-  return 0.1
+  return 0.05
 }
 
 if {![info exists ::msd_pin_tracks_procs_only]} {
