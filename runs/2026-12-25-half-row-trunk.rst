@@ -181,10 +181,11 @@ Tile: pins off the strap tracks
 each M5 strap pair that reaches the north edge, widened by a margin on
 each side, from the placer's north edge: 36 spans.
 ``pin_tracks_check.tcl`` runs after it and stops on any signal pin within
-those spans. On the tile of the previous record, with a margin of 0.1 um,
-it stopped as it should::
+those spans. On the tile of the previous record it stopped as it should, with
+margins of 0.1 and 0.05 um::
 
   pin_tracks_check: 531 M5 pin shapes, 36 strap spans, 50 pins within 0.1 um of a strap
+  pin_tracks_check: 531 M5 pin shapes, 36 strap spans, 31 pins within 0.05 um of a strap
 
 With a margin of 0.1 um (two tracks) the new placement passes the check,
 but the pins then fill the edge: 54 to 59 pins in every 10 um, against
@@ -200,5 +201,54 @@ All 9,398 markers of pass 5 lie in the top 18 um, 53% of them in the
 north-west 20 um, so the route was stopped there. Pins on M3 as well as
 M5 (``IO_PLACER_V``) were tried next to give the edge more slots: global
 route overflowed by 1,632 (599 on M3), so that was dropped. A margin of
-0.05 um, which keeps only the track next to each strap free, is being
-tried: (PLACEHOLDER_TILE3)
+0.05 um, which keeps only the track next to each strap free, gives 0
+overflow at global route (337,427 um of wire, 336,660 before the change)
+and the router's first passes are as good as before the change::
+
+  pass        0       1
+  margin 0.05 24,685  5,573
+  last tile   24,417  6,055
+
+That route was stopped with the session after these passes; the tile's
+sign-off run waits for a complete route.
+
+Top: placement, tree and global route with the half-row trunk
+-------------------------------------------------------------
+
+The top of commit c74c181 (half-row trunk, against the tree-stage views
+of the tile with its pins two tracks off the straps) was placed, given its tree and globally
+routed on four threads. Synthesis gave 62,341 cells with buffers; the
+copies' regions held 1,560 registers each. After the tree the worst setup
+was -102.5 ps on ``u_dispatch.occupancy`` (-41.6 ps on the lane-slot top),
+with the end tiles' inputs at -51.8 to -93.7 ps, and hold -108.6 ps.
+
+The global route took 1 h 53 min (8.9 GB) and overflows by 212,493, against
+2,621 on the lane-slot top::
+
+  Layer   Resource   Demand    Usage   Total overflow
+  M2      5455111    1877699   34.42%   36,426
+  M4      5841148    2486545   42.57%  106,139
+  M6      6038218    2383244   39.47%   68,633
+  Total                                212,493
+
+Wire length is 7,254,006 um (5,018,751 um on the lane-slot route). The
+overflowing cells lie at x 400 to 600 um and 800 to 1,000 um, between each
+copy's region and the fetch region, and at y 100 to 240 um, in the strip
+and over the SRAM band. There each cut carries the 1,548 lanes from the
+launch registers to the copy and the 1,548 lanes from the copy to the
+taps of the inner tiles, twice the single trunk that the strip had, and
+the strip's M4 and M6 tracks hold about one trunk. The horizontal layers
+over the tile row (M6 and above, y 12 to 120 um) stayed almost unused.
+On the global route's parasitics setup reads -975.7 ps, hold -347.1 ps
+and TNS -475.5 ns; the worst paths are now the command bus from the
+dispatch to tile 0 (-975.7 ps) and the copies' lanes to the inner tiles
+(-886.2 ps into tile 7), both through the congested cells. Setup
+endpoints by group: 419 into tile 0, 404 into tile 11, 325 into tile 1,
+284 into tile 10, 254 into tile 7.
+
+So the copies, placed in the middle of their halves, double the trunk in
+the strip between them and the fetch, and the top cannot route. The feed
+from the launch registers to the copies must run elsewhere (over the tile
+row on M6, where about 1,580 tracks are free) or the copies must sit where
+their feed and their lanes do not share a cut. No detailed route was
+started on this global route.
