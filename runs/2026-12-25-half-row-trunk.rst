@@ -24,7 +24,12 @@ parasitics with no corner defined, and dropped them with two.
 stops unless every driver without parasitics drives nothing. On the same
 netlists and extraction (the top of the previous record, the tile of
 ``runs/2026-12-24-first-routed.rst``), 9,054 drivers are without
-parasitics, all of them pins that drive nothing::
+parasitics, all of them pins that drive nothing. With a tile SPEF cut
+after its first 100 nets the script stops, as it must::
+
+  FLAT func SS FAIL: 715475 driven nets and 6157 partly have no parasitics, first: u_tile_0/_48453_/Y ...
+
+On the full files it reads::
 
   FLAT func SS   setup -911.5 ps  hold -356.0 ps
   FLAT func FF   setup -492.7 ps  hold -322.4 ps
