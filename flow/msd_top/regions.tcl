@@ -240,16 +240,18 @@ for {set t 0} {$t < 12} {incr t} {
 # row whatever its place, and the placer then lets it drift with density
 # towards either end of the die, 1.3 mm from the far tap. Held in the middle
 # beside the fetch, the far tap is 650 um away.
-# The trunk's second stage, one copy for each half of the row, stands in
-# the middle of its half (rtl/top/msd_trunk.sv), so that no lane runs more
-# than about a quarter of the row in one cycle.
+# The trunk's second stage, one copy at each inner end of the three end
+# tiles (rtl/top/msd_trunk.sv), stands right above the channel between
+# tiles 2 and 3 (8 and 9), reaching at most 15 um over the middle tiles, so
+# that the launch lanes that feed it and its own lanes to the end tiles do
+# not run side by side.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[string first u_trunk. $name] != 0 || ![[$inst getMaster] isSequential]} {
     continue
   }
-  if {[regexp {^u_trunk\.g_half\[([01])\]\.} $name -> half]} {
-    dict lappend cones half_$half [$inst getName]
+  if {[regexp {^u_trunk\.g_copy\[([01])\]\.} $name -> copy]} {
+    dict lappend cones copy_$copy [$inst getName]
   } else {
     dict lappend cones fetch [$inst getName]
   }
@@ -257,13 +259,14 @@ foreach inst [$block getInsts] {
 set middle [expr {([lindex [bounds u_tile_5] 2] + [lindex [bounds u_tile_6] 0]) / 2.0}]
 region_for fetch [expr {$middle - 160.0}] [expr {$tap_y1 + 1.0}] [expr {$middle + 160.0}] $strip_y1 \
   [own_members [dict get $cones fetch]]
-foreach half {0 1} west {u_tile_2 u_tile_8} east {u_tile_3 u_tile_9} {
-  if {![dict exists $cones half_$half]} {
-    error "regions: no registers of the trunk's half $half"
+foreach copy {0 1} west {u_tile_2 u_tile_8} east {u_tile_3 u_tile_9} outward {-45.0 45.0} inward {15.0 -15.0} {
+  if {![dict exists $cones copy_$copy]} {
+    error "regions: no registers of the trunk's copy $copy"
   }
-  set centre [expr {([lindex [bounds $west] 2] + [lindex [bounds $east] 0]) / 2.0}]
-  region_for half_$half [expr {$centre - 60.0}] [expr {$tap_y1 + 1.0}] [expr {$centre + 60.0}] $strip_y1 \
-    [own_members [dict get $cones half_$half]]
+  set channel [expr {([lindex [bounds $west] 2] + [lindex [bounds $east] 0]) / 2.0}]
+  set x0 [expr {$channel + min($outward, $inward)}]
+  set x1 [expr {$channel + max($outward, $inward)}]
+  region_for copy_$copy $x0 [expr {$tap_y1 + 1.0}] $x1 $strip_y1 [own_members [dict get $cones copy_$copy]]
 }
 
 # Control between the source banks, above the fetch

@@ -63,7 +63,9 @@ module msd_ref_fetch (
 
   localparam int TILES = 12;
   localparam int BANKS = 12;
-  // matches the read, pin, launch and half-row registers ahead of the tap
+  // matches the read, pin, launch and copy registers ahead of the taps of
+  // the end tiles (0 to 2, 9 to 11); the middle tiles' taps read the launch
+  // lanes and take one stage less (msd_trunk)
   localparam int SELECT_STAGES = 4;
 
   function automatic logic [3:0] modulo12(input logic [4:0] value);
@@ -135,6 +137,7 @@ module msd_ref_fetch (
 
   // requesters, one per tile
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int STAGES = (t < 3 || t > 8) ? SELECT_STAGES : SELECT_STAGES - 1;
     logic            gate_enable;
     logic            gclk;
     logic            field_enable;
@@ -158,10 +161,10 @@ module msd_ref_fetch (
     logic [3:0]      first_bank;
     logic [3:0]      second_bank;
     logic            two_groups;
-    logic [SELECT_STAGES-1:0]      select_valid_q;
-    logic [SELECT_STAGES-1:0][3:0] select_bank_q;
-    logic [SELECT_STAGES-1:0]      select_two_q;
-    logic [SELECT_STAGES-1:0]      select_seq_q;
+    logic [STAGES-1:0]      select_valid_q;
+    logic [STAGES-1:0][3:0] select_bank_q;
+    logic [STAGES-1:0]      select_two_q;
+    logic [STAGES-1:0]      select_seq_q;
 
     assign gate_enable = valid_in_q[t] | valid_seen_q[t] | pending_q | rst;
     assign load = (start[t] | pending_q) & ~active_q;
@@ -179,7 +182,7 @@ module msd_ref_fetch (
     // they are taken one edge after each edge that the tile's own gate let
     // through. The tap select stages shift while a row is on its way to the
     // tap and hold otherwise.
-    assign field_enable = tile_clocked_q[t] | request[t] | (|select_valid_q[SELECT_STAGES-2:0]) | rst;
+    assign field_enable = tile_clocked_q[t] | request[t] | (|select_valid_q[STAGES-2:0]) | rst;
 
     msd_cgate u_field_gate (
       .clk     (clk),
@@ -246,28 +249,29 @@ module msd_ref_fetch (
     assign mask[t] = mask_q;
     assign write_hit[t] = |(mask_q & write_select);
 
-    // Tap select, four stages here and one in the tap, matching the
-    // address, pin, launch and half-row registers between a read and the
-    // tap. Each stage takes the one before it inverted, straight from its
-    // inverting output, so the fourth holds the true select.
+    // Tap select, four stages here for an end tile and three for a middle
+    // tile, and one in the tap, matching the address, pin, launch and copy
+    // registers between a read and the tap. Each stage takes the one before
+    // it inverted, straight from its inverting output, and the first stage
+    // is inverted for an even count, so the last holds the true select.
     always_ff @(posedge clk) begin
       if (rst) begin
         select_valid_q <= '0;
       end else begin
-        select_valid_q <= {select_valid_q[SELECT_STAGES-2:0], advance[t] & loaded_q};
+        select_valid_q <= {select_valid_q[STAGES-2:0], advance[t] & loaded_q};
       end
     end
 
     always_ff @(posedge field_gclk) begin
-      select_bank_q <= ~{select_bank_q[SELECT_STAGES-2:0], bank_q};
-      select_two_q <= ~{select_two_q[SELECT_STAGES-2:0], two_q};
-      select_seq_q <= ~{select_seq_q[SELECT_STAGES-2:0], seq_q};
+      select_bank_q <= ~{select_bank_q[STAGES-2:0], (STAGES % 2 == 1) ? ~bank_q : bank_q};
+      select_two_q <= ~{select_two_q[STAGES-2:0], (STAGES % 2 == 1) ? ~two_q : two_q};
+      select_seq_q <= ~{select_seq_q[STAGES-2:0], (STAGES % 2 == 1) ? ~seq_q : seq_q};
     end
 
-    assign select_valid[t] = select_valid_q[SELECT_STAGES-1];
-    assign select_bank[t] = select_bank_q[SELECT_STAGES-1];
-    assign select_two[t] = select_two_q[SELECT_STAGES-1];
-    assign select_seq[t] = select_seq_q[SELECT_STAGES-1];
+    assign select_valid[t] = select_valid_q[STAGES-1];
+    assign select_bank[t] = select_bank_q[STAGES-1];
+    assign select_two[t] = select_two_q[STAGES-1];
+    assign select_seq[t] = select_seq_q[STAGES-1];
   end
 
   // Arbitration. A requester is beaten by any other one that shares a bank

@@ -347,11 +347,12 @@ module msd_top (
 
   `undef MSD_REF_BANK
 
-  // Trunk, one copy for each half of the tile row
-  logic [1:0][BANKS-1:0]          trunk_valid;
-  logic [1:0][BANKS-1:0]          trunk_list;
-  logic [1:0][BANKS-1:0][6:0]     trunk_row;
-  logic [1:0][BANKS-1:0][119:0]   trunk_data;
+  // Trunk: lane group 1 (launch) serves tiles 3 to 8, groups 0 and 2 (the
+  // copies, one cycle later) tiles 0 to 2 and 9 to 11
+  logic [2:0][BANKS-1:0]          trunk_valid;
+  logic [2:0][BANKS-1:0]          trunk_list;
+  logic [2:0][BANKS-1:0][6:0]     trunk_row;
+  logic [2:0][BANKS-1:0][119:0]   trunk_data;
 
   msd_trunk u_trunk (
     .clk               (clk),
@@ -726,6 +727,7 @@ module msd_top (
   logic [TILES-1:0][119:0]   lane_b_data;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int LANE_GROUP = (t < 3) ? 0 : ((t > 8) ? 2 : 1);
     logic gate_enable_q;
     logic broadcast_recent;
 
@@ -752,10 +754,10 @@ module msd_top (
       .select_bank  (select_bank[t]),
       .select_two   (select_two[t]),
       .select_seq   (select_seq[t]),
-      .trunk_valid  (trunk_valid[t / 6]),
-      .trunk_list   (trunk_list[t / 6]),
-      .trunk_row    (trunk_row[t / 6]),
-      .trunk_data   (trunk_data[t / 6]),
+      .trunk_valid  (trunk_valid[LANE_GROUP]),
+      .trunk_list   (trunk_list[LANE_GROUP]),
+      .trunk_row    (trunk_row[LANE_GROUP]),
+      .trunk_data   (trunk_data[LANE_GROUP]),
       .lane_seq     (lane_seq[t]),
       .lane_a_valid (lane_a_valid[t]),
       .lane_a_list  (lane_a_list[t]),
