@@ -294,6 +294,13 @@ cycles, with both clocks running. A port opens again at most 8 cycles of its
 clock after its reset pin rises. Register contents are reset by ``rst_n``
 only; the read data register is not reset.
 
+A register request that is still high when ``rst_n`` falls is carried out
+again after the core reset, and ``reg_ack`` rises once more. The repeated
+access is the one latched when the request started, even if ``reg_addr``,
+``reg_we`` or ``reg_wdata`` have changed since ``reg_ack`` first rose. A
+request held high through ``reg_rst_n`` starts anew after that reset, with
+the values then on the pins.
+
 Tile ports (``msd_tile``)
 -------------------------
 

@@ -955,6 +955,13 @@ module msd_tb;
   task automatic core_reset_in_traffic(input bit decisions_waiting);
     int waited;
     hold_acknowledged_read(ADDR_ID);
+
+    // Address and write data are free once reg_ack is high. The access that is
+    // carried out again after the reset must still be the latched read of ID.
+    #(reg_delay);
+    reg_addr = ADDR_CTRL;
+    reg_wdata = 32'h5A5A5A5A;
+
     $display("core reset after %0d of %0d decisions, %0d of %0d source loads, %0d load and %0d candidate beats",
              dec_index, dec_count, src_loads, dec_count, load_beats_accepted, cand_beats_accepted);
     stop_drivers();
