@@ -146,3 +146,6 @@ Records:
   straps, and the first place and route with them
 * ``2026-12-25-top-size-cut.rst``, where the top's synthesised cells go,
   and five changes that bring it under the size bar
+* ``2026-12-25-chain-mutants.rst``, the mutants that survive on the chain
+  trunk RTL, one made visible at the register port and why the others
+  cannot be
