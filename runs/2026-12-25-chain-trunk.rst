@@ -89,3 +89,38 @@ fetch). The tile inputs of the end tiles are within -55.5 ps (tile 10) and
 those of the middle tiles have 71 to 178 ps to spare. The register tree's
 mean arrival is 1,305 ps and the tiles' registers see 1,327 to 1,358 ps.
 Repair after the tree took 54 minutes and added 4,633 hold buffers.
+
+The global route (four threads, 52 minutes) overflows by 1,051, against
+2,621 with one trunk and 212,493 with the half-row copies, on the same
+5.33 M um of wire as the one-trunk top::
+
+  Layer   Resource   Demand    Usage   Total overflow
+  M2      5417971    1683463   31.07%     113
+  M4      5807288    1904080   32.79%     217
+  M6      6020498    1872259   31.10%     710
+  Total                                 1,051
+
+The overflow lies in the strip and over the SRAM band between x 400 and
+900 um, around the fetch region, as on the one-trunk top. On the global
+route's parasitics setup reads -632.0 ps and hold -207.2 ps at SS. The
+failing endpoints fall into three groups:
+
+==========================================  ==========  =========
+endpoints                                   worst (ps)  count
+==========================================  ==========  =========
+command bus into tiles 0, 1, 2, 9, 10, 11   -632.0      about 600
+launch lanes into tiles 3, 4, 7, 8          -468.0      about 430
+fetch requester registers (seq, list, row,  -336.5      about 170
+mask, bank)
+==========================================  ==========  =========
+
+The command bus leaves the dispatch's command register in the control area
+and reaches the end tiles 600 to 700 um away: 1,312 ps from the register's
+clock pin to tile 0's pin. It needs the same treatment as the lanes, a
+register stage for the end tiles. The launch lanes into tile 3, the middle
+tile furthest from the fetch region, still miss by 468 ps, so the launch
+registers, held in the fetch region 320 um wide, stand too far from the
+copies' end of their lanes. The fetch's one-cycle arbitration loop over all
+twelve requesters misses by up to 336 ps. Every path starts late, too: the
+register tree's mean arrival is 1,305 ps, behind the 20 balancing buffers
+and long-wire repeaters at its root that match the tiles' latency.
