@@ -149,3 +149,6 @@ Records:
 * ``2026-12-25-chain-mutants.rst``, the mutants that survive on the chain
   trunk RTL, one made visible at the register port and why the others
   cannot be
+* ``2026-12-25-chain-trunk.rst``, the tile routed to sign-off with its
+  pins off the straps, and the trunk as a chain, placed, given its tree and
+  globally routed
