@@ -124,19 +124,36 @@ Command bus
 ~~~~~~~~~~~
 
 Dispatch keeps the next command in one register, which drives the bus to
-all twelve tiles, and raises one tile's ``cmd_valid`` only when that tile is
-sure to take the command in that cycle. A tile's ``cmd_ready`` comes from a
+the six middle tiles (3 to 8). The end tiles are up to 700 um from the
+dispatch, more than a cycle of wire at SS, so each group of three (0 to 2,
+9 to 11) takes the command from a copy of the register that stands above
+the channel next to it (between tiles 2 and 3, and 8 and 9) and passes it on
+one cycle later. A copy loads only when one of its own tiles is offered a
+command. Dispatch raises one tile's valid only when that tile is sure to
+take the command when it arrives. A tile's ``cmd_ready`` comes from a
 register in the tile, up to 700 um from the dispatch, which leaves no time
 to decide anything with it in the same cycle. Each ``cmd_ready`` therefore
 goes straight into a register of its own in the dispatch (``ready_q``), and
 nothing else reads it.
 
-A tile is offered a command in cycle t+1 when ``ready_q`` shows it ready in
-cycle t-1 and it was offered nothing in cycles t-1 and t. Its ``cmd_ready``
-falls only after it takes a command, so it is still high in cycle t+1. Every
-offer is taken, and the command register is free again in the cycle after
-the offer. An aborted tag changes nothing here, because the tile takes a
-command of an aborted tag as well and frees its entry later.
+A middle tile is offered a command in cycle t+1 when its ``cmd_ready`` was
+high in cycle t-1 (``ready_q`` in cycle t) and it was offered nothing in
+cycles t-1 and t. Its ``cmd_ready`` falls only after it takes a command, so
+it is still high in cycle t+1. An end tile gets the offer of cycle t+1 from
+its copy in cycle t+2, so it must also have been offered nothing in cycle
+t-2, whose command it took at the end of cycle t-1. Every offer is taken,
+and the command register is free again in the cycle after the offer. An
+aborted tag changes nothing here, because the tile takes a command of an
+aborted tag as well and frees its entry later.
+
+A tile's clock gate opens in the cycle after its occupancy count rises, so a
+command for a middle tile without work waits one cycle in the register. An
+end tile's command reaches it a cycle after the offer anyway, so it is
+offered at once. The end tiles' start and abort broadcasts are not delayed
+with their commands. The last command of an aborted tag can then meet the
+abort at an end tile in the same cycle, which drops it, and a start still
+reaches every tile ahead of its candidate's first command, so the abort
+latency stays at six cycles.
 
 The rule costs two cycles whenever dispatch waits for a full tile, since a
 tile whose ``cmd_ready`` rises in cycle t is offered its command in cycle

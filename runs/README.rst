@@ -149,3 +149,5 @@ Records:
 * ``2026-12-25-chain-mutants.rst``, the mutants that survive on the chain
   trunk RTL, one made visible at the register port and why the others
   cannot be
+* ``2026-12-25-command-stage.rst``, command copies for the end tiles and
+  the dispatch's readiness rule for them, checked on RTL only

@@ -189,7 +189,7 @@ set pins {}
 set names_control {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![[$inst getMaster] isSequential]} {
+  if {![[$inst getMaster] isSequential] || [string first u_dispatch.g_copy $name] == 0} {
     continue
   }
   set member 0
@@ -209,6 +209,28 @@ foreach inst [$block getInsts] {
   }
 }
 dict set cones control [concat $names_control [cone_of $pins none.]]
+
+# Command copies of the end tiles
+# Each copy's registers and clock gate, and the inverters between them and
+# the command pins of its three tiles
+foreach copy {0 1} tiles {{0 1 2} {9 10 11}} {
+  set prefix "u_dispatch.g_copy\[$copy\]."
+  set pins {}
+  foreach t $tiles {
+    foreach iterm [[$block findInst u_tile_$t] getITerms] {
+      if {[string match cmd_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  set names_command [cone_of $pins $prefix]
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend names_command [$inst getName]
+    }
+  }
+  dict set cones command_$copy $names_command
+}
 
 # Gates in more than one cone, such as the trunk's inverters and the reset
 # tree, belong to none
@@ -244,7 +266,8 @@ for {set t 0} {$t < 12} {incr t} {
 # tiles (rtl/top/msd_trunk.sv), stands right above the channel between
 # tiles 2 and 3 (8 and 9), reaching at most 15 um over the middle tiles, so
 # that the launch lanes that feed it and its own lanes to the end tiles do
-# not run side by side.
+# not run side by side. The dispatch's command copy for the same three
+# tiles (rtl/top/msd_dispatch.sv) shares its region for the same reason.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[string first u_trunk. $name] != 0 || ![[$inst getMaster] isSequential]} {
@@ -263,10 +286,15 @@ foreach copy {0 1} west {u_tile_2 u_tile_8} east {u_tile_3 u_tile_9} outward {-4
   if {![dict exists $cones copy_$copy]} {
     error "regions: no registers of the trunk's copy $copy"
   }
+  set names_command [own_members [dict get $cones command_$copy]]
+  if {[llength $names_command] == 0} {
+    error "regions: no cells of the command copy $copy"
+  }
   set channel [expr {([lindex [bounds $west] 2] + [lindex [bounds $east] 0]) / 2.0}]
   set x0 [expr {$channel + min($outward, $inward)}]
   set x1 [expr {$channel + max($outward, $inward)}]
-  region_for copy_$copy $x0 [expr {$tap_y1 + 1.0}] $x1 $strip_y1 [own_members [dict get $cones copy_$copy]]
+  region_for copy_$copy $x0 [expr {$tap_y1 + 1.0}] $x1 $strip_y1 \
+    [concat [own_members [dict get $cones copy_$copy]] $names_command]
 }
 
 # Control between the source banks, above the fetch

@@ -4,8 +4,10 @@
 // start broadcast, and every in-range descriptor then reads its source block
 // and goes to the shared command register. The register offers its command
 // only when the tile is known to take it in that cycle, judged from a
-// registered copy of the tile's cmd_ready. Out-of-range descriptors are
-// reported instead of sent, and an aborted candidate's descriptors are
+// registered copy of the tile's cmd_ready. The register drives the six
+// middle tiles (3 to 8) and a copy for each group of end tiles (0 to 2, 9 to
+// 11), which gives them the command one cycle later. Out-of-range descriptors
+// are reported instead of sent, and an aborted candidate's descriptors are
 // dropped here. Occupancy counts per tile and tag follow commands placed on
 // the bus minus SADs returned.
 module msd_dispatch (
@@ -46,22 +48,24 @@ module msd_dispatch (
   input  logic                block_valid,
   input  logic [159:0]        block_data,
 
+  // command groups: 0 the west copy (tiles 0 to 2), 1 the command register
+  // (tiles 3 to 8), 2 the east copy (tiles 9 to 11)
   output logic [11:0]         cmd_valid,
   input  logic [11:0]         cmd_ready,
-  output logic [1:0]          cmd_tag,
-  output logic [1:0]          cmd_pred,
-  output logic                cmd_six_tap,
-  output logic [3:0]          cmd_l0_bank,
-  output logic [3:0]          cmd_l0_off,
-  output logic [6:0]          cmd_l0_row,
-  output logic [3:0]          cmd_l0_fx,
-  output logic [3:0]          cmd_l0_fy,
-  output logic [3:0]          cmd_l1_bank,
-  output logic [3:0]          cmd_l1_off,
-  output logic [6:0]          cmd_l1_row,
-  output logic [3:0]          cmd_l1_fx,
-  output logic [3:0]          cmd_l1_fy,
-  output logic [159:0]        cmd_src,
+  output logic [2:0][1:0]     cmd_tag,
+  output logic [2:0][1:0]     cmd_pred,
+  output logic [2:0]          cmd_six_tap,
+  output logic [2:0][3:0]     cmd_l0_bank,
+  output logic [2:0][3:0]     cmd_l0_off,
+  output logic [2:0][6:0]     cmd_l0_row,
+  output logic [2:0][3:0]     cmd_l0_fx,
+  output logic [2:0][3:0]     cmd_l0_fy,
+  output logic [2:0][3:0]     cmd_l1_bank,
+  output logic [2:0][3:0]     cmd_l1_off,
+  output logic [2:0][6:0]     cmd_l1_row,
+  output logic [2:0][3:0]     cmd_l1_fx,
+  output logic [2:0][3:0]     cmd_l1_fy,
+  output logic [2:0][159:0]   cmd_src,
 
   input  logic [11:0]         tile_sad_valid,
   input  logic [11:0][1:0]    tile_sad_tag,
@@ -308,40 +312,63 @@ module msd_dispatch (
   logic           load_ready;
   logic           load_live;
 
-  // cmd_valid is zero or one-hot at c_tile. The twelve cmd_valid registers
-  // sit near their tiles, so the dispatch reads its own copy of their OR.
-  logic c_offered;
+  // bus_valid is zero or one-hot at c_tile. The dispatch reads its own copy
+  // of their OR, because the bus_valid registers of the end tiles drive the
+  // copies.
+  localparam logic [11:0] END_TILES = 12'hE07;
+
+  logic [11:0] bus_valid;
+  logic        c_offered;
 
   // Tile readiness
   // cmd_ready crosses the die from registers in the tiles, so it goes into
-  // ready_q and nowhere else. A tile is offered a command only when ready_q
-  // shows it ready and it was offered nothing in this or the previous cycle.
-  // A tile's cmd_ready falls only in the cycle after it accepts, so such an
-  // offer is always taken, and an offered command leaves the register.
+  // ready_q and nowhere else. A middle tile is offered a command only when
+  // ready_q shows it ready and it was offered nothing in this or the
+  // previous cycle. A tile's cmd_ready falls only in the cycle after it
+  // accepts, so such an offer is always taken, and an offered command leaves
+  // the register. An end tile takes the offer of cycle t from its copy at the
+  // end of t+1, and ready_q shows its cmd_ready fall in t+3, so it is offered
+  // nothing in the three cycles after an offer.
   logic [11:0] ready_q;
   logic [11:0] offer_now;
   logic [11:0] offer_last_q;
+  logic [11:0] offer_earlier_q;
   logic [11:0] tile_open;
 
   assign offer_now = c_offered ? 12'(1) << c_tile : 12'd0;
-  assign tile_open = ready_q & ~offer_now & ~offer_last_q;
+  assign tile_open = ready_q & ~offer_now & ~offer_last_q & ~(offer_earlier_q & END_TILES);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= '0;
       offer_last_q <= '0;
+      offer_earlier_q <= '0;
     end else begin
       ready_q <= cmd_ready;
       offer_last_q <= offer_now;
+      offer_earlier_q <= offer_last_q;
     end
+  end
+
+  // cmd_valid is what the tiles see, from the copies one cycle later for the
+  // end tiles. A tile's gate lets its edge through when tile_work was high
+  // in the cycle before.
+  logic [11:0] work_last_q;
+
+  always_ff @(posedge clk) begin
+    work_last_q <= tile_work;
   end
 
   always_ff @(posedge clk) begin
     if (~rst & checks_armed) begin
-      assert (cmd_valid == offer_now)
-        else $error("cmd_valid %h differs from the offer copy %h", cmd_valid, offer_now);
+      assert (bus_valid == offer_now)
+        else $error("bus_valid %h differs from the offer copy %h", bus_valid, offer_now);
+      assert (cmd_valid == ((offer_now & ~END_TILES) | (offer_last_q & END_TILES)))
+        else $error("cmd_valid %h differs from the offers %h and %h before it", cmd_valid, offer_now, offer_last_q);
       assert (~|(cmd_valid & ~cmd_ready))
         else $error("tile refused an offered command, cmd_valid %h cmd_ready %h", cmd_valid, cmd_ready);
+      assert (~|(cmd_valid & ~work_last_q))
+        else $error("command offered to a tile whose gate may be shut, cmd_valid %h", cmd_valid);
     end
   end
 
@@ -421,7 +448,10 @@ module msd_dispatch (
   logic        held_offered;
   logic [11:0] held_valid;
 
-  assign load_offered = load_ready & tile_work[load_tile] & tile_open[load_tile];
+  // A middle tile's gate opens a cycle after its work starts, so a command
+  // for a tile without work is offered a cycle after its load. An end tile
+  // takes the command a cycle later anyway, so it is offered at once.
+  assign load_offered = load_ready & (tile_work[load_tile] | END_TILES[load_tile]) & tile_open[load_tile];
   assign load_valid = load_offered ? 12'(1) << load_tile : 12'd0;
   assign held_live = ~kill[c_tag];
   assign held_offered = held_live & tile_open[c_tile];
@@ -431,11 +461,11 @@ module msd_dispatch (
     if (rst) begin
       c_valid <= 1'b0;
       c_offered <= 1'b0;
-      cmd_valid <= '0;
+      bus_valid <= '0;
     end else begin
       c_valid <= c_free ? load_ready : held_live;
       c_offered <= c_free ? load_offered : held_offered;
-      cmd_valid <= c_free ? load_valid : held_valid;
+      bus_valid <= c_free ? load_valid : held_valid;
     end
   end
 
@@ -460,10 +490,61 @@ module msd_dispatch (
     c_src_q <= ~(c_from_queue ? h_src[h_read] : block_data);
   end
 
-  assign c_word = ~c_word_q;
-  assign cmd_src = ~c_src_q;
+  logic [2:0][CW-1:0]  group_word;
+  logic [2:0][159:0]   group_src;
 
-  assign {cmd_tag, cmd_pred, cmd_six_tap, cmd_l0_bank, cmd_l0_off, cmd_l0_row, cmd_l0_fx, cmd_l0_fy, cmd_l1_bank, cmd_l1_off, cmd_l1_row, cmd_l1_fx, cmd_l1_fy} = c_word;
+  assign c_word = ~c_word_q;
+  assign group_word[1] = c_word;
+  assign group_src[1] = ~c_src_q;
+  assign cmd_valid[8:3] = bus_valid[8:3];
+
+  // Command copies
+  // The command register is about 650 um of wire from tiles 0 and 11, more
+  // than a cycle at SS (runs/2026-12-25-chain-trunk.rst), so each end group
+  // takes its command from a copy above the channel next to it, one cycle
+  // later. A copy loads only when one of its three tiles is offered a
+  // command. It stores the word as it comes from the command register's
+  // inverting outputs and drives its tiles through an inverter a bit: with
+  // an inverter ahead of the copy instead, synthesis would share it between
+  // the two copies.
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    localparam int FIRST = (c == 0) ? 0 : 9;
+    logic          gate_enable;
+    logic          gclk;
+    logic [2:0]    copy_valid_q;
+    logic [CW-1:0] copy_word_q;
+    logic [159:0]  copy_src_q;
+
+    // No reset of its own, since bus_valid is 0 from the first edge of the
+    // reset on, and the reset lasts 16 cycles
+    always_ff @(posedge clk) begin
+      copy_valid_q <= bus_valid[FIRST +: 3];
+    end
+
+    assign gate_enable = (|bus_valid[FIRST +: 3]) | rst;
+
+    msd_cgate u_gate (
+      .clk     (clk),
+      .en      (gate_enable),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      copy_word_q <= group_word[1];
+      copy_src_q <= group_src[1];
+    end
+
+    assign cmd_valid[FIRST +: 3] = copy_valid_q;
+    assign group_word[2 * c] = copy_word_q;
+    assign group_src[2 * c] = copy_src_q;
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    assign {cmd_tag[g], cmd_pred[g], cmd_six_tap[g], cmd_l0_bank[g], cmd_l0_off[g], cmd_l0_row[g], cmd_l0_fx[g], cmd_l0_fy[g],
+            cmd_l1_bank[g], cmd_l1_off[g], cmd_l1_row[g], cmd_l1_fx[g], cmd_l1_fy[g]} = group_word[g];
+    assign cmd_src[g] = group_src[g];
+  end
 
   // Occupancy
   always_ff @(posedge clk) begin

@@ -509,20 +509,22 @@ module msd_top (
   logic [1:0]              range_tag;
   logic [TILES-1:0]        cmd_valid;
   logic [TILES-1:0]        cmd_ready;
-  logic [1:0]              cmd_tag;
-  logic [1:0]              cmd_pred;
-  logic                    cmd_six_tap;
-  logic [3:0]              cmd_l0_bank;
-  logic [3:0]              cmd_l0_off;
-  logic [6:0]              cmd_l0_row;
-  logic [3:0]              cmd_l0_fx;
-  logic [3:0]              cmd_l0_fy;
-  logic [3:0]              cmd_l1_bank;
-  logic [3:0]              cmd_l1_off;
-  logic [6:0]              cmd_l1_row;
-  logic [3:0]              cmd_l1_fx;
-  logic [3:0]              cmd_l1_fy;
-  logic [159:0]            cmd_src;
+  // command groups as in the trunk: 0 and 2 the copies for tiles 0 to 2 and
+  // 9 to 11, 1 the command register for tiles 3 to 8
+  logic [2:0][1:0]         cmd_tag;
+  logic [2:0][1:0]         cmd_pred;
+  logic [2:0]              cmd_six_tap;
+  logic [2:0][3:0]         cmd_l0_bank;
+  logic [2:0][3:0]         cmd_l0_off;
+  logic [2:0][6:0]         cmd_l0_row;
+  logic [2:0][3:0]         cmd_l0_fx;
+  logic [2:0][3:0]         cmd_l0_fy;
+  logic [2:0][3:0]         cmd_l1_bank;
+  logic [2:0][3:0]         cmd_l1_off;
+  logic [2:0][6:0]         cmd_l1_row;
+  logic [2:0][3:0]         cmd_l1_fx;
+  logic [2:0][3:0]         cmd_l1_fy;
+  logic [2:0][159:0]       cmd_src;
   logic [TILES-1:0]        sad_valid;
   logic [TILES-1:0][1:0]   sad_tag;
   logic [TILES-1:0][13:0]  sad_value;
@@ -664,6 +666,13 @@ module msd_top (
   // a tile whose clock was stopped is clocked again when the pulse arrives.
   // Each tile has its own copy of the broadcast register, placed next to it,
   // because one register cannot reach both ends of the row in a cycle.
+  // The end tiles get their commands a cycle after the middle tiles, from
+  // the dispatch's copies, but their broadcasts keep the same timing. No
+  // command of a tag is offered after its abort, so at an end tile the last
+  // one can meet the abort in the same cycle, and the tile then drops it. A
+  // tag starts again at least six cycles after its abort, and a start still
+  // reaches every tile ahead of the candidate's first command. Delaying the
+  // end tiles' abort too would take the abort latency from 6 to 7 cycles.
   logic [TILES-1:0]      tile_start_valid_q;
   logic [TILES-1:0][1:0] tile_start_tag_q;
   logic [TILES-1:0]      tile_abort_valid_q;
@@ -735,6 +744,9 @@ module msd_top (
 
     // The tile's reset copy lags the core reset, so its low level also holds
     // the gate open until the tile has taken the reset.
+    // An end tile takes a command one cycle after dispatch offers it, and
+    // tile_work counts the command from the cycle of the offer on, so the
+    // gate is open at that edge without a delay of its own.
     always_ff @(posedge clk) begin
       gate_enable_q <= tile_work[t] | tile_busy[t] | tile_rst[t] | ~tile_rst_n[t] | broadcast_recent | tile_override_q[t];
     end
@@ -777,26 +789,26 @@ module msd_top (
   logic [TILES-1:0][3:0] tile_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
-  `define MSD_TILE(index) \
+  `define MSD_TILE(index, group) \
     msd_tile u_tile_``index ( \
       .clk          (tile_clk[index]), \
       .rst_n        (tile_rst_n[index]), \
       .cmd_valid    (cmd_valid[index]), \
       .cmd_ready    (cmd_ready[index]), \
-      .cmd_tag      (cmd_tag), \
-      .cmd_pred     (cmd_pred), \
-      .cmd_six_tap  (cmd_six_tap), \
-      .cmd_l0_bank  (cmd_l0_bank), \
-      .cmd_l0_off   (cmd_l0_off), \
-      .cmd_l0_row   (cmd_l0_row), \
-      .cmd_l0_fx    (cmd_l0_fx), \
-      .cmd_l0_fy    (cmd_l0_fy), \
-      .cmd_l1_bank  (cmd_l1_bank), \
-      .cmd_l1_off   (cmd_l1_off), \
-      .cmd_l1_row   (cmd_l1_row), \
-      .cmd_l1_fx    (cmd_l1_fx), \
-      .cmd_l1_fy    (cmd_l1_fy), \
-      .cmd_src      (cmd_src), \
+      .cmd_tag      (cmd_tag[group]), \
+      .cmd_pred     (cmd_pred[group]), \
+      .cmd_six_tap  (cmd_six_tap[group]), \
+      .cmd_l0_bank  (cmd_l0_bank[group]), \
+      .cmd_l0_off   (cmd_l0_off[group]), \
+      .cmd_l0_row   (cmd_l0_row[group]), \
+      .cmd_l0_fx    (cmd_l0_fx[group]), \
+      .cmd_l0_fy    (cmd_l0_fy[group]), \
+      .cmd_l1_bank  (cmd_l1_bank[group]), \
+      .cmd_l1_off   (cmd_l1_off[group]), \
+      .cmd_l1_row   (cmd_l1_row[group]), \
+      .cmd_l1_fx    (cmd_l1_fx[group]), \
+      .cmd_l1_fy    (cmd_l1_fy[group]), \
+      .cmd_src      (cmd_src[group]), \
       .lane_seq     (lane_seq[index]), \
       .lane_a_valid (lane_a_valid[index]), \
       .lane_a_list  (lane_a_list[index]), \
@@ -828,18 +840,18 @@ module msd_top (
       .scan_out     (tile_scan_out[index]) \
     );
 
-  `MSD_TILE(0)
-  `MSD_TILE(1)
-  `MSD_TILE(2)
-  `MSD_TILE(3)
-  `MSD_TILE(4)
-  `MSD_TILE(5)
-  `MSD_TILE(6)
-  `MSD_TILE(7)
-  `MSD_TILE(8)
-  `MSD_TILE(9)
-  `MSD_TILE(10)
-  `MSD_TILE(11)
+  `MSD_TILE(0, 0)
+  `MSD_TILE(1, 0)
+  `MSD_TILE(2, 0)
+  `MSD_TILE(3, 1)
+  `MSD_TILE(4, 1)
+  `MSD_TILE(5, 1)
+  `MSD_TILE(6, 1)
+  `MSD_TILE(7, 1)
+  `MSD_TILE(8, 1)
+  `MSD_TILE(9, 2)
+  `MSD_TILE(10, 2)
+  `MSD_TILE(11, 2)
 
   `undef MSD_TILE
 
