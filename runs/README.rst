@@ -152,3 +152,5 @@ Records:
 * ``2026-12-25-chain-trunk.rst``, the tile routed to sign-off with its
   pins off the straps, and the trunk as a chain, placed, given its tree and
   globally routed
+* ``2026-12-25-command-stage.rst``, command copies for the end tiles and
+  the dispatch's readiness rule for them, checked on RTL only
