@@ -124,3 +124,15 @@ copies' end of their lanes. The fetch's one-cycle arbitration loop over all
 twelve requesters misses by up to 336 ps. Every path starts late, too: the
 register tree's mean arrival is 1,305 ps, behind the 20 balancing buffers
 and long-wire repeaters at its root that match the tiles' latency.
+
+Detailed routing of this top (eight threads, from the global route above)
+was started and stopped with the session after five passes, against the
+one-trunk top's route of ``runs/2026-12-24-lane-slot-route.rst``::
+
+  pass        0       1       2       3       4
+  chain       94,477  44,653  48,312  11,603  6,547
+  one trunk   78,011  37,311  39,740  17,584  13,267
+
+It has no routed database, GDS or sign-off run. The command copies of
+``runs/2026-12-25-command-stage.rst`` came after it, so the next layout of
+the top starts from synthesis.
