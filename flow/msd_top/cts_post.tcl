@@ -581,7 +581,18 @@ foreach gate $::msd_tile_gates {
 estimate_parasitics -placement
 puts "Clock network cells held: [hold_clock_network 1]"
 
-source [file join [file dirname [info script]] .. common post_cts.tcl]
+# Repair against the built tree, then legalise. Buffers that repair put
+# over a tile go to its nearest edge first, and the legaliser may move a
+# cell as far as in placement (off_blocks.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(MSD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+source [file join [file dirname [info script]] off_blocks.tcl]
+msd_off_blocks
+msd_legalise 4_1_cts
+check_placement -verbose
 
 # Tile slack after repair
 estimate_parasitics -placement
