@@ -101,6 +101,12 @@ arbitration box
 top, command copies,    clock tree      -142.0      not taken      -131.9        not run    none    not taken    not taken  8bf425e
 routed tile views
 top, command copies     global route    -700.1      -181,830.4     not taken     1,037      none    not taken    not taken  8bf425e
+top, M5 every 5.4 um,   placement       -1.2        -4.7           not run       not run    none    not taken    not taken  73fd977
+tree legalised
+top, M5 every 5.4 um,   clock tree      -178.5      -8,604.1       -111.3        not run    none    not taken    not taken  73fd977
+tree legalised
+top, M5 every 5.4 um,   global route    -466.1      -80,782.1      -118.7        1,054      none    not taken    not taken  73fd977
+tree legalised
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -163,3 +169,6 @@ Records:
 * ``2026-12-25-supply-via-arbiter.rst``, the tile signed off after a supply
   via ECO and a fix to the RTL checks' arming, and the top of the command
   copies with the arbitration box through global route
+* ``2026-12-25-tree-legalisation.rst``, the top's tree step legalised with
+  the placement's limits, and the top of the current flow through global
+  route and detailed routing

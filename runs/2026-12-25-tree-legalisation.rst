@@ -1,0 +1,117 @@
+Top tree step legalised; the current top through global route and detailed routing
+====================================================================================
+
+This session found the build folder of the previous one in place. The top
+was built again from synthesis at commit a6423db (RTL of 73fd977, whose
+netlist ABC maps differently from the last top's) with the flow of
+b32b6df, on four threads up to global route and eight for detailed
+routing. A second top, placed in the previous session with the same flow
+from the netlist of 8bf425e's RTL, served as a test bed for the tree
+step's fix, and a third tried a different wire estimate (below).
+
+The tree step's failed legalisation
+-----------------------------------
+
+The tree step of the current flow (M5 straps every 5.4 um, port clock
+leaves, the routed tile's views) had failed twice in its last
+legalisation (DPL-0036) in the previous session. The step now saves the
+database when that legalisation fails (``flow/msd_top/off_blocks.tcl``),
+and the second top's tree step, run again, failed the same way on 62 hold
+buffers. The saved database shows where they stood: every one of them
+within x 647.9 to 654.3 um, y 2.2 to 3.0 um, in the strip under tile 5
+right above the candidate input pins. The hold repair strings up to about
+twenty ``BUFx2`` cells on each of the 130 candidate inputs between the
+input buffer and the two beat registers behind it, and the strip there is
+only a few rows high, between the south edge and tile 5's keep-out.
+
+Two causes lay behind the failure:
+
+* The step legalised with the legaliser's default limits, 500 sites
+  (27 um) along a row and 100 rows. The placement's limits
+  (``DETAIL_PLACEMENT_ARGS``, 2,000 um by 100 um) reach only the flow's
+  placement steps; ``env_var_or_empty DETAIL_PLACEMENT_ARGS`` read empty
+  in the tree step, which is why the previous session's second attempt
+  printed the same 500 sites.
+* Repair puts a new buffer on the line between its driver and its loads,
+  and 1,029 to 1,410 cells (main and second top) stood over a tile when
+  the step legalised, up to 56 um from a free row.
+
+The step now moves each cell that stands over a block to the nearest edge
+of the block's keep-out, then legalises with ``-max_displacement {2000
+100}`` (b32b6df). On the second top's saved database the same legalisation
+then succeeded (largest move 19.8 um, ``check_placement`` clean), and the
+current top's tree step ran through in one go (1 h 3 min, 1,214 hold
+buffers, largest move 60.7 um).
+
+Timing after the tree
+---------------------
+
+The current top places at -1.24 ps. After its tree, on placement
+parasitics with the routed tile's views (``paths.tcl``-style report of the
+failing endpoints by group), it reads:
+
+==============================================  ==========  =========
+endpoints                                       worst (ps)  count
+==============================================  ==========  =========
+setup, all                                      -178.5
+candidate inputs into the beat registers        -178.5      155
+decision output register                        -71.1       17
+dispatch occupancy                              -10.9       6
+hold, all                                       -111.3
+dispatch occupancy                              -111.3      16
+==============================================  ==========  =========
+
+The candidate inputs fail setup because of their hold buffers. The port's
+budget is 450 ps each way from the registers' mean clock arrival, with
+-min 0, and the reference pin (a trunk lane register at 1,278 ps) takes
+the late derate while the beat register's clock (1,146 ps) takes the early
+one, so the window is about 120 ps narrower at each end than the budget.
+The repair that met hold at the fast corner left 17 hold buffers and the
+input buffer on ``cand_data[93]``, 530 ps at SS against the 380 ps left
+for setup. The tile slacks that the step prints after its repair are all
+within -10.9 ps (tile 0 outputs) at worst.
+
+Global route
+------------
+
+==========================  ===================  ===================
+                            current top          second top
+==========================  ===================  ===================
+netlist                     73fd977              8bf425e
+overflow                    1,054                807
+M2, M4, M6                  107, 171, 767        126, 189, 485
+wire                        5.34 M um            5.42 M um
+setup on the route's wires  -466.1 ps            -430.8 ps
+hold                        -118.7 ps            -140.3 ps
+==========================  ===================  ===================
+
+On the current top's route the failing setup endpoints, by group:
+
+==============================================  ==========  =========
+endpoints                                       worst (ps)  count
+==============================================  ==========  =========
+lanes into tile 3                               -466.1      227
+lanes into tile 4                               -339.6      131
+lanes into tile 5                               -235.3      21
+copy registers of the trunk                     -231.7      14
+lanes into tile 8                               -227.1      55
+dispatch occupancy                              -206.1      85
+candidate inputs                                -187.1      164
+lanes into tile 7                               -166.2      47
+decision output register                        -152.2      27
+==============================================  ==========  =========
+
+This is 234 ps better than the last session's -700.1 ps on the top before
+the grid change (runs/2026-12-25-supply-via-arbiter.rst), and the lanes
+into the end tiles' copies and the command bus no longer lead. The second
+top's worst lane path shows why the lanes still miss: from the launch
+register of lane 11 to tile 3's ``lane_a_data[12]``, one repeater net of
+80 fF takes 476 ps and the next three 126 to 158 ps each. Its nets' global
+route guides run two to two and a half times their half-perimeter (one of
+167 um HPWL has 245 um of M5, 78 of M6 and 83 of M7 guides), and part of
+each on M2 and M3. Repair placed those repeaters for a straight wire on
+M4.
+
+The horizontal layers carry the overflow (M6 767, M4 171, M2 107), while
+M7 is 5.9% used and M3 21%: the lanes' horizontal runs out of the fetch
+region's ends crowd the 45 um strip.
