@@ -115,3 +115,46 @@ M4.
 The horizontal layers carry the overflow (M6 767, M4 171, M2 107), while
 M7 is 5.9% used and M3 21%: the lanes' horizontal runs out of the fetch
 region's ends crowd the 45 um strip.
+
+Detailed route
+--------------
+
+Detailed routing of the current top on eight threads (peak 21.7 GB):
+
+====  ===========  ==========
+pass  violations   time
+====  ===========  ==========
+0     111,506      40 min
+1     53,044       25 min
+2     53,488       26 min
+====  ===========  ==========
+
+Pass 2 gained nothing, so the route was stopped in pass 3 and wrote no
+database: this top has no routed database, final report, GDS or sign-off
+run. The stop was early. The chain top's route stood still at the same
+pass (94,477, 44,653, 48,312) and then fell to 11,603 and 6,547 in passes
+3 and 4, and this top's global route overflows by about as much (1,054
+against 1,051).
+Pass 2's 53,488 violations are shorts (about 12,500), end-of-line
+keep-outs (about 25,000) and spacing, nearly all on M2 to M4, the layers
+that the global route overflows with M6. Their positions were not read,
+since the stopped pass wrote no report.
+
+Next
+----
+
+* The lanes into tiles 3 and 4. Their repeaters were placed for a straight
+  wire on M4, and the global route lays them about twice as long and
+  partly on M2 and M3 through a strip whose horizontal layers are full,
+  while M7 carries 5.9% of its capacity. Either repair places the
+  repeaters for the route that the lanes will get (a trial with the
+  placement estimate on M3 is below), or the lanes' horizontal runs move
+  out of the strip.
+* The candidate inputs. Their window is about 380 ps at SS for setup and
+  about 140 ps for hold once the derates of the reference pin and of the
+  beat register's clock are counted, and the hold repair left about 530
+  ps of buffers on the worst input, whose buffers the legaliser spread
+  along the crowded strip. The hold repair needs room next to the input
+  buffers, or its buffers held where it puts them.
+* Detailed routing of this top run to its five passes, then the final
+  report, GDS and the sign-off groups that can run in a session.
