@@ -107,6 +107,9 @@ top, M5 every 5.4 um,   clock tree      -178.5      -8,604.1       -111.3       
 tree legalised
 top, M5 every 5.4 um,   global route    -466.1      -80,782.1      -118.7        1,054      none    not taken    not taken  73fd977
 tree legalised
+top, M5 every 5.4 um,   detailed route  not taken   not taken      not taken     1,054      53,488  not taken    not taken  73fd977
+tree legalised          (stopped)                                                           (not
+                                                                                            ended)
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
