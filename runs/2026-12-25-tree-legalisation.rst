@@ -140,6 +140,40 @@ keep-outs (about 25,000) and spacing, nearly all on M2 to M4, the layers
 that the global route overflows with M6. Their positions were not read,
 since the stopped pass wrote no report.
 
+Trial: the placement estimate on M3
+-----------------------------------
+
+A third top (same netlist as the current one, a worktree of b32b6df with
+``flow/msd_top/wire_rc.tcl`` setting the signal estimate on M3 in place
+of M4, for placement repair and the tree step's repair alike) was placed,
+given its tree and routed globally, to see whether repair placing the
+repeaters for a thinner layer rescues the lanes:
+
+==========================  ===================  ===================
+                            M4 estimate (flow)   M3 estimate (trial)
+==========================  ===================  ===================
+repair buffers, placement   25,861               26,746
+placement                   -1.2 ps              -1.4 ps
+after the tree, setup       -178.5 ps            -193.2 ps
+after the tree, hold        -111.3 ps            -120.4 ps
+tree step's hold buffers    1,214                1,809
+overflow                    1,054                1,033
+wire                        5.34 M um            5.44 M um
+global route, setup         -466.1 ps            -370.8 ps
+global route, TNS           -80,782 ps           -81,918 ps
+lanes into tile 3           -466.1 ps            -370.8 ps
+lanes into tile 4           -339.6 ps            -246.2 ps
+candidate inputs            -187.1 ps            -277.8 ps
+global route, hold          -118.7 ps            -134.0 ps
+==========================  ===================  ===================
+
+The thinner estimate brings the lanes about 95 ps closer and leaves the
+overflow where it was; the candidate inputs get worse, with more hold
+buffers in the strip. Both tops judge the setup after the tree each on
+its own estimate. The change is not in the flow: it does not close the
+lanes, and the strip's congestion, which stretches the lanes' routes to
+twice their length, is the larger cause.
+
 Next
 ----
 
@@ -148,8 +182,9 @@ Next
   partly on M2 and M3 through a strip whose horizontal layers are full,
   while M7 carries 5.9% of its capacity. Either repair places the
   repeaters for the route that the lanes will get (a trial with the
-  placement estimate on M3 is below), or the lanes' horizontal runs move
-  out of the strip.
+  placement estimate on M3 is above), or the lanes' horizontal runs move
+  out of the strip. The trial above gained about 95 ps on the worst lanes
+  and nothing on the overflow.
 * The candidate inputs. Their window is about 380 ps at SS for setup and
   about 140 ps for hold once the derates of the reference pin and of the
   beat register's clock are counted, and the hold repair left about 530

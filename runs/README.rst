@@ -110,6 +110,10 @@ tree legalised
 top, M5 every 5.4 um,   detailed route  not taken   not taken      not taken     1,054      53,488  not taken    not taken  73fd977
 tree legalised          (stopped)                                                           (not
                                                                                             ended)
+top, trial, estimate    clock tree      -193.2      -7,093.1       -120.4        not run    none    not taken    not taken  73fd977
+on M3
+top, trial, estimate    global route    -370.8      -81,918.0      -134.0        1,033      none    not taken    not taken  73fd977
+on M3
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
