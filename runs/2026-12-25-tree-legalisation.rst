@@ -71,6 +71,31 @@ input buffer on ``cand_data[93]``, 530 ps at SS against the 380 ps left
 for setup. The tile slacks that the step prints after its repair are all
 within -10.9 ps (tile 0 outputs) at worst.
 
+Clock arrivals after the tree
+-----------------------------
+
+``scripts/top_clock_tree.tcl`` on the current top's ``4_cts.odb``, one
+corner a session, placement parasitics (the sign-off measures the routed
+top, which does not exist):
+
+==================  =========================  =========================
+                    slow                       fast
+==================  =========================  =========================
+top registers       1,196.3 to 1,430.3 ps,     724.8 to 923.4 ps,
+                    mean 1,277.1               mean 786.8
+port registers      1,196.3 to 1,306.7 ps,     724.8 to 827.1 ps,
+                    mean 1,263.0               mean 790.6
+furthest port reg.  -80.8 ps from the mean     -62.0 ps from the mean
+SRAM clock pins     1,180.0 to 1,287.2 ps      746.2 to 829.1 ps
+tile gate inputs    945.4 to 1,005.5 ps        620.8 to 662.2 ps
+==================  =========================  =========================
+
+With the port clock leaves the furthest port register stands 81 ps from
+the mean at the slow corner, against 217 ps on the routed lane-slot top,
+still over the sign-off's bar. It is ``u_ref_loader.write_data[82]``, a
+north port register on the plain register tree. The tile registers reach
+1,304 to 1,357 ps from the tile views (254 ps after the tile's pin).
+
 Global route
 ------------
 
