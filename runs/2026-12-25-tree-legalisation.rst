@@ -33,7 +33,7 @@ Two causes lay behind the failure:
   in the tree step, which is why the previous session's second attempt
   printed the same 500 sites.
 * Repair puts a new buffer on the line between its driver and its loads,
-  and 1,029 to 1,410 cells (main and second top) stood over a tile when
+  and 1,029 to 1,410 cells (current and second top) stood over a tile when
   the step legalised, up to 56 um from a free row.
 
 The step now moves each cell that stands over a block to the nearest edge
@@ -47,8 +47,9 @@ Timing after the tree
 ---------------------
 
 The current top places at -1.24 ps. After its tree, on placement
-parasitics with the routed tile's views (``paths.tcl``-style report of the
-failing endpoints by group), it reads:
+parasitics with the routed tile's views, a report of the failing endpoints
+grouped by start and end register bus (a scratch script run through the
+flow's ``make run``, not kept in the repository) reads:
 
 ==============================================  ==========  =========
 endpoints                                       worst (ps)  count
@@ -131,11 +132,13 @@ the grid change (runs/2026-12-25-supply-via-arbiter.rst), and the lanes
 into the end tiles' copies and the command bus no longer lead. The second
 top's worst lane path shows why the lanes still miss: from the launch
 register of lane 11 to tile 3's ``lane_a_data[12]``, one repeater net of
-80 fF takes 476 ps and the next three 126 to 158 ps each. Its nets' global
-route guides run two to two and a half times their half-perimeter (one of
-167 um HPWL has 245 um of M5, 78 of M6 and 83 of M7 guides), and part of
-each on M2 and M3. Repair placed those repeaters for a straight wire on
-M4.
+80 fF takes 476 ps and the next three 126 to 158 ps each. On the same
+top's worst lane path into tile 8 the repeater nets' global route guides,
+summed over their gcell boxes, run two to three times each net's
+half-perimeter (one of 167 um has 245 um of M5, 78 of M6 and 83 of M7
+guides; another of 106 um has 49 of M2 and 87 of M3), so the lanes are
+both detoured and partly on the thin layers. Repair placed those
+repeaters for a straight wire on M4.
 
 The horizontal layers carry the overflow (M6 767, M4 171, M2 107), while
 M7 is 5.9% used and M3 21%: the lanes' horizontal runs out of the fetch
