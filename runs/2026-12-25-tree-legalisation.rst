@@ -142,7 +142,11 @@ repeaters for a straight wire on M4.
 
 The horizontal layers carry the overflow (M6 767, M4 171, M2 107), while
 M7 is 5.9% used and M3 21%: the lanes' horizontal runs out of the fetch
-region's ends crowd the 45 um strip.
+region's ends crowd the 45 um strip. The router's final congestion report
+lists 390 overflowing gcells; in 50 by 25 um bins, 335 of the 430 units of their
+overflow lie at x 550 to 650 um and 800 to 900 um, y 125 to 175 um, the
+two ends of the fetch region up to the SRAMs' lower edge (y 164 um), as
+on the earlier tops.
 
 Detailed route
 --------------
