@@ -52,6 +52,7 @@ module msd_patch_store (
   logic [6:0]                    lane_b_row_q;
   logic [11:0][9:0]              lane_b_data_q;
   logic [23:0][9:0]              joined;
+  logic [1:0]                    lane_take;
   logic                          lane_slot;
   logic [3:0]                    lane_off;
   logic [10:0][9:0]              shifted;
@@ -86,9 +87,16 @@ module msd_patch_store (
   assign loaded_seq = lane_seq_q;
   assign joined = {lane_b_data_q, lane_a_data_q};
 
-  // The two slots never share a sequence bit, so at most one of them takes
-  // the lane rows of a cycle and one shifter serves both.
-  assign lane_slot = capture_valid[1] & (capture_seq[1] == lane_seq_q);
+  // Rows carry the sequence bit of the request they were read for. Once an
+  // abort has emptied the younger slot, the next request takes the bit of
+  // the older slot. The lanes reach a request only after every row of the
+  // request before it, so by then the older slot is complete. A slot takes
+  // rows only while it is incomplete and its bit is the lanes' bit, so at
+  // most one slot takes the rows of a cycle and one shifter serves both,
+  // with that slot's offset.
+  assign lane_take[0] = capture_valid[0] & ~capture_complete[0] & (capture_seq[0] == lane_seq_q);
+  assign lane_take[1] = capture_valid[1] & ~capture_complete[1] & (capture_seq[1] == lane_seq_q);
+  assign lane_slot = lane_take[1];
   assign lane_off = capture_off[lane_slot];
 
   for (genvar j = 0; j < 11; j++) begin : g_shift
@@ -115,7 +123,7 @@ module msd_patch_store (
     end
 
     // rows tapped for this slot's request
-    assign tapped = capture_valid[k] & (lane_seq_q == capture_seq[k]);
+    assign tapped = lane_take[k];
     assign offset_a = lane_a_row_q - capture_row[k];
     assign offset_b = lane_b_row_q - capture_row[k];
     assign hit_a = tapped & lane_a_valid_q & (lane_a_list_q == capture_list[k])

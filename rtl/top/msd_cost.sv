@@ -85,6 +85,7 @@ module msd_cost (
   logic [4:0]              retire_ptr_q;
   logic [15:0]             resolved_q;
   logic                    skip_q;
+  logic                    flushed_q;
   logic                    best_valid_q;
   logic [COST_WIDTH-1:0]   best_cost_q;
   logic [3:0]              best_index_q;
@@ -407,7 +408,7 @@ module msd_cost (
 
     assign cost_abort[g] = exceed_q[g] & abort_enable_q & active_q[g] & ~stop_q[g] & cu_active_q;
     assign returned_next[g] = returned_q[g] + {5'd0, sum_count_q[g]};
-    assign start_hit[g] = start_valid & (start_tag == 2'(g));
+    assign start_hit[g] = start_valid & (start_tag == 2'(g)) & ~flushed_q;
     assign range_hit[g] = range_valid & (range_tag == 2'(g)) & active_q[g] & ~stop_q[g] & ~cost_abort[g];
   end
 
@@ -429,6 +430,20 @@ module msd_cost (
   // The decision goes straight into the queue, which always has room for
   // it, because a CU starts only while the queue is not full.
   assign decide = cu_active_q & (retire_ptr_q == cand_total_q) & dec_ready;
+
+  // A skip flushes the CU. A start that the dispatch issued in the cycle of
+  // the flush, or later until the CU ends, belongs to the flushed CU: the
+  // dispatch kills its candidate, so no SAD of it returns, and it must not
+  // make its tag live again. From the flush until cu_end no start changes
+  // tag state, so the end of the CU leaves every tag free. Range reports
+  // and cost aborts act only on live tags, which the flush has cleared.
+  always_ff @(posedge clk) begin
+    if (rst | cu_end_q) begin
+      flushed_q <= 1'b0;
+    end else if (flush) begin
+      flushed_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
