@@ -69,8 +69,11 @@ export POST_RESIZE_TCL = $(MSD_FLOW)/msd_top/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_repair.tcl
 # The strip under the tile row is about 5 um high between the south edge
 # and the tiles' keep-outs, and the candidate and decision ports crowd it.
-# Detailed placement must be free to move a cell up to 108 um along it.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
+# Detailed placement may move a cell one tile width (108 um) along a row
+# and 100 rows (27 um) across; the legaliser reads both in microns. The
+# largest moves seen were 71.3 um in placement and 60.7 um after the tree.
+export MSD_MAX_DISPLACEMENT = 108 27
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(MSD_MAX_DISPLACEMENT)}
 
 # Clock tree and repair
 # The tree's nets get no non-default rule, because timing repair after the

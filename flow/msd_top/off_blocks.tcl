@@ -77,7 +77,7 @@ proc msd_off_blocks {} {
 # tile 5: with the default limits (27 um along the strip) 62 of them found
 # no site there. The strip is 3 um high, so they must spread along it.
 proc msd_legalise {stem} {
-  if {[catch {detailed_placement -max_displacement {2000 100}} message]} {
+  if {[catch {detailed_placement -max_displacement $::env(MSD_MAX_DISPLACEMENT)} message]} {
     orfs_write_db $::env(RESULTS_DIR)/${stem}_error.odb
     error "legalisation failed: $message"
   }
