@@ -186,7 +186,7 @@ clock gating           105,769 of 114,517 flops, 92.4%     pass, narrowly
 idle power             9.85 of 216.9 mW, 4.5%              pass (estimate)
 partial-load power     57.5 of 216.9 mW, 26.5%             pass (estimate)
 idle tiles' lanes      0 bits toggling in tiles 4 to 11    pass
-abort latency          6 cycles, 180 aborts               pass
+abort latency          6 cycles, 180 aborts                pass
 four-state run         0 unknown of 510 checked edges      pass
 =====================  ==================================  ===================
 

@@ -186,8 +186,9 @@ what they check.
      - An asynchronously gated handshake output changed while a neighbour
        that was not in reset sampled it.
      - serious
-     - Reset assertion synchronised to each port's clock, handshake outputs
-       from flip-flops, the logic behind a port reset one edge after the port
+     - Reset assertion synchronised to each port's clock, each handshake
+       output through one gate from the port flop and its close flags'
+       flip-flops, the logic behind a port reset one edge after the port
        closes.
      - run ``reset``
      - bench run
@@ -197,7 +198,7 @@ what they check.
        skip candidate.
      - serious
      - Candidates retire in list order, so the decision equals full
-       evaluation in list order.
+       evaluation in list order while CTRL does not change during the CU.
      - run ``abort_skip`` and the mixed runs (``affine_bi``, ``sbtmvp_bi``)
        against the model
      - bench run

@@ -25,8 +25,11 @@ at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
 cycles. Each reset works alone. Each pin is synchronised inside the block for
 assertion and release, so the ports close at the second edge of their clock
 after the pin falls, and reopen at most 8 cycles of their clock after it
-rises. A transfer that has not completed when a port closes is lost, and the
-sender must offer it again after the reset. ``reg_rst_n`` closes only the
+rises. A beat on a data port that has not completed when the port closes is
+lost, and the sender must offer it again after the reset. Beats accepted
+before the port closed are discarded by the reset as well. A register
+request held through a reset is carried out again or not as
+``doc/interface.rst`` ("Resets") states. ``reg_rst_n`` closes only the
 register port, and the register contents are reset by ``rst_n`` alone.
 
 A typical sequence at power-up is:
@@ -127,5 +130,10 @@ LEF           abstract with pins and blockages
 Liberty       timing models at SS, TT and FF
 netlist       final Verilog netlist
 SPEF          extracted parasitics per corner
-SDC           constraints for ``func`` and ``shift``
+SDC           ``msd_top.func.sdc`` and ``msd_top.shift.sdc``, each mode's
+              constraints as sign-off reads them, written out on the final
+              layout, so the port budgets name its reference pins
 ============  ============================================================
+
+``make views`` writes them to ``build/views/msd_top`` and the tile's own
+to ``build/views/msd_tile``.

@@ -42,8 +42,9 @@ port            direction  width  use
 
 A beat moves on a rising ``clk`` edge at which valid and ready are both high.
 Valid must not depend on ready. Every handshake output (``ref_ready``,
-``src_ready``, ``cand_ready``, ``dec_valid``, ``reg_ack``) comes straight from
-a flip-flop.
+``src_ready``, ``cand_ready``, ``dec_valid``, ``reg_ack``) comes through one
+gate from the port's own flip-flop and the flip-flop of its close flag
+(``reg_ack`` has a close flag for each reset).
 
 Order of loads and candidates
 -----------------------------
@@ -53,8 +54,10 @@ Each CU is brought in as follows:
 1. Zero or more reference loads. A CU may reuse the window that is already
    in the banks.
 2. Exactly one source load. Its header states the CU size.
-3. The CU header and its candidate records on the candidate port. These may
-   arrive before, during or after the loads.
+3. The CU header and its candidate records on the candidate port. They can
+   be offered before, during or after the loads, but the candidate port can
+   hold ``cand_ready`` low until the CU's source load has ended, so neither a
+   load nor ``dec_ready`` may wait for ``cand_ready``.
 
 The last beat of the source load closes both load ports (``ref_ready`` and
 ``src_ready`` low) until the decision of that CU has been written into the
@@ -94,7 +97,6 @@ bits          header beat
 ============  =====================================================
 [1:0]         width code, width = 8 << code (8 to 64)
 [3:2]         height code, height = 8 << code
-other         0
 ============  =====================================================
 
 The header is followed by two beats for each 4x4 block of the CU, blocks in
@@ -102,12 +104,13 @@ raster order. The first beat carries rows 0 and 1 of the block and the second
 rows 2 and 3. Within a beat, sample (row r, column c), r in 0..1 and c in
 0..3, is in bits ``[10(4r+c)+9 : 10(4r+c)]`` of ``[79:0]``. The load ends on
 the last beat of the last block: ``2 * (w/4) * (h/4)`` beats after the
-header.
+header. Bits that this section does not name are sent as 0.
 
 Candidate port (``cand_data``)
 ------------------------------
 
-Bits [127:125] give the beat type.
+Bits [127:125] give the beat type. Bits that this section does not name are
+sent as 0.
 
 ====  ===================================================================
 type  beat
@@ -196,8 +199,8 @@ window (columns 0 to 143, rows 0 to 127), whatever the phase, or the
 candidate is out of range. A bi-predicted subblock needs both of its patches
 in the window.
 
-The decision is the outcome of evaluating every candidate in full, in list
-order:
+When CTRL does not change during a CU, its decision is the outcome of
+evaluating every candidate in full, in list order:
 
 * A candidate that is out of range is never chosen.
 * With skip enabled, the first candidate in list order whose cost is under
@@ -257,7 +260,8 @@ address     name         access  reset value and use
 0x0214      SAD_COUNT    RO      subblock SADs accepted
 ==========  ===========  ======  ============================================
 
-Only bits [0], [1] and [8] of CTRL can be written; the others read 0.
+Only bits [0], [1] and [8] of CTRL and bits [11:0] of THRESHOLD can be
+written; the others read 0.
 Counters are 32 bits, wrap, and are cleared by a write of any value. A cost
 is under the threshold when it is strictly less than it.
 ``RANGE_COUNT`` counts only the candidates that were found out of range: a
@@ -267,8 +271,11 @@ counted, so the figure depends on early termination.
 Where requests meet
 -------------------
 
+* A CTRL write acts at once, also on a CU under evaluation, which can then
+  end as skip at any later candidate that retires under its threshold.
 * A THRESHOLD write during a CU affects only CUs whose evaluation starts after
-  the write has completed.
+  the write has completed. A CU whose evaluation starts between ``reg_req``
+  and ``reg_ack`` of a THRESHOLD write can use either value.
 * A counter read returns its value at one ``clk`` edge between the request
   and the acknowledge. A counter takes in an event up to three ``clk``
   cycles after it happens, because the events are registered on their way
@@ -294,12 +301,13 @@ cycles, with both clocks running. A port opens again at most 8 cycles of its
 clock after its reset pin rises. Register contents are reset by ``rst_n``
 only; the read data register is not reset.
 
-A register request that is still high when ``rst_n`` falls is carried out
-again after the core reset, and ``reg_ack`` rises once more. The repeated
-access is the one latched when the request started, even if ``reg_addr``,
-``reg_we`` or ``reg_wdata`` have changed since ``reg_ack`` first rose. A
-request held high through ``reg_rst_n`` starts anew after that reset, with
-the values then on the pins.
+A register request that is still high at the third ``reg_clk`` edge after
+``rst_n`` falls is carried out again after the core reset, and ``reg_ack``
+rises once more. A request lowered before that edge, after its ``reg_ack``,
+is not repeated. The repeated access is the one latched when the request
+started, even if ``reg_addr``, ``reg_we`` or ``reg_wdata`` have changed since
+``reg_ack`` first rose. A request held high through ``reg_rst_n`` starts anew
+after that reset, with the values then on the pins.
 
 Tile ports (``msd_tile``)
 -------------------------
@@ -317,8 +325,9 @@ port              dir  width  use
 ``cmd_tag``       in   2      candidate tag
 ``cmd_pred``      in   2      lists used: 01, 10 or 11 (bi)
 ``cmd_six_tap``   in   1      six-tap filter (affine)
-``cmd_l0_bank``   in   4      list 0 patch: bank of its first column
-``cmd_l0_off``    in   4      list 0 patch: first column within that bank
+``cmd_l0_bank``   in   4      list 0 patch: column group of its first
+                              column (0 to 11)
+``cmd_l0_off``    in   4      list 0 patch: first column within that group
 ``cmd_l0_row``    in   7      list 0 patch: top row
 ``cmd_l0_fx``     in   4      list 0 horizontal phase
 ``cmd_l0_fy``     in   4      list 0 vertical phase
@@ -361,11 +370,11 @@ port              dir  width  use
 
 A command moves in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both
 high. ``cmd_ready`` is high while at least one of the tile's four command
-entries is free. It is low in reset, and after reset it falls only at the
-edge that ends a cycle in which the tile took a command, because only a
-command fills an entry. The top relies on this and raises ``cmd_valid`` only
-for a command that the tile will take in that cycle, so a command is never
-on the bus for more than one cycle.
+entries is free. It is low from the second ``clk`` edge of a reset, and
+after reset it falls only at the edge that ends a cycle in which the tile
+took a command, because only a command fills an entry. The top relies on
+this and raises ``cmd_valid`` only for a command that the tile will take in
+that cycle, so a command is never on the bus for more than one cycle.
 
 Column group ``g`` (window columns ``12g`` to ``12g+11``) of window row
 ``r`` is held in bank ``(g + r) mod 12``. The reference fetch keeps one
@@ -378,7 +387,11 @@ previous one has issued every row, and is then taken from the ``fetch_*``
 outputs. A tile therefore changes ``fetch_*`` only when ``lane_seq`` equals
 ``fetch_seq``, which shows that its previous request has been taken, and
 keeps ``fetch_valid`` high until then. A tile that then holds nothing lowers
-``fetch_valid`` within four cycles.
+``fetch_valid`` within four cycles. A request's first row can reach the lanes
+any number of cycles after the request is taken, from one on. ``lane_seq``
+takes a request's ``fetch_seq`` once the request has been taken and every
+row of the previous request has been on the lanes, and at the latest with
+the request's first row.
 
 The tap in front of a tile drives lane a from the trunk lane of the bank
 that held the first group of the tile's row and lane b from the next bank,

@@ -41,10 +41,10 @@ top unit               function
 candidate intake       ``cand_*`` port, CU header and candidate records,
                        FIFO of subblock-temporal vectors, drains the rest of
                        an aborted or skipped CU
-vector derivation      affine subblock vectors (H.266 clause 8.5.5.9) with the
-                       fallback to the CU-centre vector, subblock-temporal
-                       vectors by 8x8 lookup, window range check, patch
-                       descriptor
+vector derivation      affine subblock vectors (H.266 clause 8.5.5.9) with
+                       the fallback to the CU-centre vector,
+                       subblock-temporal vectors by 8x8 lookup, window range
+                       check, patch descriptor
 dispatch               tile mapping, tags and start broadcast, source bank
                        read, command bus, tile occupancy
 reference fetch        per-bank row schedulers, bank reads, lane launch
@@ -204,9 +204,10 @@ starts.
 In-order retirement
 ~~~~~~~~~~~~~~~~~~~
 
-The decision must equal that of full evaluation in list order, which is what
-the reference model computes. Retiring in list order gives this, because SADs
-are never negative and a running cost only grows:
+Unless CTRL changes during the CU, the decision must equal that of full
+evaluation in list order, which is what the reference model computes.
+Retiring in list order gives this, because SADs are never negative and a
+running cost only grows:
 
 * An aborted candidate ``a`` was compared with a retired candidate ``b``
   whose cost it exceeded. Since ``b`` retired, every candidate before ``b``
@@ -339,9 +340,9 @@ registered with the cost. Abort, retirement and skip act on them in the next
 cycle, so that no path holds both the comparison and the choices that follow
 it. The latency is counted from the cycle in which a tile registers a SAD.
 
-=====  ============================================================
+=====  ==============================================================
 cycle  register
-=====  ============================================================
+=====  ==============================================================
 0      SAD at the tile's output
 1      SAD captured at the cost unit
 2      per-tag sum of the SADs of that cycle
@@ -350,7 +351,7 @@ cycle  register
 5      abort in the top's broadcast register, next to the tile gates
 6      abort in every tile's aborted flag, which drops the tag's work
        and updates the tile's gating enables
-=====  ============================================================
+=====  ==============================================================
 
 The broadcast register at cycle 5 also opens every tile's clock gate for
 the two cycles after a start, abort or flush, because a gated tile would
@@ -386,12 +387,14 @@ pin is synchronised to its clock for both assertion and release, and a second
 synchroniser carries ``rst_n`` into the ``reg_clk`` domain. When a reset pin
 falls, the handshake outputs of the ports it closes go low at the second edge
 of the port's clock, and the logic behind those ports is reset one edge
-later. Each port has a two-flop synchroniser of its own for its close flag,
-which masks the port flop's output and clears the flop an edge later. The
-handshake outputs come from those two flip-flops through one gate, so a
-neighbour that is not in reset never samples a changing output, and no port
-accepts a transfer while the logic behind it is in reset. The full rules, including what is
-lost and when a port opens again, are in ``doc/interface.rst``.
+later. Each port has a two-flop synchroniser of its own for its close flag
+(``reg_ack`` has one for each reset), which masks the port flop's output and
+clears the flop an edge later. Each handshake output comes through one gate
+from the port flop and the last stage of each of its close synchronisers, so
+a neighbour that is not in reset never samples a changing output, and no
+port accepts a transfer while the logic behind it is in reset. The full
+rules, including what is lost and when a port opens again, are in
+``doc/interface.rst``.
 
 The tiles get a registered copy of the core reset, which is an ordinary
 synchronous input inside the tile. Every clock gate is open while its domain
@@ -588,10 +591,19 @@ of 4), a six-tap one 36, and bi-prediction doubles either.
 At 3 lanes the twelve tiles evaluate 12/15 = 0.8 eight-tap subblocks a cycle
 when no bank is contended. The workload run of the testbench is a stream of
 64x64 CUs with five uni-predicted eight-tap candidates each and no early
-termination. It prints ``FIGURE subblocks_per_kcycle N``, counted from each
-CU's first accepted candidate beat to its accepted decision. A CU is 1,280
-subblocks, or 1,600 cycles at 0.8, and filling and draining the tiles add
-about 45 cycles, so the goal is at least 770.
+termination. It has three CUs, each at column 40 and row 32 of a list 0
+window loaded for it (columns 40 to 103, rows 32 to 95), and their
+candidates are subblock-temporal. For each CU a vector is drawn within 4
+samples either way in each component, the last candidate's 8x8 vectors are
+spread uniformly over 3 samples either way about it, and the four before it
+move each of those vectors by 3.5, 2.5, 1.625 and 0.75 samples in a random
+direction, so that the costs fall in list order and no candidate is aborted.
+The rate depends on these vectors, because they decide how many reference
+rows neighbouring subblocks share. The run prints
+``FIGURE subblocks_per_kcycle N``, counted from each CU's first accepted
+candidate beat to its accepted decision. A CU is 1,280 subblocks, or 1,600
+cycles at 0.8, and filling and draining the tiles add about 45 cycles, so
+the goal is at least 770.
 
 Loads lie outside that figure. The banks are single-ported, a 64x64 source
 fills both source banks, and the load ports stay closed from the end of a

@@ -6,13 +6,13 @@ uni-predicted eight-tap candidates each and prints
 ``FIGURE subblocks_per_kcycle``. The goal is 770. The figures below are from
 Verilator runs of ``tb/msd_tb.sv`` on the commits named.
 
-=========  ==========================================================  =====
-commit     change                                                      rate
-=========  ==========================================================  =====
-083e13a    first integration, one patch fetched at a time              498
-5579157    overlapped fetch (two capture buffers) and row-skewed banks  698
-01adb9c    stage register for the next pass (one more cycle a pass)    690
-=========  ==========================================================  =====
+=========  =============================================================  =====
+commit     change                                                         rate
+=========  =============================================================  =====
+083e13a    first integration, one patch fetched at a time                 498
+5579157    overlapped fetch (two capture buffers) and row-skewed banks    698
+01adb9c    stage register for the next pass (one more cycle a pass)       690
+=========  =============================================================  =====
 
 Cause at 083e13a
 ----------------
