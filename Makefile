@@ -30,7 +30,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad clean
+.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
@@ -182,7 +182,8 @@ top-final: top-eco
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_final_slow run
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_final_fast run
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, and the
+# constraints of each mode as sign-off reads them (scripts/handoff_sdc.tcl)
 top-views: top-final
 	$(TOP) CORNERS=slow RUN_SCRIPT=$(PROJECT)/flow/msd_top/views.tcl RUN_LOG_NAME_STEM=views_slow run
 	$(TOP) CORNERS=fast RUN_SCRIPT=$(PROJECT)/flow/msd_top/views.tcl RUN_LOG_NAME_STEM=views_fast run
@@ -192,7 +193,10 @@ top-views: top-final
 	cp $(TOP_OUT)/msd_top.lef $(TOP_OUT)/msd_top_slow.lib $(TOP_OUT)/msd_top_fast.lib $(TOP_OUT)/msd_top_typical.lib $(VIEWS)/
 	cp $(TOP_OUT)/6_final.v $(VIEWS)/msd_top.v
 	cp $(TOP_OUT)/6_final.spef $(VIEWS)/msd_top.spef
-	cp $(TOP_OUT)/6_final.sdc $(VIEWS)/msd_top.sdc
+	for mode in func shift; do \
+	  $(TOP) CORNERS=slow MSD_HANDOFF_SDC=$(PROJECT)/constraints/msd_top.$$mode.sdc MSD_HANDOFF_OUT=$(PROJECT)/$(VIEWS)/msd_top.$$mode.sdc \
+	    RUN_SCRIPT=$(PROJECT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode run || exit 1; \
+	done
 
 # The tile's hand-off views, from the final database and its views per corner
 TILE_VIEWS := build/views/msd_tile
@@ -202,7 +206,10 @@ tile-views: tile-abstract
 	cp $(TILE_OUT)/msd_tile.lef $(TILE_OUT)/msd_tile_slow.lib $(TILE_OUT)/msd_tile_fast.lib $(TILE_OUT)/msd_tile_typical.lib $(TILE_VIEWS)/
 	cp $(TILE_OUT)/6_final.v $(TILE_VIEWS)/msd_tile.v
 	cp $(TILE_OUT)/6_final.spef $(TILE_VIEWS)/msd_tile.spef
-	cp $(TILE_OUT)/6_final.sdc $(TILE_VIEWS)/msd_tile.sdc
+	for mode in func shift; do \
+	  $(TILE) CORNERS=slow MSD_HANDOFF_SDC=$(PROJECT)/constraints/msd_tile.$$mode.sdc MSD_HANDOFF_OUT=$(PROJECT)/$(TILE_VIEWS)/msd_tile.$$mode.sdc \
+	    RUN_SCRIPT=$(PROJECT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode run || exit 1; \
+	done
 
 views: tile-views top-views
 
@@ -224,7 +231,7 @@ top-flat-timing: top-signoff
 FINAL_CHECKS = CHECK_STAGE=final CHECK_TILE_ODB=$(TILE_OUT)/6_final.odb CHECK_TOP_ODB=$(TOP_OUT)/6_final.odb \
                CHECK_TILE_SPEF=$(TILE_OUT)/6_final.spef CHECK_TOP_SPEF=$(TOP_OUT)/6_final.spef \
                CHECK_TILE_SYNTH=$(TILE_OUT)/6_final.v CHECK_TOP_SYNTH=$(TOP_OUT)/6_final.v
-signoff: tile-signoff tile-views top-scan top-flat-timing
+signoff: tile-signoff tile-views top-scan top-flat-timing top-floorplan-check top-floorplan-bad
 	$(MAKE) own-checks $(FINAL_CHECKS)
 
 # Constraints at each level before routing. The tile's views let the top's
@@ -245,6 +252,18 @@ floorplan-bad: tile-place
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/floorplan_bad.log 2>&1
 	grep "^FAIL MAX_ROUTING_LAYER is M7" $(WORK)/floorplan_bad.log
 	grep "^FAIL core is" $(WORK)/floorplan_bad.log
+
+# The same on the placed top, which must reject settings with a wrong
+# routing layer and a wider macro halo than the one placed
+top-floorplan-check: top-place
+	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_CONFIG=flow/msd_top/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+top-floorplan-bad: top-place
+	! MSD_ODB=$(TOP_OUT)/3_place.odb MSD_CONFIG=tests/cases/floorplan_bad/top_config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/top_floorplan_bad.log 2>&1
+	grep "^FAIL MAX_ROUTING_LAYER is M8" $(WORK)/top_floorplan_bad.log
+	grep "^FAIL macro .* halo, under 5" $(WORK)/top_floorplan_bad.log
 
 clean:
 	rm -rf $(WORK)

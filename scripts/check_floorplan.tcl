@@ -227,8 +227,10 @@ if {$intruders > 5} {
 
 # Macro rows of the top
 # Tiles stand upright in one row about 12 um above the south edge with
-# channels of at most 10 um. SRAMs face each other in pairs (MY, R0) along
-# the north edge of the core with a 12 um pin channel in each pair.
+# channels of at most 10 um. West to east, the SRAM band holds three facing
+# pairs of reference banks (MY, R0) with a 30 um pin channel in each pair,
+# the two source banks (MY, R0) on both sides of the 200 um control area,
+# and three more reference pairs, all along the north edge of the core.
 set tiles {}
 set srams {}
 foreach inst $macros {
@@ -265,21 +267,31 @@ foreach tile [lsort -real -index 0 $tiles] {
   }
   set previous $tile
 }
+
+# SRAM band, west to east: kind, orientation and gap to the macro before
+set band {
+  ref MY {} ref R0 30 ref MY {} ref R0 30 ref MY {} ref R0 30
+  src MY {} src R0 200
+  ref MY {} ref R0 30 ref MY {} ref R0 30 ref MY {} ref R0 30
+}
 set index 0
 set previous {}
 foreach sram [lsort -real -index 0 $srams] {
   lassign $sram x0 x1 y1 orient name
-  set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  lassign [lrange $band [expr {3 * $index}] [expr {3 * $index + 2}]] kind want gap
+  if {$kind ne "" && ![string match "*u_${kind}_bank_*" $name]} {
+    fail "SRAM $name ($index from the west) is not a [dict get {ref reference src source} $kind] bank"
+  }
   if {$orient ne $want} {
     fail "SRAM $name ($index from the west) is $orient, not $want"
   }
   if {abs($y1 - [um [$core yMax]]) > 2.5} {
     fail "SRAM $name ends [format %.2f [expr {[um [$core yMax]] - $y1}]] um below the core's north edge"
   }
-  if {$index % 2 == 1} {
+  if {$gap ne "" && $previous ne ""} {
     set channel [expr {$x0 - [lindex $previous 1]}]
-    if {abs($channel - 12.0) > 0.5} {
-      fail [format "pin channel of %.2f um between %s and %s, not 12 um" $channel [lindex $previous 4] $name]
+    if {abs($channel - $gap) > 0.5} {
+      fail [format "gap of %.2f um between %s and %s, not %s um" $channel [lindex $previous 4] $name $gap]
     }
   }
   set previous $sram
@@ -305,7 +317,7 @@ set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} continue
+  if {![$master isSequential] || [$master isBlock]} continue
   set name [$master getName]
   if {[string match ICG* $name] || [string match DHL* $name] || [string match DLL* $name]} continue
   incr flops
