@@ -23,6 +23,17 @@ CASES = [
     ("reset", 15, 100, (1, 5)),
 ]
 
+# name, seed, sequences (None for the directed one)
+PLAN_CASES = [
+    ("abort_slot", 16, None),
+    ("abort_sweep", 17, 400),
+]
+
+PLAN_SEQUENCE = 0
+PLAN_START = 1
+PLAN_COMMAND = 2
+PLAN_ABORT = 3
+
 
 # Window
 
@@ -287,6 +298,125 @@ class Case:
         }
 
 
+class PlanCase(Case):
+    """Short sequences from an idle tile, each with its starts, one abort and a fixed row latency.
+    NAME.plan.hex gives the bench the cycle of every start, command and abort."""
+
+    def __init__(self, name, seed, sequences):
+        Case.__init__(self, name, seed, 0, None)
+        self.sequences = sequences
+        self.plan = []
+
+    def add_command(self, windows, tag, pred, six, patch, first, own_source=False):
+        lists = [lx for lx in (0, 1) if pred & (1 << lx)]
+        command = {"first": first, "tag": tag, "pred": pred, "six": six, "lists": lists, "patch": patch}
+        prediction = predict(windows, command)
+        command["source"] = [list(row) for row in prediction] if own_source else make_source(self.rng, prediction)
+        command["sad"] = m.sad4x4(prediction, command["source"])
+        command["unused"] = [lx for lx in (0, 1) if lx not in lists]
+        command["diagnostics"] = self.diagnostics(windows, command)
+        self.commands.append(command)
+        return len(self.commands) - 1
+
+    def build(self, windows):
+        if self.sequences is None:
+            self.build_directed(windows)
+        else:
+            for _ in range(self.sequences):
+                self.build_random(windows)
+        self.candidates = sum(1 for c in self.commands if c["first"])
+
+    def build_directed(self, windows):
+        # From cycle 230, so A, B and C are taken in cycles 234 to 236 and tag 2 is aborted
+        # in cycle 262. At two lanes the filter still works on A's list 0 pass when A's
+        # list 1 patch is complete. The abort empties B's slot, and C's list 0 request
+        # takes the sequence bit that A's list 1 slot still holds.
+        a = self.add_command(windows, 3, m.PRED_BI, False,
+                             {0: Patch(12 * 6 + 0, 107, 3, 9), 1: Patch(12 * 10 + 3, 24, 12, 4)}, True)
+        b = self.add_command(windows, 2, m.PRED_L0, True, {0: Patch(12 * 4 + 9, 3, 7, 2)}, True)
+        # C's source block is its own prediction, so that any wrong sample raises its SAD from 0.
+        c = self.add_command(windows, 3, m.PRED_BI, False,
+                             {0: Patch(12 * 10 + 9, 83, 6, 11), 1: Patch(12 * 3 + 1, 78, 5, 5)}, False,
+                             own_source=True)
+        events = [(1, PLAN_START, 3, 0, False), (2, PLAN_START, 2, 0, False), (4, PLAN_COMMAND, 0, a, False),
+                  (5, PLAN_COMMAND, 0, b, False), (6, PLAN_COMMAND, 0, c, False), (32, PLAN_ABORT, 2, 0, False)]
+        self.plan.append({"earliest": 230, "latency": 7, "lead": 0, "events": events})
+
+    def build_random(self, windows):
+        rng = self.rng
+        tags = rng.sample(range(4), rng.randint(2, 3))
+        counts = [1] * len(tags)
+        for _ in range(4 - len(tags)):
+            if rng.random() < 0.6:
+                counts[rng.randrange(len(tags))] += 1
+
+        # commands of the candidates interleaved, each candidate's in order
+        order = []
+        left = list(counts)
+        while sum(left):
+            k = rng.choices(range(len(tags)), weights=left)[0]
+            order.append(k)
+            left[k] -= 1
+        kinds = [(rng.choice((m.PRED_L0, m.PRED_L1, m.PRED_BI, m.PRED_BI)), rng.random() < 0.4) for _ in tags]
+        previous = [{0: None, 1: None} for _ in tags]
+        started = []
+        commands = []
+        for k in order:
+            pred, six = kinds[k]
+            patch = {lx: random_patch(rng, six, previous[k][lx]) for lx in (0, 1)}
+            previous[k] = patch
+            commands.append(self.add_command(windows, tags[k], pred, six, patch, k not in started))
+            if k not in started:
+                started.append(k)
+
+        # starts, then the commands at least two cycles later
+        events = [(1 + n, PLAN_START, tags[k], 0, False) for n, k in enumerate(started)]
+        offset = len(started) + 1
+        for index in commands:
+            offset += 1 if rng.random() < 0.6 else rng.randint(2, 6)
+            events.append((offset, PLAN_COMMAND, 0, index, False))
+
+        # One abort, mostly of a later candidate, so that an older patch can wait in the
+        # other slot, and mostly timed from the first request of its tag. The bench arms
+        # such an abort when it reaches it, so it goes ahead of the commands.
+        victim = tags[rng.choice(started[1:])] if rng.random() < 0.9 else rng.choice(tags)
+        if rng.random() < 0.9:
+            events.insert(len(started), (rng.randint(1, 12), PLAN_ABORT, victim, 0, True))
+        else:
+            events.append((len(started) + 2 + rng.randint(1, 90), PLAN_ABORT, victim, 0, False))
+            events.sort(key=lambda event: (event[0], event[1]))
+        self.plan.append({"earliest": 0, "latency": rng.randint(1, 10), "lead": rng.choice((0, 0, 1, 2, 3)),
+                          "events": events})
+
+    def plan_words(self):
+        words = []
+        for sequence in self.plan:
+            words.append(sequence["earliest"] | (PLAN_SEQUENCE << 16) | (sequence["latency"] << 20)
+                         | (sequence["lead"] << 24))
+            for offset, kind, tag, index, after_request in sequence["events"]:
+                words.append(offset | (kind << 16) | (tag << 18) | (index << 26) | (int(after_request) << 38))
+        return words
+
+    def write(self, directory):
+        Case.write(self, directory)
+        write_hex(os.path.join(directory, self.name + ".plan.hex"), self.plan_words(), 10)
+
+    def plan_summary(self):
+        latencies = [s["latency"] for s in self.plan]
+        sads = [c["sad"] for c in self.commands]
+        return {
+            "name": self.name,
+            "sequences": len(self.plan),
+            "commands": len(self.commands),
+            "bi": sum(1 for c in self.commands if c["pred"] == m.PRED_BI),
+            "six": sum(1 for c in self.commands if c["six"]),
+            "aborts": sum(1 for s in self.plan for e in s["events"] if e[1] == PLAN_ABORT),
+            "latency": "%d to %d" % (min(latencies), max(latencies)) if min(latencies) != max(latencies)
+                       else "%d" % latencies[0],
+            "sads": "%d to %d" % (min(sads), max(sads)),
+        }
+
+
 def write_hex(path, words, digits):
     with open(path, "w") as out:
         out.write(HEADER)
@@ -307,20 +437,28 @@ def write_window(path, windows):
     write_hex(path, words, 30)
 
 
-def write_readme(path, summaries):
-    rows = [("case", "commands", "candidates", "list 0", "list 1", "bi", "six-tap", "one group",
-             "two groups", "edge rows", "SAD range")]
-    for s in summaries:
-        rows.append((s["name"], s["commands"], s["candidates"], s["l0"], s["l1"], s["bi"], s["six"],
-                     s["one"], s["two"], s["edge"], "%d to %d" % (s["sad_min"], s["sad_max"])))
+def rst_table(rows):
     widths = [max(len(str(row[k])) for row in rows) for k in range(len(rows[0]))]
     rule = "  ".join("=" * w for w in widths)
     table = [rule, "  ".join(str(v).ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
     for row in rows[1:]:
         table.append("  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
     table.append(rule)
+    return "\n".join(table)
+
+
+def write_readme(path, summaries, plan_summaries):
+    rows = [("case", "commands", "candidates", "list 0", "list 1", "bi", "six-tap", "one group",
+             "two groups", "edge rows", "SAD range")]
+    for s in summaries:
+        rows.append((s["name"], s["commands"], s["candidates"], s["l0"], s["l1"], s["bi"], s["six"],
+                     s["one"], s["two"], s["edge"], "%d to %d" % (s["sad_min"], s["sad_max"])))
+    plan_rows = [("case", "sequences", "commands", "bi", "six-tap", "aborts", "row latency", "SAD range")]
+    for s in plan_summaries:
+        plan_rows.append((s["name"], s["sequences"], s["commands"], s["bi"], s["six"], s["aborts"], s["latency"],
+                          s["sads"]))
     with open(path, "w") as out:
-        out.write(README_TEXT.format(table="\n".join(table)))
+        out.write(README_TEXT.format(table=rst_table(rows), plan_table=rst_table(plan_rows)))
 
 
 README_TEXT = """\
@@ -365,17 +503,63 @@ length.
 
 Edge rows count the patches within two rows of the window's top or bottom.
 The windows hold flat, noise, checkered and striped areas of 0 and 1023.
-Every case covers each patch offset 0 to 11 for both filters, each group, each
-phase 0 to 15 on both axes, and uni and bi predictions that clip at 0 and at
-1023, or the generator stops with an error.
+Every case above covers each patch offset 0 to 11 for both filters, each
+group, each phase 0 to 15 on both axes, and uni and bi predictions that clip
+at 0 and at 1023, or the generator stops with an error.
+
+Planned cases
+-------------
+
+A planned case also has ``NAME.plan.hex``, which the ``plan`` run follows
+instead of drawing gaps, starts and aborts at random. It holds short
+sequences, each of which begins once the tile and the fetch are idle. Every
+word is one event:
+
+==========  ======================================================
+bits        field
+==========  ======================================================
+[15:0]      earliest first cycle of a sequence, or the event's
+            offset from it
+[17:16]     event: 0 sequence, 1 start, 2 command, 3 abort
+[19:18]     tag of a start or abort
+[23:20]     row latency of a sequence
+[25:24]     cycles by which ``lane_seq`` may lead a request's first row
+[37:26]     command number in ``NAME.cmd.hex``
+[38]        the abort comes [15:0] cycles after the bench sees the
+            first request of its tag, not at an offset
+==========  ======================================================
+
+In a plan run the lanes come from a fetch of fixed latency in the bench, and
+the tap stands idle. A request is taken in the first cycle in which the bench
+sees it, once the previous one has issued every row. Its rows issue one a
+cycle while ``fetch_valid`` is high, and row i of a request taken in cycle T
+reaches the lanes in cycle T + latency + i. ``lane_seq`` moves with the first
+row, or up to the lead before it, but never before the previous request's
+last row. A command must be taken in its planned cycle. The run counts the
+requests that take the sequence bit of a complete patch of a held command,
+because the request between them was aborted, and fails when there are none.
+
+``abort_slot`` is one sequence for a tile with two filter lanes. Command A
+(tag 3, bi) is taken in cycle 234, B (tag 2, list 0, six-tap) in 235 and C
+(tag 3, bi) in 236, with a row latency of 7. The filter still works on A's
+list 0 patch when A's list 1 patch is complete, the abort of tag 2 in cycle
+262 empties B's slot, and C's list 0 request in cycle 268 takes the sequence
+bit of A's list 1 slot. C's source block is its own prediction, so its SAD is
+0 unless a sample of C is wrong. ``abort_sweep`` holds random sequences of
+two or three candidates and up to four commands, with one abort each, mostly
+of a later candidate and mostly 1 to 12 cycles after its first request, at
+row latencies of 1 to 10.
+
+{plan_table}
 
 Running the bench
 -----------------
 
 The bench runs from the repository root, with ``+test=`` one of ``model``,
-``backpressure``, ``abort``, ``flush`` and ``reset`` and an optional
-``+seed=``. A run prints a PASS or FAIL line for each check and ends with
-``BENCH PASS``, or with ``BENCH FAIL`` and a fatal exit. With Verilator::
+``backpressure``, ``abort``, ``flush``, ``reset`` and ``plan``, an optional
+``+seed=``, and ``+case=`` for a planned case. A run prints a PASS or FAIL
+line for each check and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a
+fatal exit. With Verilator::
 
   B=build/tile-tb
   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \\
@@ -383,6 +567,11 @@ The bench runs from the repository root, with ``+test=`` one of ``model``,
     rtl/common/msd_cgate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/top/msd_lane_tap.sv \\
     rtl/tile/msd_tile_pkg.sv $(ls rtl/tile/*.sv | grep -v _pkg) tb/tile/msd_tile_tb.sv
   for t in model backpressure abort flush reset; do $B/obj/Vmsd_tile_tb +test=$t || break; done
+  $B/obj/Vmsd_tile_tb +test=plan +case=abort_sweep
+
+The tile has three filter lanes unless the bench is built with
+``-DTILE_LANES=2`` (or 4). The sign-off configuration runs ``abort_sweep`` at
+three lanes and both planned cases at two.
 
 With Icarus, ``iverilog -g2012 -o $B/tile.vvp -s msd_tile_tb`` takes the same
 files, and each run is ``vvp -n $B/tile.vvp +test=NAME``. Icarus 13 does not
@@ -393,6 +582,15 @@ The bench gates the tile's clock as the top does, from the commands it has
 placed, the tile's ``busy`` output and the two cycles after each start, abort
 or flush. Add ``+ungated`` to run the tile on the free clock, which helps to
 tell a ``busy`` fault from a datapath fault.
+
+Because ``busy`` is registered, the bench expects it one cycle after the
+state that raises it. It must be high while ``fetch_valid`` has been high for
+two samples, and low once the tile holds no command or SAD and
+``fetch_valid`` has been low for two samples. With nothing held and
+``lane_seq`` equal to ``fetch_seq``, ``fetch_valid`` must fall within four
+cycles. The ``flush`` run pauses the commands for 8 to 39 cycles after each
+flush, so that the tile often idles with its last request still waiting on
+the fetch, and it fails if that case never occurs.
 """
 
 
@@ -411,7 +609,16 @@ def main():
         summaries.append(summary)
         print("%(name)-12s %(commands)4d commands, %(l0)3d list 0, %(l1)3d list 1, %(bi)3d bi, "
               "%(six)3d six-tap, SAD %(sad_min)d to %(sad_max)d" % summary)
-    write_readme(os.path.join(CASES_DIR, "README.rst"), summaries)
+    plan_summaries = []
+    for name, seed, sequences in PLAN_CASES:
+        case = PlanCase(name, seed, sequences)
+        case.build(windows)
+        case.write(CASES_DIR)
+        summary = case.plan_summary()
+        plan_summaries.append(summary)
+        print("%(name)-12s %(sequences)4d sequences, %(commands)4d commands, %(aborts)3d aborts, "
+              "row latency %(latency)s, SAD %(sads)s" % summary)
+    write_readme(os.path.join(CASES_DIR, "README.rst"), summaries, plan_summaries)
 
 
 if __name__ == "__main__":

@@ -1,7 +1,14 @@
 // Self-checking testbench of one msd_tile behind the top's lane tap
 `timescale 1ns/1ps
 
+// Filter lanes of the tile under test, 3 as shipped
+`ifndef TILE_LANES
+`define TILE_LANES 3
+`endif
+
 module msd_tile_tb;
+
+  localparam int LANES = `TILE_LANES;
 
   localparam int COMMAND_DEPTH = 4096;
   localparam int PATCH_DEPTH = 2 * COMMAND_DEPTH;
@@ -12,6 +19,8 @@ module msd_tile_tb;
   localparam int RUN_LIMIT = 400000;
   localparam int ERROR_PRINTS = 12;
   localparam int FETCH_FALL_LIMIT = 4;
+  localparam int PLAN_DEPTH = 16384;
+  localparam int FLIGHT_DEPTH = 32;
   localparam logic [13:0] NOT_APPLICABLE = 14'h3FFF;
 
   // Checks
@@ -29,6 +38,12 @@ module msd_tile_tb;
   localparam int COMMAND_DONE = 3;
   localparam int COMMAND_DROPPED = 4;
   localparam int COMMAND_SKIPPED = 5;
+
+  // Plan events
+  localparam int PLAN_SEQUENCE = 0;
+  localparam int PLAN_START = 1;
+  localparam int PLAN_COMMAND = 2;
+  localparam int PLAN_ABORT = 3;
 
   // Driver states
   localparam int DRIVE_NEXT = 0;
@@ -87,6 +102,25 @@ module msd_tile_tb;
   logic           busy;
   logic [3:0]     scan_out;
 
+  // Tap outputs, and the lanes of the fixed-latency fetch
+  logic           tap_seq;
+  logic           tap_a_valid;
+  logic           tap_a_list;
+  logic [6:0]     tap_a_row;
+  logic [119:0]   tap_a_data;
+  logic           tap_b_valid;
+  logic           tap_b_list;
+  logic [6:0]     tap_b_row;
+  logic [119:0]   tap_b_data;
+  bit             direct_lanes = 1'b0;
+  logic           direct_seq = 1'b0;
+  logic           direct_a_valid = 1'b0;
+  logic           direct_a_list = 1'b0;
+  logic [6:0]     direct_a_row = '0;
+  logic [119:0]   direct_a_data = '0;
+  logic           direct_b_valid = 1'b0;
+  logic [119:0]   direct_b_data = '0;
+
   // Trunk and tap select
   logic [11:0]        trunk_valid = '0;
   logic [11:0]        trunk_list = '0;
@@ -118,18 +152,31 @@ module msd_tile_tb;
     .trunk_list    (trunk_list),
     .trunk_row     (trunk_row),
     .trunk_data    (trunk_data),
-    .lane_seq      (lane_seq),
-    .lane_a_valid (lane_a_valid),
-    .lane_a_list  (lane_a_list),
-    .lane_a_row   (lane_a_row),
-    .lane_a_data  (lane_a_data),
-    .lane_b_valid (lane_b_valid),
-    .lane_b_list  (lane_b_list),
-    .lane_b_row   (lane_b_row),
-    .lane_b_data  (lane_b_data)
+    .lane_seq      (tap_seq),
+    .lane_a_valid (tap_a_valid),
+    .lane_a_list  (tap_a_list),
+    .lane_a_row   (tap_a_row),
+    .lane_a_data  (tap_a_data),
+    .lane_b_valid (tap_b_valid),
+    .lane_b_list  (tap_b_list),
+    .lane_b_row   (tap_b_row),
+    .lane_b_data  (tap_b_data)
   );
 
-  msd_tile dut (
+  // lanes at the tile's pins
+  assign lane_seq = direct_lanes ? direct_seq : tap_seq;
+  assign lane_a_valid = direct_lanes ? direct_a_valid : tap_a_valid;
+  assign lane_a_list = direct_lanes ? direct_a_list : tap_a_list;
+  assign lane_a_row = direct_lanes ? direct_a_row : tap_a_row;
+  assign lane_a_data = direct_lanes ? direct_a_data : tap_a_data;
+  assign lane_b_valid = direct_lanes ? direct_b_valid : tap_b_valid;
+  assign lane_b_list = direct_lanes ? direct_a_list : tap_b_list;
+  assign lane_b_row = direct_lanes ? direct_a_row : tap_b_row;
+  assign lane_b_data = direct_lanes ? direct_b_data : tap_b_data;
+
+  msd_tile #(
+    .HFILT_LANES (LANES)
+  ) dut (
     .clk          (tile_clk),
     .rst_n        (rst_n),
     .cmd_valid    (cmd_valid),
@@ -201,6 +248,8 @@ module msd_tile_tb;
   logic [97:0]  expected_mem [0:COMMAND_DEPTH];
   logic [119:0] window_mem [0:WINDOW_WORDS];
   int command_count = 0;
+  logic [38:0]  plan_mem [0:PLAN_DEPTH];
+  int plan_count = 0;
 
   // Scoreboard
   int command_state [0:COMMAND_DEPTH-1];
@@ -247,6 +296,10 @@ module msd_tile_tb;
   int requests = 0;
   int request_repeats = 0;
   int resets_done = 0;
+  int sequences_begun = 0;
+  int sequences_planned = 0;
+  int late_commands = 0;
+  int reused_seq = 0;
   int gated_cycles = 0;
   int own_reads = 0;
   int other_reads = 0;
@@ -301,6 +354,36 @@ module msd_tile_tb;
   bit resume_after_reset = 1'b0;
   int pause_until = 0;
 
+  // Plan state
+  int plan_index = 0;
+  int plan_begin = -1;
+  int offer_cycle = 0;
+  int armed_tag = -1;
+  int armed_offset = 0;
+  int armed_request = -1;
+
+  // Fixed-latency fetch state
+  int row_latency = 0;
+  int seq_lead = 0;
+  int lanes_clear_samples = 5;
+  bit direct_seen_valid = 1'b0;
+  logic direct_seen_seq = 1'b0;
+  bit direct_pending = 1'b0;
+  int issue_left = 0;
+  logic issue_list = 1'b0;
+  logic [3:0] issue_group = '0;
+  logic [6:0] issue_row = '0;
+  bit issue_two = 1'b0;
+  logic issue_seq = 1'b0;
+  int last_delivery = -100;
+  bit flight_valid [0:FLIGHT_DEPTH-1];
+  logic flight_list [0:FLIGHT_DEPTH-1];
+  logic [6:0] flight_row [0:FLIGHT_DEPTH-1];
+  logic [3:0] flight_group [0:FLIGHT_DEPTH-1];
+  bit flight_two [0:FLIGHT_DEPTH-1];
+  bit flight_move [0:FLIGHT_DEPTH-1];
+  logic flight_seq [0:FLIGHT_DEPTH-1];
+
   // Random numbers
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -344,6 +427,35 @@ module msd_tile_tb;
 
   function automatic logic [13:0] expected_sad(input int index, input int variant);
     return expected_mem[index + 1][14 * variant +: 14];
+  endfunction
+
+  // Plan fields
+  function automatic int plan_kind(input int j);
+    return int'(plan_mem[j + 1][17:16]);
+  endfunction
+
+  function automatic int plan_cycle(input int j);
+    return int'(plan_mem[j + 1][15:0]);
+  endfunction
+
+  function automatic int plan_tag(input int j);
+    return int'(plan_mem[j + 1][19:18]);
+  endfunction
+
+  function automatic int plan_latency(input int j);
+    return int'(plan_mem[j + 1][23:20]);
+  endfunction
+
+  function automatic int plan_lead(input int j);
+    return int'(plan_mem[j + 1][25:24]);
+  endfunction
+
+  function automatic int plan_command(input int j);
+    return int'(plan_mem[j + 1][37:26]);
+  endfunction
+
+  function automatic bit plan_after_request(input int j);
+    return plan_mem[j + 1][38];
   endfunction
 
   // {list, bank, two, row, rows}, as the tile states them on fetch_*
@@ -489,7 +601,22 @@ module msd_tile_tb;
       $display("BENCH FAIL");
       $fatal(1, "case %s has %0d commands and %0d expected SADs", base, command_count, int'(expected_mem[0]));
     end
-    $display("test %s, case %s: %0d commands, clk period %0.3f ns", test_name, case_name, command_count, period_ns);
+    if (test_name == "plan") begin
+      plan_mem[0] = '1;
+      $readmemh({base, ".plan.hex"}, plan_mem);
+      plan_count = int'(plan_mem[0]);
+      if (plan_mem[0] == '1 || plan_count == 0 || plan_count >= PLAN_DEPTH) begin
+        $display("BENCH FAIL");
+        $fatal(1, "plan %s.plan.hex is missing or too long", base);
+      end
+      for (int j = 0; j < plan_count; j++) begin
+        if (plan_kind(j) == PLAN_SEQUENCE) begin
+          sequences_planned++;
+        end
+      end
+    end
+    $display("test %s, case %s: %0d commands, %0d filter lanes, clk period %0.3f ns", test_name, case_name,
+             command_count, LANES, period_ns);
     if (ungated) begin
       $display("tile clock not gated");
     end
@@ -547,7 +674,8 @@ module msd_tile_tb;
     int         read_row;
     int         near;
 
-    if (!rst_n) begin
+    // The plan runs take their lanes from the fixed-latency fetch, and the tap stands idle.
+    if (!rst_n || direct_lanes) begin
       fetch_valid_in_q = 1'b0;
       fetch_seq_in_q = 1'b0;
       fetch_valid_seen_q = 1'b0;
@@ -717,6 +845,117 @@ module msd_tile_tb;
     end
   end
 
+  // Fixed-latency fetch
+  //
+  // The plan runs replace the fetch and tap with this model, which the
+  // environment steps once a cycle. A new request is taken in the first
+  // cycle in which the bench sees it, once the previous one has issued every
+  // row. Its rows issue one a cycle while fetch_valid is high, and row i of
+  // a request taken in cycle T reaches the lanes in cycle
+  // T + row_latency + i. lane_seq moves with the first row, or up to
+  // seq_lead cycles before it, but never before the previous request's last
+  // row has been on the lanes.
+
+  // Rows of a request that the tile gave up before they were issued wait
+  // until fetch_valid rises again, as in the top's fetch, so they do not
+  // count as work in flight.
+  function automatic bit direct_idle();
+    bit idle;
+    idle = !direct_pending;
+    for (int k = 0; k < FLIGHT_DEPTH; k++) begin
+      idle = idle && !flight_valid[k] && !flight_move[k];
+    end
+    return idle;
+  endfunction
+
+  task automatic direct_fetch_cycle();
+    int at;
+    int next;
+    int move;
+
+    if (!rst_n) begin
+      direct_seen_valid = 1'b0;
+      direct_seen_seq = 1'b0;
+      direct_pending = 1'b0;
+      issue_left = 0;
+      last_delivery = -100;
+      for (int k = 0; k < FLIGHT_DEPTH; k++) begin
+        flight_valid[k] = 1'b0;
+        flight_move[k] = 1'b0;
+      end
+      direct_seq <= 1'b0;
+      direct_a_valid <= 1'b0;
+      direct_b_valid <= 1'b0;
+      direct_a_list <= 1'b0;
+      direct_a_row <= '0;
+      direct_a_data <= '0;
+      direct_b_data <= '0;
+    end
+    else begin
+      // new request
+      if (fetch_valid === 1'b1 && (!direct_seen_valid || fetch_seq !== direct_seen_seq)) begin
+        direct_pending = 1'b1;
+      end
+      direct_seen_valid = fetch_valid === 1'b1;
+      direct_seen_seq = fetch_seq;
+
+      // take
+      if (direct_pending && issue_left == 0) begin
+        direct_pending = 1'b0;
+        issue_left = int'(fetch_rows);
+        issue_list = fetch_list;
+        issue_group = fetch_bank;
+        issue_row = fetch_row;
+        issue_two = fetch_two && fetch_bank != 4'd11;
+        issue_seq = fetch_seq;
+        move = cycle + row_latency - seq_lead;
+        move = move > last_delivery + 1 ? move : last_delivery + 1;
+        move = move > cycle + 1 ? move : cycle + 1;
+        flight_move[move % FLIGHT_DEPTH] = 1'b1;
+        flight_seq[move % FLIGHT_DEPTH] = issue_seq;
+      end
+
+      // issue
+      if (issue_left > 0 && fetch_valid === 1'b1) begin
+        at = (cycle + row_latency) % FLIGHT_DEPTH;
+        flight_valid[at] = 1'b1;
+        flight_list[at] = issue_list;
+        flight_row[at] = issue_row;
+        flight_group[at] = issue_group;
+        flight_two[at] = issue_two;
+        last_delivery = cycle + row_latency;
+        issue_row++;
+        issue_left--;
+      end
+
+      // lanes in the next cycle, 0 without a row
+      next = (cycle + 1) % FLIGHT_DEPTH;
+      if (flight_move[next]) begin
+        direct_seq <= flight_seq[next];
+        flight_move[next] = 1'b0;
+      end
+      if (flight_valid[next]) begin
+        direct_a_valid <= 1'b1;
+        direct_a_list <= flight_list[next];
+        direct_a_row <= flight_row[next];
+        direct_a_data <= window_mem[1 + 1536 * int'(flight_list[next]) + 12 * int'(flight_row[next]) +
+                                    int'(flight_group[next])];
+        direct_b_valid <= flight_two[next];
+        direct_b_data <= flight_two[next] ? window_mem[1 + 1536 * int'(flight_list[next]) + 12 * int'(flight_row[next]) +
+                                                       int'(flight_group[next]) + 1] : '0;
+        flight_valid[next] = 1'b0;
+      end
+      else begin
+        direct_a_valid <= 1'b0;
+        direct_b_valid <= 1'b0;
+        direct_a_list <= 1'b0;
+        direct_a_row <= '0;
+        direct_a_data <= '0;
+        direct_b_data <= '0;
+      end
+    end
+  endtask
+
   // Scoreboard helpers
   function automatic int queue_count(input int tag);
     int count;
@@ -825,6 +1064,29 @@ module msd_tile_tb;
       end
       command_state[index] = COMMAND_DONE;
       queue_head = k + 1;
+    end
+  endtask
+
+  // Counts the requests that take the sequence bit of a complete patch whose
+  // command is still held, because the request between them was aborted.
+  // Both that patch's capture slot, unless the filter has taken it, and the
+  // new request's slot then match the rows tapped with this bit.
+  task automatic note_reused_seq(input logic seq);
+    int older;
+    int between;
+    logic [16:0] fields;
+    logic [15:0] rows;
+    older = request_patch[seq];
+    between = request_patch[~seq];
+    if (older >= 0 && between >= 0 && older != between) begin
+      fields = patch_fields(patch_command[older], patch_list[older]);
+      rows = 16'((1 << int'(fields[3:0])) - 1);
+      if (command_state[patch_command[older]] == COMMAND_HELD &&
+          (command_state[patch_command[between]] == COMMAND_ABORTED ||
+           command_state[patch_command[between]] == COMMAND_DROPPED) &&
+          patch_rows_a[older] == rows && (!fields[11] || patch_rows_b[older] == rows)) begin
+        reused_seq++;
+      end
     end
   endtask
 
@@ -1067,7 +1329,12 @@ module msd_tile_tb;
                                     fetch_valid !== 1'b1 ? "withdrawn" : "replaced"));
       end
       if (new_request) begin
+        note_reused_seq(fetch_seq);
         check_request(fields);
+        if (armed_tag >= 0 && armed_request < 0 && patch_current >= 0 &&
+            command_tag(patch_command[patch_current]) == 2'(armed_tag)) begin
+          armed_request = cycle;
+        end
         request_fields[fetch_seq] = fields;
         request_patch[fetch_seq] = patch_current;
         delivered_a[fetch_seq] = '0;
@@ -1100,9 +1367,10 @@ module msd_tile_tb;
         end
       end
 
-      // The tap clears both lanes four edges after fetch_valid falls.
+      // The tap clears both lanes four edges after fetch_valid falls, and the
+      // fixed-latency fetch once its last row is through.
       fetch_low_samples = fetch_valid === 1'b1 ? 0 : fetch_low_samples + 1;
-      if (fetch_low_samples >= 5 && (lane_a_valid !== 1'b0 || lane_b_valid !== 1'b0 || lane_a_data !== '0 ||
+      if (fetch_low_samples >= lanes_clear_samples && (lane_a_valid !== 1'b0 || lane_b_valid !== 1'b0 || lane_a_data !== '0 ||
                                      lane_b_data !== '0)) begin
         fail(CHECK_FETCH, $sformatf("lanes not 0 %0d cycles after the tile stopped fetching", fetch_low_samples));
       end
@@ -1271,6 +1539,127 @@ module msd_tile_tb;
     end
   endtask
 
+  // Driver of a plan
+  //
+  // A sequence begins once the tile and the fetch are idle, and its events
+  // come at fixed offsets from that cycle. A command is planned to be taken
+  // in its cycle, which the bench checks, and its tag's occupancy rises a
+  // cycle earlier so that the gate is open. An abort may instead be timed
+  // from the first fetch request of its tag, so that it lands while that
+  // pass is requested or captured.
+  function automatic bit plan_idle();
+    return rst_n === 1'b1 && reset_countdown == 0 && queue_head == queue_tail && cmd_valid !== 1'b1 &&
+           busy === 1'b0 && tag_busy === 4'd0 && fetch_valid === 1'b0 && lane_seq === fetch_seq &&
+           direct_idle() && cycle - last_pulse_cycle > 4;
+  endfunction
+
+  task automatic send_plan_abort(input int tag);
+    abort_valid <= 1'b1;
+    abort_tag <= 2'(tag);
+    aborts_sent++;
+    pulse_window = 3;
+    tag_live[tag] = 1'b0;
+    occupancy[tag] = 0;
+  endtask
+
+  task automatic drive_plan();
+    int tag;
+    int index;
+
+    // command taken
+    if (drive_state == DRIVE_OFFER && cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      if (cycle != offer_cycle) begin
+        late_commands++;
+        fail(CHECK_HANDSHAKE, $sformatf("%s taken at cycle %0d, planned for %0d", command_text(drive_index), cycle,
+                                        offer_cycle));
+      end
+      drive_index++;
+      cmd_valid <= 1'b0;
+      drive_state = DRIVE_NEXT;
+    end
+
+    // next sequence
+    if (plan_begin < 0 && drive_state == DRIVE_NEXT) begin
+      if (plan_index >= plan_count) begin
+        drive_state = DRIVE_DONE;
+      end
+      else if (plan_kind(plan_index) != PLAN_SEQUENCE) begin
+        $display("BENCH FAIL");
+        $fatal(1, "plan word %0d is not the start of a sequence", plan_index);
+      end
+      else if (cycle >= plan_cycle(plan_index) && plan_idle()) begin
+        plan_begin = cycle;
+        row_latency = plan_latency(plan_index);
+        seq_lead = plan_lead(plan_index);
+        lanes_clear_samples = row_latency + 1 > 5 ? row_latency + 1 : 5;
+        sequences_begun++;
+        plan_index++;
+      end
+    end
+
+    if (plan_begin >= 0) begin
+      for (int j = plan_index; j < plan_count && plan_kind(j) != PLAN_SEQUENCE &&
+           (plan_after_request(j) || plan_begin + plan_cycle(j) <= cycle + 2); j++) begin
+        if (plan_kind(j) == PLAN_COMMAND && plan_begin + plan_cycle(j) == cycle + 2) begin
+          occupancy[command_tag(plan_command(j))]++;
+        end
+      end
+
+      // events of the next cycle
+      while (plan_index < plan_count && plan_kind(plan_index) != PLAN_SEQUENCE &&
+             (plan_after_request(plan_index) || plan_begin + plan_cycle(plan_index) <= cycle + 1) &&
+             !(plan_kind(plan_index) == PLAN_COMMAND && drive_state == DRIVE_OFFER)) begin
+        tag = plan_tag(plan_index);
+        if (plan_after_request(plan_index)) begin
+          armed_tag = tag;
+          armed_offset = plan_cycle(plan_index);
+          armed_request = -1;
+          plan_index++;
+          continue;
+        end
+        case (plan_kind(plan_index))
+          PLAN_START: begin
+            start_valid <= 1'b1;
+            start_tag <= 2'(tag);
+            starts_sent++;
+            pulse_window = 3;
+            tag_live[tag] = 1'b1;
+          end
+          PLAN_ABORT: begin
+            send_plan_abort(tag);
+          end
+          default: begin
+            index = plan_command(plan_index);
+            if (index != drive_index) begin
+              $display("BENCH FAIL");
+              $fatal(1, "plan word %0d sends command %0d, but command %0d is next", plan_index, index, drive_index);
+            end
+            drive_command(index);
+            cmd_valid <= 1'b1;
+            offer_index = index;
+            offer_cycle = plan_begin + plan_cycle(plan_index);
+            drive_state = DRIVE_OFFER;
+          end
+        endcase
+        plan_index++;
+      end
+
+      if (armed_tag >= 0 && armed_request >= 0 && cycle + 1 >= armed_request + armed_offset) begin
+        send_plan_abort(armed_tag);
+        armed_tag = -1;
+      end
+
+      if (drive_state != DRIVE_OFFER && armed_tag < 0 &&
+          (plan_index >= plan_count || plan_kind(plan_index) == PLAN_SEQUENCE)) begin
+        plan_begin = -1;
+      end
+    end
+
+    if (drive_state != DRIVE_OFFER) begin
+      drive_junk();
+    end
+  endtask
+
   task automatic drive_cycle(input bit tile_work, input bit releasing);
     bit moving;
     int tag;
@@ -1280,6 +1669,11 @@ module msd_tile_tb;
     abort_flush <= 1'b0;
     if (pulse_window > 0) begin
       pulse_window--;
+    end
+
+    if (test_name == "plan") begin
+      drive_plan();
+      return;
     end
 
     if (!rst_n && !releasing) begin
@@ -1446,6 +1840,9 @@ module msd_tile_tb;
     tile_work = (occupancy[0] | occupancy[1] | occupancy[2] | occupancy[3]) != 0;
     monitor_cycle();
     drive_cycle(tile_work, reset_countdown == 1);
+    if (direct_lanes) begin
+      direct_fetch_cycle();
+    end
 
     // reset sequencing
     if (reset_countdown > 0) begin
@@ -1523,6 +1920,9 @@ module msd_tile_tb;
       gap_longest = 4;
       reset_count = 3;
     end
+    else if (test_name == "plan") begin
+      direct_lanes = 1'b1;
+    end
     else begin
       $display("BENCH FAIL");
       $fatal(1, "unknown test %s", test_name);
@@ -1581,6 +1981,17 @@ module msd_tile_tb;
     end
     if (test_name == "reset" && resets_done != reset_count) begin
       fail(CHECK_RESET, $sformatf("%0d of %0d resets done", resets_done, reset_count));
+    end
+    if (test_name == "plan") begin
+      $display("plan: %0d of %0d sequences, %0d commands taken late; %0d requests took the sequence bit of a complete patch after an abort",
+               sequences_begun, sequences_planned, late_commands, reused_seq);
+      if (sequences_begun != sequences_planned || drive_index != command_count) begin
+        fail(CHECK_COUNT, $sformatf("%0d of %0d sequences begun, %0d of %0d commands sent", sequences_begun,
+                                    sequences_planned, drive_index, command_count));
+      end
+      if (reused_seq == 0) begin
+        fail(CHECK_ABORT, "no request took the sequence bit of a complete patch after an abort");
+      end
     end
     report_and_finish();
   end
