@@ -67,12 +67,12 @@ export PRE_GLOBAL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_setup.tcl
 export PRE_RESIZE_TCL = $(MSD_FLOW)/msd_top/wire_rc.tcl
 export POST_RESIZE_TCL = $(MSD_FLOW)/msd_top/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MSD_FLOW)/msd_top/place_repair.tcl
-# The strip under the tile row is about 5 um high between the south edge
-# and the tiles' keep-outs, and the candidate and decision ports crowd it.
-# Detailed placement may move a cell one tile width (108 um) along a row
-# and 100 rows (27 um) across; the legaliser reads both in microns. The
-# largest moves seen were 71.3 um in placement and 60.7 um after the tree.
-export MSD_MAX_DISPLACEMENT = 108 27
+# The legaliser reads its bound in microns. Repair leaves buffers over the
+# SRAMs and tiles, up to 56 um from a free row, and the candidate and
+# decision ports crowd the 5 um strip under the tile row, so the bound is
+# the die's width along a row and 100 um across. With one tile width and
+# 27 um (108 x 27 um) 185 repair buffers found no site (DPL-0036).
+export MSD_MAX_DISPLACEMENT = 1416 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(MSD_MAX_DISPLACEMENT)}
 
 # Clock tree and repair
