@@ -107,7 +107,7 @@
       "+test=out_of_range +case=out_of_range",
       "+test=reset +case=mixed",
       "+test=backpressure +case=mixed +seed=7",
-      "+test=regs +case=b2b_8x8"
+      "+test=regs +case=skip_flush"
     ]
   },
   "spec": "doc/interface.rst",

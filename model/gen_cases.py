@@ -162,6 +162,10 @@ def affine(pred, six, control):
     return m.Candidate("affine", pred, six=six, control=control)
 
 
+def translation(pred, vectors):
+    return affine(pred, False, {lx: [vectors[lx], vectors[lx]] for lx in cand_lists(pred)})
+
+
 def random_control(rng, cu, base, spread, six):
     points = [base]
     points.append((base[0] + rng.randint(-spread, spread), base[1] + rng.randint(-spread, spread)))
@@ -711,8 +715,62 @@ def case_mixed():
     return case
 
 
+def case_skip_flush():
+    case = Case("skip_flush", 111)
+    case.load_window(0)
+    case.load_window(1)
+    rng = case.rng
+
+    # We give the A CUs thresholds of a few units and leave the B CUs on the
+    # reset values of QP 40 to 63, so a B that is handed its A's table entry
+    # loses its skip. B's QP changes a cycle before it starts, because its header
+    # is read while A still drains, and in a few pairs a register access of the
+    # regs run falls in that cycle.
+    qps = rng.sample(range(40), 4)
+    for qp in qps:
+        case.write_register(m.ADDR_THRESHOLD + 4 * qp, rng.randint(1, 12))
+
+    # A start issued in the cycle of a skip must not hold its tag into the next
+    # CU. Candidate 0 of each A is the source itself and skips while later
+    # candidates dispatch, and the B behind it needs tag 3 again. Candidates 1
+    # and 2 are mostly bi-predicted, which brings the start of candidate 3 within
+    # a few dozen cycles of the skip. The spread of positions and vectors puts
+    # that start in the skip's cycle in a few of the 120 pairs.
+    ident = 0
+    for _ in range(120):
+        # A, skip on candidate 0
+        cu = m.CodingUnit(16, 16, rng.choice(qps), rng.randint(30, 44), rng.randint(20, 24), ident & 0xFF, [])
+        first = temporal(1, {0: random_field(rng, cu, (rng.randint(-32, 32), rng.randint(-32, 32)), 24)})
+        cu.candidates = [first]
+        while len(cu.candidates) < 16:
+            pred = 3 if len(cu.candidates) < 3 and rng.random() < 0.8 else rng.choice([1, 2, 3])
+            other = temporal(pred, {lx: perturb_field(rng, first.vectors[0], rng.randint(8, 96))
+                                    for lx in cand_lists(pred)})
+            if in_range(cu, other, case.shadow.windows):
+                cu.candidates.append(other)
+        case.add_cu(cu, 0, 0)
+        ident += 1
+
+        # B, translations and subblock-temporal candidates
+        cu = m.CodingUnit(16, 16, rng.randint(40, 63), rng.randint(30, 44), rng.randint(20, 24), ident & 0xFF, [])
+        base = (rng.randint(-48, 48), rng.randint(-48, 48))
+        while len(cu.candidates) < 8:
+            pred = rng.choice([1, 2, 3])
+            if rng.random() < 0.5:
+                cand = translation(pred, {lx: perturb_field(rng, [base], rng.randint(0, 96))[0]
+                                          for lx in cand_lists(pred)})
+            else:
+                cand = temporal(pred, {lx: random_field(rng, cu, base, 64) for lx in cand_lists(pred)})
+            if in_range(cu, cand, case.shadow.windows):
+                cu.candidates.append(cand)
+        case.add_cu(cu, rng.randrange(8), rng.choice([2, 8, 24]))
+        ident += 1
+    return case
+
+
 CASES = [case_workload, case_partial, case_idle, case_affine_bi, case_sbtmvp_bi, case_abort_skip,
-         case_b2b_8x8, case_reload, case_out_of_range, case_mixed]
+         case_b2b_8x8, case_reload, case_out_of_range, case_mixed,
+         case_skip_flush]
 
 
 def main():

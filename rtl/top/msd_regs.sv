@@ -130,14 +130,12 @@ module msd_regs (
     qp_q <= threshold_qp;
   end
 
-  // One table read serves the register port during an access and the CU's
-  // QP otherwise. Accesses are many cycles apart, so the entry held over an
-  // access cycle never misses a write.
-  logic [5:0]  table_index;
+  // The register port and the CU's QP each have a table read of their own,
+  // because the QP can change in an access cycle and the CU then needs the
+  // new QP's entry in the next one.
   logic [11:0] table_value;
 
-  assign table_index = access_q ? addr_q[7:2] : qp_q;
-  assign table_value = threshold_q[table_index];
+  assign table_value = threshold_q[addr_q[7:2]];
 
   // read multiplexer
   always_comb begin
@@ -217,9 +215,7 @@ module msd_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (~access_q) begin
-      threshold_entry_q <= table_value;
-    end
+    threshold_entry_q <= threshold_q[qp_q];
   end
 
   assign threshold_entry = threshold_entry_q;
