@@ -78,24 +78,29 @@ the reset and handshake synchronisers.
 =========  ==========  =========================  ==========
 chain      length      tiles                      inverting
 =========  ==========  =========================  ==========
-0          14,054      even tiles, tile chain 0   no
-1          14,054      even tiles, tile chain 1   no
-2          14,055      even tiles, tile chain 2   yes
-3          14,054      even tiles, tile chain 3   no
-4          14,054      odd tiles, tile chain 0    no
-5          14,055      odd tiles, tile chain 1    yes
-6          14,054      odd tiles, tile chain 2    no
-7          14,055      odd tiles, tile chain 3    yes
+0          14,498      even tiles, tile chain 0   no
+1          14,499      even tiles, tile chain 1   yes
+2          14,499      even tiles, tile chain 2   yes
+3          14,499      even tiles, tile chain 3   yes
+4          14,498      odd tiles, tile chain 0    no
+5          14,499      odd tiles, tile chain 1    yes
+6          14,499      odd tiles, tile chain 2    yes
+7          14,499      odd tiles, tile chain 3    yes
 =========  ==========  =========================  ==========
 
-A full load and unload takes 14,055 shift cycles, 140.6 us. The scan flops
+The table is the chain record (``scan_chains.txt``) of the top placed from
+the RTL of commit dfe6369 with tiles of the same commit. The chains are
+stitched at placement and not changed after it. The shift simulation of
+``make top-scan`` has not yet run on a final netlist of this top.
+
+A full load and unload takes 14,499 shift cycles, 145.0 us. The scan flops
 (``SDFH``) have an inverting output, so a chain of odd length hands out
 every bit inverted, and the tester must invert what it expects there.
 
 Each tile has four chains of its own. A chain leaves its ``scan_in`` pin
 eastwards through the same tile chain of six tiles (the even tiles 0 to 10
 or the odd tiles 1 to 11), and then comes back west to its ``scan_out`` pin through
-a band of the top's own flops, about 1,175 of them. The 65 flops on
+a band of the top's own flops, 1,617 or 1,622 of them. The 65 flops on
 ``reg_clk`` sit in one chain between two lockup latches. Each latch is
 transparent while the clock of the flop before it is low, so the chain
 tolerates up to half a shift cycle of skew between the two clock trees.
