@@ -254,7 +254,8 @@ floorplan-bad: tile-place
 	grep "^FAIL core is" $(WORK)/floorplan_bad.log
 
 # The same on the placed top, which must reject settings with a wrong
-# routing layer and a wider macro halo than the one placed
+# routing layer and a wider macro halo than the one placed, and a band with
+# a moved source bank and an unmirrored reference bank
 top-floorplan-check: top-place
 	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_CONFIG=flow/msd_top/config.mk \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -264,6 +265,12 @@ top-floorplan-bad: top-place
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/top_floorplan_bad.log 2>&1
 	grep "^FAIL MAX_ROUTING_LAYER is M8" $(WORK)/top_floorplan_bad.log
 	grep "^FAIL macro .* halo, under 5" $(WORK)/top_floorplan_bad.log
+	MSD_ODB=$(TOP_OUT)/3_place.odb MSD_ODB_OUT=$(WORK)/top_band_bad.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/floorplan_bad/top_band.tcl
+	! MSD_ODB=$(WORK)/top_band_bad.odb MSD_CONFIG=flow/msd_top/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/top_band_bad.log 2>&1
+	grep "^FAIL gap of 210.* not 200 um" $(WORK)/top_band_bad.log
+	grep "^FAIL SRAM u_ref_bank_0.u_ram (0 from the west) is R0, not MY" $(WORK)/top_band_bad.log
 
 clean:
 	rm -rf $(WORK)
