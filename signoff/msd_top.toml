@@ -31,7 +31,7 @@ lib = { slow = "build/flow/results/asap7/msd_tile/base/msd_tile_slow.lib", typic
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted asynchronously and released through two-flop synchronisers"
+reason = "reset pins, each synchronised to its own clock for assertion and release by a two-flop synchroniser, and each port close flag by a two-flop synchroniser of its own"
 
 [[crossing]]
 scheme = "other"
