@@ -2,10 +2,11 @@
 PROJECT   := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 # Placement results depend on the thread count, so every run uses the same.
-# Routing runs on eight threads, fixed like the rest, because detailed
-# routing is most of each level's run time.
+# Routing runs on eight threads at the tile and twelve at the top, fixed
+# like the rest, because detailed routing is most of each level's run time.
 NUM_CORES   := 4
 ROUTE_CORES := 8
+TOP_ROUTE_CORES := 12
 WORK      := $(PROJECT)/build/flow
 TILE_OUT  := $(WORK)/results/asap7/msd_tile/base
 TOP_OUT   := $(WORK)/results/asap7/msd_top/base
@@ -167,7 +168,7 @@ top-cts: top-place
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_cts_fast run
 
 top-route: top-cts
-	$(TOP) NUM_CORES=$(ROUTE_CORES) OPENROAD_THREADS=$(ROUTE_CORES) route
+	$(TOP) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_THREADS=$(TOP_ROUTE_CORES) route
 
 top-eco: top-route
 	test -f $(TOP_OUT)/5_2_route_pre_eco.odb || { \
