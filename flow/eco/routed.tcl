@@ -39,14 +39,50 @@ slack_report before
 
 # Setup by threshold voltage
 # The LVT and SLVT cells of a size share their layout, so swapping one for
-# the other leaves every wire in place. Only the swap moves are allowed.
+# the other leaves every wire in place. repair_timing's swap move stopped
+# with a segmentation fault on the routed tile (in the global router's
+# callback of swapMaster), so the swaps are made here. Each endpoint under
+# the margin has the LVT cells of its worst path swapped to their SLVT
+# twins, from the endpoint back, until it meets the margin.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin $::env(MSD_ECO_SETUP_MARGIN) -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
-  -verbose
+
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $name]
+}
+
+proc path_slack {endpoint} {
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+  return [list [get_property $path_end slack] $path_end]
+}
+
+set margin $::env(MSD_ECO_SETUP_MARGIN)
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+  set endpoint [get_property $path_end endpoint]
+  lassign [path_slack $endpoint] slack worst
+  while {$slack < $margin} {
+    set changed 0
+    foreach point [lreverse [get_property $worst points]] {
+      set inst [[ord::get_db_block] findInst [get_full_name [[get_property $point pin] instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} break
+    lassign [path_slack $endpoint] slack worst
+  }
+  puts [format "ECO: %s at %.1f ps" [get_full_name $endpoint] $slack]
+}
+
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -56,7 +92,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $swaps] cells swapped"
 
-# The repair estimated the wires it touched, so the routed ones are read again
+# Timing on the extracted wires after the swaps
 extract eco_after
 report_parasitic_annotation
 slack_report after
