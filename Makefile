@@ -31,16 +31,33 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean
+.PHONY: ci design-checks tile-lanes-bench tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks tile-place floorplan-check floorplan-bad
 	$(MAKE) early TILE_VIEWS_FROM=3_place
 
 # Sources and benches
-design-checks:
+design-checks: tile-lanes-bench
 	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage
+
+# The tile at two filter lanes, where a complete patch waits longest in
+# its capture slot, through the planned sequences of its bench. Sign-off's
+# mutant runs simulate the tile as Yosys elaborates it, at the shipped three
+# lanes, so this build runs here rather than as a sign-off bench.
+LANES2   := $(WORK)/tile_lanes2
+TILE_RTL := rtl/common/msd_cgate.sv rtl/tile/msd_tile_pkg.sv $(filter-out %/msd_tile_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
+tile-lanes-bench:
+	rm -rf $(LANES2) && mkdir -p $(LANES2)
+	verilator --binary -j $(NUM_CORES) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DTILE_LANES=2 \
+	  --x-initial unique --x-assign unique --Mdir $(LANES2)/obj --top-module msd_tile_tb -o bench \
+	  $(TILE_RTL) rtl/top/msd_lane_tap.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/tile/msd_tile_tb.sv > $(LANES2)/build.log 2>&1
+	for case in abort_slot abort_sweep; do \
+	  $(LANES2)/obj/bench +verilator+seed+1 +test=plan +case=$$case +period_ns=1 > $(LANES2)/$$case.log 2>&1; \
+	  grep -q "^BENCH PASS" $(LANES2)/$$case.log || { tail -5 $(LANES2)/$$case.log; exit 1; }; \
+	done
 
 # Tile
 tile-synth:

@@ -18,19 +18,6 @@ timescale = "1ns/1ps"
 plusargs = ["+test=model", "+test=backpressure", "+test=abort", "+test=flush", "+test=reset",
             "+test=plan +case=abort_sweep"]
 
-# The same bench at two filter lanes, where the slower filter leaves a
-# complete patch waiting in its capture slot while later requests are served
-[[extra_bench]]
-top = "msd_tile_tb"
-files = [
-  "rtl/top/msd_lane_tap.sv",
-  "tb/cells/ICGx1_ASAP7_75t_R.sv",
-  "tb/tile/msd_tile_tb.sv",
-]
-timescale = "1ns/1ps"
-defines = ["TILE_LANES=2"]
-plusargs = ["+test=plan +case=abort_slot", "+test=plan +case=abort_sweep"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/msd_tile.func.sdc"]

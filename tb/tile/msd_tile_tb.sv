@@ -2,7 +2,9 @@
 `timescale 1ns/1ps
 
 // Filter lanes of the tile under test, 3 as shipped
-`ifndef TILE_LANES
+`ifdef TILE_LANES
+`define TILE_LANES_SET
+`else
 `define TILE_LANES 3
 `endif
 
@@ -174,9 +176,15 @@ module msd_tile_tb;
   assign lane_b_row = direct_lanes ? direct_a_row : tap_b_row;
   assign lane_b_data = direct_lanes ? direct_b_data : tap_b_data;
 
+  // Only a build that names the lane count overrides it, because the
+  // mutant runs simulate the tile as Yosys elaborates it, with no parameter
+`ifdef TILE_LANES_SET
   msd_tile #(
     .HFILT_LANES (LANES)
   ) dut (
+`else
+  msd_tile dut (
+`endif
     .clk          (tile_clk),
     .rst_n        (rst_n),
     .cmd_valid    (cmd_valid),
