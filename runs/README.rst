@@ -8,7 +8,8 @@ flow's own estimate after its last repair (marked with the stage), and the
 sign-off row the extracted figures of the sign-off command. Area is
 standard-cell area with taps, macros aside. Overflow is the total of the
 global router's final congestion report, and DRC the sign-off deck's count.
-All runs used four threads.
+Placement and the trees ran on four threads, routing on eight, and the
+top's route of dfe6369 on twelve.
 
 The top's runs marked 94d153c+ used commit 94d153c with the reference fetch
 of commit b6dc880 already in the working tree, and the cost unit and
@@ -114,6 +115,16 @@ top, trial, estimate    clock tree      -193.2      -7,093.1       -120.4       
 on M3
 top, trial, estimate    global route    -370.8      -81,918.0      -134.0        1,033      none    not taken    not taken  73fd977
 on M3
+top, dfe6369, tile      placement       -0.9        -0.9           not run       not run    none    not taken    not taken  dfe6369
+views of the tree
+top, dfe6369, tile      clock tree      -87.8       -922.4         -126.0        not run    none    not taken    not taken  dfe6369
+views of the tree
+top, dfe6369, tile      global route    -440.9      -99,489.9      -127.8        767        none    not taken    not taken  dfe6369
+views of the tree
+top, dfe6369, tile      detailed route  not taken   not taken      not taken     767        51,624  not taken    not taken  dfe6369
+views of the tree       (stopped)                                                           (not
+                                                                                            ended)
+tile, dfe6369           sign-off        +10.4       0              +9.9          0          0       7,922        60,164     dfe6369
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -179,3 +190,6 @@ Records:
 * ``2026-12-25-tree-legalisation.rst``, the top's tree step legalised with
   the placement's limits, and the top of the current flow through global
   route and detailed routing
+* ``2026-12-26-repairs.rst``, three RTL faults and their cases, the
+  legaliser's bound, the floorplan check on the top, the tile laid out
+  again and the top of dfe6369 through global route
