@@ -1,4 +1,5 @@
 # One mode's constraints for hand-off, as sign-off reads them
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
