@@ -189,3 +189,52 @@ lanes into tile 4 (-314.7 ps), into tile 8 (-266.4 ps), the command bus
 into tile 8 (-257.8 ps) and tile 11's ``cmd_ready`` into the dispatch
 (-229.3 ps). The overflow is a quarter lower than on the previous top, and
 nearly all of it is still on the horizontal layers.
+
+The top's detailed route
+------------------------
+
+Detailed routing of this top on twelve threads (about 19 GB):
+
+====  ===========  ==========
+pass  violations   time
+====  ===========  ==========
+0     90,965       37 min
+1     49,538       38 min
+2     51,624       24 min
+====  ===========  ==========
+
+The counts run about a tenth under the previous top's (111,506, 53,044
+and 53,488), and pass 2 again gained nothing. The route was stopped with
+the session in pass 3, so there is no routed database, final report, GDS,
+views or sign-off run of this top, and its scan shift (``make top-scan``)
+has not run.
+
+Hand-off constraints
+--------------------
+
+``make tile-views`` wrote ``msd_tile.func.sdc`` (``scan_en`` held at 0,
+the port budgets against ``u_wpred.first_q[174]/CLK``, none of the flow's
+multicycle paths) and ``msd_tile.shift.sdc`` (``scan_en`` at 1, the 10 ns
+shift clock) from the tile of dfe6369. The top's were not written, since
+it has no final database.
+
+Not run
+-------
+
+* The top's final stages, views, scan shift, flat timing and sign-off
+  groups, and the own checks on final databases.
+* The tile's electrical miss has no working ECO (above).
+* The ``msd_regs`` mend (236fe20) is in no layout yet; its RTL differs
+  from dfe6369's only in the threshold table's read ports.
+
+Next
+----
+
+* The tile's slew: repair for the routed wire (a fan-out bound or a larger
+  slew margin for the nets that repair buffers) or an ECO whose route
+  touches only the changed nets.
+* The top's horizontal layers at the fetch region's ends, which still
+  carry nearly all of the overflow and stretch the lanes into tiles 3 and
+  4, and the hold repair on the scan paths between THRESHOLD entries.
+* The top from synthesis with the ``msd_regs`` mend, routed to its five
+  passes, then final, views, scan shift and sign-off.
