@@ -201,11 +201,13 @@ pass  violations   time
 0     90,965       37 min
 1     49,538       38 min
 2     51,624       24 min
+3     12,642       18 min
 ====  ===========  ==========
 
 The counts run about a tenth under the previous top's (111,506, 53,044
-and 53,488), and pass 2 again gained nothing. The route was stopped with
-the session in pass 3, so there is no routed database, final report, GDS,
+and 53,488), pass 2 again gained nothing, and pass 3 fell to 12,642, as
+the chain top's did (11,603). The route was stopped with the session in
+pass 4, its last, so there is no routed database, final report, GDS,
 views or sign-off run of this top, and its scan shift (``make top-scan``)
 has not run.
 
