@@ -193,7 +193,8 @@ nearly all of it is still on the horizontal layers.
 The top's detailed route
 ------------------------
 
-Detailed routing of this top on twelve threads (about 19 GB):
+Detailed routing of this top on twelve threads (2 h 13 min, peak 22.9
+GB):
 
 ====  ===========  ==========
 pass  violations   time
@@ -202,14 +203,19 @@ pass  violations   time
 1     49,538       38 min
 2     51,624       24 min
 3     12,642       18 min
+4     4,443        16 min
 ====  ===========  ==========
 
 The counts run about a tenth under the previous top's (111,506, 53,044
 and 53,488), pass 2 again gained nothing, and pass 3 fell to 12,642, as
-the chain top's did (11,603). The route was stopped with the session in
-pass 4, its last, so there is no routed database, final report, GDS,
-views or sign-off run of this top, and its scan shift (``make top-scan``)
-has not run.
+the chain top's did (11,603). After pass 4, its last, 4,443 violations
+remain, and the route wrote ``5_2_route.odb``. The flow's ``finish``
+target then began again from synthesis, because the tile's views had been
+rewritten from the routed tile since the top's floorplan, and it was
+stopped at the floorplan with the placed, tree and routed databases
+intact. So this top has a routed database with 4,443 router violations
+but no final report, GDS, views or sign-off run, and its scan shift
+(``make top-scan``) has not run.
 
 Hand-off constraints
 --------------------
