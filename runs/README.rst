@@ -122,7 +122,7 @@ views of the tree
 top, dfe6369, tile      global route    -440.9      -99,489.9      -127.8        767        none    not taken    not taken  dfe6369
 views of the tree
 top, dfe6369, tile      detailed route  not taken   not taken      not taken     767        4,443   not taken    not taken  dfe6369
-views of the tree       (five passes)                                                       (router)
+views of the tree       (five passes)
 tile, dfe6369           sign-off        +10.4       0              +9.9          0          0       7,922        60,164     dfe6369
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
