@@ -220,7 +220,7 @@ top-eco: top-route
 
 top-final: top-eco
 	$(TOP) finish
-	MSD_ODB=$(TOP_OUT)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/unique_names.tcl
+	MSD_ODB=$(TOP_OUT)/6_final.odb MSD_NETLIST=$(TOP_OUT)/6_final.v openroad -exit -no_init -threads $(NUM_CORES) scripts/unique_names.tcl
 	MSD_ODB=$(TOP_OUT)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/supply_connect.tcl
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=clock_tree_final_slow run
 	$(TOP_CLOCK_REPORT) MSD_TREE_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=clock_tree_final_fast run

@@ -41,9 +41,10 @@ slack_report before
 # The LVT and SLVT cells of a size share their layout, so swapping one for
 # the other leaves every wire in place. repair_timing's swap move stopped
 # with a segmentation fault on the routed tile (in the global router's
-# callback of swapMaster), so the swaps are made here. Each endpoint under
-# the margin has the LVT cells of its worst path swapped to their SLVT
-# twins, from the endpoint back, until it meets the margin.
+# callback of swapMaster), so the swaps are made here. Each round swaps
+# every LVT cell on the worst path of each endpoint under the margin to its
+# SLVT twin. Rounds, not one endpoint at a time, because the top has
+# hundreds of such endpoints and each query retimes the whole design.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -56,31 +57,31 @@ proc slvt_twin {master} {
   return [[ord::get_db] findMaster $name]
 }
 
-proc path_slack {endpoint} {
-  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-  return [list [get_property $path_end slack] $path_end]
-}
-
 set margin $::env(MSD_ECO_SETUP_MARGIN)
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-  set endpoint [get_property $path_end endpoint]
-  lassign [path_slack $endpoint] slack worst
-  while {$slack < $margin} {
-    set changed 0
-    foreach point [lreverse [get_property $worst points]] {
-      set inst [[ord::get_db_block] findInst [get_full_name [[get_property $point pin] instance]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  set batch {}
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $batch [$inst getName]]} {
+        continue
+      }
       set twin [slvt_twin [$inst getMaster]]
       if {$twin ne "NULL"} {
-        $inst swapMaster $twin
-        set changed 1
-        break
+        dict set batch [$inst getName] [list $inst $twin]
       }
     }
-    if {!$changed} break
-    lassign [path_slack $endpoint] slack worst
   }
-  puts [format "ECO: %s at %.1f ps" [get_full_name $endpoint] $slack]
+  puts "ECO round $round: [llength $ends] endpoints under $margin ps, [dict size $batch] cells to swap"
+  if {[dict size $batch] == 0} {
+    break
+  }
+  dict for {name entry} $batch {
+    lassign $entry inst twin
+    $inst swapMaster $twin
+  }
+  slack_report "round $round"
 }
 
 set swaps {}
