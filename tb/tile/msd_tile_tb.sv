@@ -286,6 +286,8 @@ module msd_tile_tb;
   int tag_abort_cycle [0:3];
   bit tag_offered_after_abort [0:3];
   bit tag_busy_reported [0:3];
+  int tag_last_held [0:3];
+  bit tag_idle_reported [0:3];
 
   // Counters
   int cycle = 0;
@@ -323,6 +325,7 @@ module msd_tile_tb;
   int fetch_busy_checks = 0;
   int fetch_falls_judged = 0;
   int abort_busy_checks = 0;
+  int tag_idle_checks = 0;
   int evaluated_after_restart = 0;
   bit tag_restarted [0:3];
   int latency_total = 0;
@@ -540,6 +543,7 @@ module msd_tile_tb;
              idle_checks, idle_fetch_checks, fetch_busy_checks);
     $display("abort: %0d aborts with tag_busy judged, %0d commands evaluated after a restart; %0d idle falls of fetch_valid judged",
              abort_busy_checks, evaluated_after_restart, fetch_falls_judged);
+    $display("tag_busy: %0d cycles judged low for a tag with nothing held while another tag was held", tag_idle_checks);
     if (evaluated > 0) begin
       $display("latency from accept to SAD: mean %0d, longest %0d cycles", latency_total / evaluated, latency_longest);
     end
@@ -1188,6 +1192,9 @@ module msd_tile_tb;
       quiet_cycles = 0;
       taken_samples = 0;
       last_progress = cycle;
+      for (int t = 0; t < 4; t++) begin
+        tag_last_held[t] = cycle;
+      end
     end
     else begin
       if (reset_samples > 0) begin
@@ -1438,6 +1445,28 @@ module msd_tile_tb;
       if (quiet_cycles >= 3 && !quiet_reported && tag_busy !== 4'd0) begin
         fail(CHECK_ABORT, $sformatf("tag_busy %b while the tile holds no command and no SAD", tag_busy));
         quiet_reported = 1'b1;
+      end
+
+      // A tag of which the tile holds no command and no SAD is not busy, also
+      // while other tags keep the tile at work. Its last command, SAD or
+      // broadcast must be four cycles old, which covers the registered output.
+      for (int t = 0; t < 4; t++) begin
+        if (queue_count(t) > 0 || (sad_valid === 1'b1 && sad_tag == 2'(t)) || (cmd_valid === 1'b1 && cmd_tag == 2'(t)) ||
+            (start_valid === 1'b1 && start_tag == 2'(t)) || (abort_valid === 1'b1 && (abort_flush || abort_tag == 2'(t)))) begin
+          tag_last_held[t] = cycle;
+        end
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (cycle - tag_last_held[t] >= 4 && queue_count((t + 1) % 4) + queue_count((t + 2) % 4) + queue_count((t + 3) % 4) > 0) begin
+          tag_idle_checks++;
+          if (tag_busy[t] !== 1'b0 && !tag_idle_reported[t]) begin
+            fail(CHECK_ABORT, $sformatf("tag_busy %b while the tile holds no command and no SAD of tag %0d", tag_busy, t));
+            tag_idle_reported[t] = 1'b1;
+          end
+        end
+        else begin
+          tag_idle_reported[t] = 1'b0;
+        end
       end
 
       // The request counts for busy until fetch_valid has been low for two samples.
@@ -2016,6 +2045,8 @@ module msd_tile_tb;
       tag_abort_cycle[t] = -100;
       tag_offered_after_abort[t] = 1'b0;
       tag_busy_reported[t] = 1'b0;
+      tag_last_held[t] = -100;
+      tag_idle_reported[t] = 1'b0;
       occupancy[t] = 0;
       tag_live[t] = 1'b0;
       tag_skip_rest[t] = 1'b0;
@@ -2129,6 +2160,9 @@ module msd_tile_tb;
         abort_busy_checks == 0 || evaluated_after_restart == 0)) begin
       fail(CHECK_ABORT, $sformatf("aborts not exercised: %0d commands dropped after an abort, %0d while held, %0d tag_busy checks, %0d evaluated after a restart",
                                   dropped_after_abort, dropped_held, abort_busy_checks, evaluated_after_restart));
+    end
+    if (tag_idle_checks == 0) begin
+      fail(CHECK_ABORT, "tag_busy never judged for an idle tag while another tag was held");
     end
     if (test_name == "flush" && flushes_sent == 0) begin
       fail(CHECK_ABORT, "no flush sent");
