@@ -212,8 +212,13 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_THREADS=$(TOP_ROUTE_CORES) route
 
+# The trunk's, the scan enable's and the port buffers are named like their
+# nets, and the SPEF reader then takes a net's nodes for the instance's pins
+# (1,491 drivers unannotated on the routed top), so the names are made
+# unique before the ECO extracts
 top-eco: top-route
 	test -f $(TOP_OUT)/5_2_route_pre_eco.odb || { \
+	  MSD_ODB=$(TOP_OUT)/5_2_route.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/unique_names.tcl && \
 	  $(TOP) $(ECO) && \
 	  cp $(TOP_OUT)/5_2_route.odb $(TOP_OUT)/5_2_route_pre_eco.odb && \
 	  cp $(TOP_OUT)/5_2_route_eco.odb $(TOP_OUT)/5_2_route.odb; }
