@@ -88,10 +88,10 @@ chain      length      tiles                      inverting
 7          14,499      odd tiles, tile chain 3    yes
 =========  ==========  =========================  ==========
 
-The table is the chain record (``scan_chains.txt``) of the top placed from
-the RTL of commit 9b785bc with the tile of bdab2dd. The chains are
-stitched at placement and not changed after it. The shift simulation of
-``make top-scan`` has not yet run on a final netlist of this top.
+The table is the chain record (``scan_chains.txt``) of the final top of the
+RTL of commit 9b785bc with the tile of bdab2dd. The chains are stitched at
+placement and not changed after it. The shift simulation of ``make
+top-scan`` passes on that final netlist, with no wrong bit in any chain.
 
 A full load and unload takes 14,499 shift cycles, 145.0 us. The scan flops
 (``SDFH``) have an inverting output, so a chain of odd length hands out

@@ -155,6 +155,13 @@ early (B)
 top, neither (C)        global route    -364.8      -168,803.4     -143.3        63         none    not taken    not taken  9b785bc
 tile, bdab2dd, RTL of   sign-off        +12.7       0              +10.2         0          0       7,924        60,169     a448cff
 a448cff
+top, B, SLVT rounds     global route    -287.4      -6,555.6       -256.8        52         none    not taken    not taken  9b785bc
+top, lanes and copies   clock tree      -142.2      -6,164.8       -347.2        not run    none    not taken    not taken  9b785bc
+early (D)
+top, lanes and copies   global route    -501.4      -293,262.9     -495.4        142        none    not taken    not taken  9b785bc
+early (D)
+top, B, routed          routed ECO      -479.4      -122,659.7     -229.3        52         606     not taken    not taken  9b785bc
+                                                                                            router
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -233,3 +240,9 @@ Records:
 * ``2026-12-27-lane-clocks.rst``, the tile signed off on the new RTL, and
   the top's tree step three ways (tiles clocked later, lanes clocked early,
   neither) through global route
+* ``2026-12-27-mutant-survivors.rst``, the surviving mutants of both
+  levels, a per-tag check that catches one in the tile bench, and why the
+  others change nothing at the ports
+* ``2026-12-27-routed-top.rst``, the top of 9b785bc routed in detail, the
+  routed ECO in rounds, its final stage and sign-off groups, and a tree
+  step with the lanes' copies clocked early through global route
