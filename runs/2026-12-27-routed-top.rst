@@ -162,6 +162,9 @@ placement       PASS
 macros          PASS    11 of 11
 parasitics      PASS
 corners         PASS
+sdc             PASS    21 of 21
+constrained     PASS    19 of 19
+exceptions      PASS    3 of 3
 power           PASS    an estimate on the SRAM's typical-only view
 gatesim         PASS    24 of 24, synthesised and final netlists
 size            FAIL    54,376 synthesised cells, buffers and ties aside, against
@@ -175,12 +178,15 @@ slack           OPEN    setup -479.4 ps at SS (``u_trunk.g_lane[10].lane_row_q[2
 electrical      OPEN    5,738 pins over the slew limit at SS in func mode, worst
                         ``scan_out[7]`` 1.589 ns against 0.25 ns; 1,477 at SS in
                         shift mode (``wire10399/A`` 0.914 ns against 0.32 ns)
+clocks          OPEN    port registers up to 109.6 ps from their mean at SS (436
+                        of 530 over 50 ps), 89.6 ps at TT, 85.1 ps at FF; 45
+                        clock pins over the 60 ps slew limit at TT (125.6 ps at
+                        ``u_reset.u_core_sync.stage_q/CLK``)
 lvs             OPEN    74 shorts: VDD and VSS to signal nets, and the clock nets
                         behind the gates of copy 1 of lanes 7 to 10 to each other
                         and to data nets
-the others      \-      ir, clocks, routing, sdc, constrained, exceptions, levels,
-                        goals and record had not reported when this record was
-                        written
+the others      \-      ir, routing, levels, goals and record had not reported
+                        when this record was written
 ==============  ======  ===========================================================
 
 The size bar counts the synthesised netlist. The last count that passed
