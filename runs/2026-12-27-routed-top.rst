@@ -166,6 +166,9 @@ sdc             PASS    21 of 21
 constrained     PASS    19 of 19
 exceptions      PASS    3 of 3
 power           PASS    an estimate on the SRAM's typical-only view
+ir              PASS    VDD 1.53% (10.7 mV), VSS 1.58% (11.1 mV) of static drop,
+                        ideal supplies on the 57 M9 pin shapes of each rail (an
+                        estimate, as power)
 gatesim         PASS    24 of 24, synthesised and final netlists
 size            FAIL    54,376 synthesised cells, buffers and ties aside, against
                         at most 54,000
@@ -185,7 +188,7 @@ clocks          OPEN    port registers up to 109.6 ps from their mean at SS (436
 lvs             OPEN    74 shorts: VDD and VSS to signal nets, and the clock nets
                         behind the gates of copy 1 of lanes 7 to 10 to each other
                         and to data nets
-the others      \-      ir, routing, levels, goals and record had not reported
+the others      \-      routing, levels, goals and record had not reported
                         when this record was written
 ==============  ======  ===========================================================
 
@@ -203,8 +206,10 @@ Not run
 * drc on the top (about 739 windows of seven minutes each).
 * A route repair of the 606 violations, and a hold ECO on the routed
   database.
-* Flat timing of both levels (``make top-flat-timing``), the hand-off
-  views of the top (``make top-views``) and the own checks on the final
-  databases.
+* Flat timing of both levels (``make top-flat-timing``) and the own checks
+  on the final databases. The top's hand-off views (LEF, Liberty for SS,
+  TT and FF, netlist, SPEF, GDS, and the ``func`` and ``shift``
+  constraints) were written with the commands of ``make top-views``, and
+  not checked further.
 * The tree step with the copies clocked early and the scan chains kept
   apart by clock arrival, which D's hold misses ask for.
