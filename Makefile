@@ -31,10 +31,11 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 # Every target drives the same flow folders, so two must never run at once
 .NOTPARALLEL:
 
-.PHONY: ci design-checks tile-lanes-bench tile-rate-bench tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean
+.PHONY: ci design-checks tile-lanes-bench tile-rate-bench tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean \
+        metal-space-cases tile-metal-space top-metal-space
 
 # CI stops at placement, so its early run reads tile views of the placed tile
-ci: design-checks tile-place floorplan-check floorplan-bad
+ci: design-checks metal-space-cases tile-place floorplan-check floorplan-bad
 	$(MAKE) early TILE_VIEWS_FROM=3_place
 
 # Sources and benches
@@ -162,7 +163,7 @@ top-scan: top-final
 	  $(TILE_OUT)/6_final.v $(TILE_OUT)/scan_chains.txt $(WORK)/top_scan_cut
 	grep -q "^chain 5: .* [1-9][0-9]* wrong" $(WORK)/top_scan_cut/scan.log
 
-tile-signoff: tile-abstract tile-scan
+tile-signoff: tile-abstract tile-scan tile-metal-space
 	signoff run signoff/msd_tile.toml -j $(NUM_CORES) --out build/signoff/msd_tile
 
 # Top
@@ -261,7 +262,7 @@ tile-views: tile-abstract
 
 views: tile-views top-views
 
-top-signoff: top-views top-scan
+top-signoff: top-views top-scan top-metal-space
 	signoff run signoff/msd_top.toml -j $(NUM_CORES) --out build/signoff/msd_top
 
 # Both levels flat, from each level's sign-off netlist and parasitics, one
@@ -322,6 +323,38 @@ top-floorplan-bad: top-place
 
 clean:
 	rm -rf $(WORK)
+
+# M2 and M3 gaps under the kit's 18 nm at every edge, over the whole die
+# (scripts/checks/metal_space.drc), which the flow's deck leaves out where
+# an edge is 36 nm or shorter. The cases hold one gap of each kind under
+# 18 nm, the same shapes at 18 nm, and a layout without M3, which the check
+# must refuse.
+METAL_SPACE := $(PROJECT)/build/checks/metal_space
+metal-space-cases:
+	rm -rf $(METAL_SPACE)/cases && mkdir -p $(METAL_SPACE)
+	klayout -b -r tests/cases/metal_space/make_cases.py -rd out=$(METAL_SPACE)/cases
+	python3 scripts/checks/metal_space.py --gds $(METAL_SPACE)/cases/good.gds --top metal_space_good \
+	  --out $(METAL_SPACE)/cases/good
+	! python3 scripts/checks/metal_space.py --gds $(METAL_SPACE)/cases/bad.gds --top metal_space_bad \
+	  --out $(METAL_SPACE)/cases/bad > $(METAL_SPACE)/cases/bad.log
+	cat $(METAL_SPACE)/cases/bad.log
+	grep -q "^FAIL metal space: 6 gaps under 18 nm: M2.S.1 3, M3.S.1 3 " $(METAL_SPACE)/cases/bad.log
+	for place in "M2.S.1 at (0.509, 0.026) um, 16.0 nm" "M2.S.1 at (6.000, 0.026) um, 16.0 nm" \
+	    "M2.S.1 at (10.150, 0.200) um, 16.0 nm" "M3.S.1 at (15.505, 0.023) um, 14.1 nm" \
+	    "M3.S.1 at (20.508, 0.009) um, 16.0 nm"; do \
+	  grep -qF "  $$place" $(METAL_SPACE)/cases/bad.log || { echo "missing: $$place"; exit 1; }; \
+	done
+	! python3 scripts/checks/metal_space.py --gds $(METAL_SPACE)/cases/no_m3.gds --top metal_space_no_m3 \
+	  --out $(METAL_SPACE)/cases/no_m3 > $(METAL_SPACE)/cases/no_m3.log
+	grep "^FAIL metal space: metal_space_no_m3 has no M3 shapes" $(METAL_SPACE)/cases/no_m3.log
+
+tile-metal-space: tile-final
+	python3 scripts/checks/metal_space.py --gds $(TILE_OUT)/6_final.gds --top msd_tile \
+	  --out $(METAL_SPACE)/msd_tile --threads $(ROUTE_CORES)
+
+top-metal-space: top-final
+	python3 scripts/checks/metal_space.py --gds $(TOP_OUT)/6_final.gds --top msd_top \
+	  --out $(METAL_SPACE)/msd_top --threads $(TOP_ROUTE_CORES)
 
 # Own target checks, for the targets that the sign-off command does not
 # measure. They read the placed databases by default; point the CHECK_

@@ -142,6 +142,41 @@ and runs 400 idle cycles. A reset closes its ports at the second edge of
 their clock, so the core outputs are checked from the fourth ``clk`` edge
 and ``reg_ack`` from the third ``reg_clk`` edge on.
 
+Metal spacing at every edge
+---------------------------
+
+The kit's M2.S.1 and M3.S.1 allow no gap under 18 nm between two edges of
+the layer, and its rules for shorter edges ask for more, so any gap under
+18 nm on M2 or M3 breaks the kit's rules. The flow's KLayout deck, which the
+sign-off command runs, drops from its 18 nm checks every marker that touches
+an edge of 36 nm or less: a wire's 18 nm end facing another wire, or two
+wire ends on one track, are not reported there. On a die larger than 36
+windows of 10 um the sign-off command also reads only some of the windows.
+
+``scripts/checks/metal_space.drc`` measures every M2 and M3 gap under 18 nm
+on the merged layers, at any edge length, corner to corner as well
+(Euclidean), and inside a polygon as well as between polygons, in
+KLayout's deep (hierarchical) mode over the whole die.
+``scripts/checks/metal_space.py`` runs it and prints ``PASS`` or ``FAIL``
+with the count of each rule and the first places (the middle of each marker
+in um, with its gap). A missing GDS, a KLayout error, a report that cannot
+be read, a deck that did not reach its end, or a layer without shapes is a
+``FAIL``. ``make tile-metal-space`` and ``make top-metal-space`` run it on
+each level's ``6_final.gds``, and ``tile-signoff`` and ``top-signoff`` need
+it to pass. The sign-off configurations also list the same deck under
+``decks.own``, so that sign-off's drc reports its markers as
+``own/metal_space/M2.S.1`` and ``own/metal_space/M3.S.1`` in the windows it
+reads.
+
+``make metal-space-cases`` (part of ``make ci``) writes the cases of
+``tests/cases/metal_space/make_cases.py`` and runs the check on them:
+``bad.gds`` holds one gap of each kind (a wire end 16 nm from the side of
+a long wire, two long wires 16 nm apart, a 16 nm notch, two corners 10 nm
+by 10 nm apart, two wire ends 16 nm apart on a track), and the check must
+report each at its place; ``good.gds`` holds the same shapes 18 nm apart
+(the corners 13 by 13 nm), and must pass; ``no_m3.gds`` has no M3, and the
+check must refuse it.
+
 Cases that must fail
 --------------------
 
@@ -163,6 +198,9 @@ target                       case                                          expec
 ``check-fourstate-bad``      ``fourstate_x/``, a top whose                 ``cand_ready`` unknown
                              ``cand_ready`` comes from a flop without
                              reset
+``metal-space-cases``        ``metal_space/make_cases.py``: one M2 or M3   6 gaps under 18 nm (3 on
+                             gap under 18 nm of each kind, and a layout    M2, 3 on M3); no M3
+                             without M3
 ===========================  ============================================  ========================
 
 Results

@@ -132,3 +132,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained with the tiles' chains and the lockup latches by the flow after synthesis"
+
+# The flow's deck drops from its 18 nm M2 and M3 spacing checks every marker
+# that touches an edge of 36 nm or less, so a wire's end under 18 nm from
+# another wire goes unseen. This own deck measures every gap under 18 nm on
+# M2 and M3 (items own/metal_space/M2.S.1 and M3.S.1); make tile-metal-space
+# and top-metal-space run it over the whole die.
+[decks]
+own = ["scripts/checks/metal_space.drc"]
