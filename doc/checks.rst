@@ -177,6 +177,11 @@ report each at its place; ``good.gds`` holds the same shapes 18 nm apart
 (the corners 13 by 13 nm), and must pass; ``no_m3.gds`` has no M3, and the
 check must refuse it.
 
+On the tile's GDS built from commit eb05554 the check passes (259,689 M2
+and 241,418 M3 shapes, 37 s on four threads), and on a copy of it with one
+M2 stub 16 nm from a wire it reports that stub at its place. It has not run
+on a top GDS (``runs/2026-12-28-metal-space.rst``).
+
 Cases that must fail
 --------------------
 

@@ -162,6 +162,8 @@ top, lanes and copies   global route    -501.4      -293,262.9     -495.4       
 early (D)
 top, B, routed          routed ECO      -479.4      -122,659.7     -229.3        52         606     not taken    not taken  9b785bc
                                                                                             router
+tile, built again from  sign-off        +12.7       0              +10.2         0          0       7,924        60,169     eb05554
+eb05554, own deck
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -246,3 +248,7 @@ Records:
 * ``2026-12-27-routed-top.rst``, the top of 9b785bc routed in detail, the
   routed ECO in rounds, its final stage and sign-off groups, and a tree
   step with the lanes' copies clocked early through global route
+* ``2026-12-28-metal-space.rst``, M2 and M3 gaps under 18 nm in the
+  routed top's GDS, the own check that measures them over the whole die,
+  the tile built again and signed off with it, where the top's gaps lie,
+  and the top's detailed route run until it is clean

@@ -106,10 +106,10 @@ export MSD_TILE_LEF = $(TILE_RESULTS)/msd_tile.lef
 # can insert nothing. With overflow left it dropped every route, and the
 # stage then stopped at its parasitics estimate (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The first routed top stops after five passes, since its global route still
-# overflows at the two crowded pin channel mouths and a pass there takes a
-# quarter of an hour. The violations left are listed, not mended.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# Detailed route runs until the router finds no violation, or for the
+# flow's 64 passes at most. Stopped after eleven passes, the route of
+# 9b785bc kept 606 violations, and its GDS breaks M2.S.1 and M3.S.1 in the
+# strip above the tiles (runs/2026-12-28-metal-space.rst).
 # Layer assignment by resistance, and the most critical nets first: the
 # trunk lanes, estimated on M4 for placement, reached slews of 0.7 to 1.1 ns
 # between their repeaters on the plain global route (setup -831.7 ps). With
