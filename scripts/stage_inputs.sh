@@ -4,7 +4,9 @@
 # The flow's own rules compare file dates, and a fresh checkout dates every
 # file anew. We keep a hash of every input of the level next to its results
 # and clear the results whenever the hash differs, so that a stage is redone
-# exactly when what it reads has changed.
+# exactly when what it reads has changed. While the hash is the same, an
+# input dated after the stamp is dated back to the stamp, which is older
+# than every result, so that the flow's date rules keep the saved stages.
 set -eu
 level=$1
 work=$2
@@ -18,5 +20,6 @@ if [ "$new" != "$old" ]; then
   mkdir -p "$work/stamps"
   echo "$new" > "$stamp"
 else
+  find "$@" -newer "$stamp" -exec touch -c -r "$stamp" {} +
   echo "$level: inputs unchanged"
 fi
