@@ -324,11 +324,12 @@ top-floorplan-bad: top-place
 clean:
 	rm -rf $(WORK)
 
-# M2 and M3 gaps under the kit's 18 nm at every edge, over the whole die
-# (scripts/checks/metal_space.drc), which the flow's deck leaves out where
-# an edge is 36 nm or shorter. The cases hold one gap of each kind under
-# 18 nm, the same shapes at 18 nm, and a layout without M3, which the check
-# must refuse.
+# M2 and M3 gaps under the kit's 18 nm at every edge, and facing M2 and M3
+# wire ends under its 31 nm, over the whole die
+# (scripts/checks/metal_space.drc); the flow's deck leaves out both where
+# the edges are short. The cases hold one gap of each kind, the same
+# shapes at 18 nm and their wire ends at 31 nm, and a layout without M3,
+# which the check must refuse.
 METAL_SPACE := $(PROJECT)/build/checks/metal_space
 metal-space-cases:
 	rm -rf $(METAL_SPACE)/cases && mkdir -p $(METAL_SPACE)
@@ -338,10 +339,12 @@ metal-space-cases:
 	! python3 scripts/checks/metal_space.py --gds $(METAL_SPACE)/cases/bad.gds --top metal_space_bad \
 	  --out $(METAL_SPACE)/cases/bad > $(METAL_SPACE)/cases/bad.log
 	cat $(METAL_SPACE)/cases/bad.log
-	grep -q "^FAIL metal space: 6 gaps under 18 nm: M2.S.1 3, M3.S.1 3 " $(METAL_SPACE)/cases/bad.log
+	grep -q "^FAIL metal space: 11 markers: M2.S.1 3, M3.S.1 3, M2.S.4-5 3, M3.S.4-5 2 " $(METAL_SPACE)/cases/bad.log
 	for place in "M2.S.1 at (0.509, 0.026) um, 16.0 nm" "M2.S.1 at (6.000, 0.026) um, 16.0 nm" \
 	    "M2.S.1 at (10.150, 0.200) um, 16.0 nm" "M3.S.1 at (15.505, 0.023) um, 14.1 nm" \
-	    "M3.S.1 at (20.508, 0.009) um, 16.0 nm"; do \
+	    "M3.S.1 at (20.508, 0.009) um, 16.0 nm" "M2.S.4-5 at (25.512, 0.009) um, 25.0 nm" \
+	    "M2.S.4-5 at (30.510, 0.009) um, 20.0 nm" "M2.S.4-5 at (40.515, 0.012) um, 30.0 nm" \
+	    "M3.S.4-5 at (20.508, 0.009) um, 16.0 nm" "M3.S.4-5 at (35.513, 0.009) um, 25.0 nm"; do \
 	  grep -qF "  $$place" $(METAL_SPACE)/cases/bad.log || { echo "missing: $$place"; exit 1; }; \
 	done
 	! python3 scripts/checks/metal_space.py --gds $(METAL_SPACE)/cases/no_m3.gds --top metal_space_no_m3 \

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""M2 and M3 gaps under 18 nm in a GDS, over the whole die.
+"""M2 and M3 gaps under 18 nm, and wire ends under 31 nm, in a GDS, over the whole die.
 
 Runs scripts/checks/metal_space.drc in KLayout on the GDS and reads its
-report. Prints PASS when the deck ran to its end, both layers hold shapes and
-no gap was found; otherwise FAIL with the count of each rule and the first
-places (the middle of each marker, in um, with the gap in nm). A missing GDS,
+report: M2.S.1 and M3.S.1 (any two edges under 18 nm apart), M2.S.4-5 and
+M3.S.4-5 (two facing edges of 24 nm or less under 31 nm apart). Prints PASS
+when the deck ran to its end, both layers hold shapes and no marker was
+found; otherwise FAIL with the count of each rule and the first places (the
+middle of each marker, in um, with the gap in nm). A missing GDS,
 a KLayout error, a missing or unreadable report, or a layer with no shapes is
 a FAIL, never a pass.
 
@@ -19,7 +21,7 @@ import sys
 import xml.etree.ElementTree as ET
 
 DECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "metal_space.drc")
-RULES = ("M2.S.1", "M3.S.1")
+RULES = ("M2.S.1", "M3.S.1", "M2.S.4-5", "M3.S.4-5")
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 
 
@@ -117,9 +119,9 @@ def main():
     summary = ", ".join(f"{rule} {len(found[rule])}" for rule in RULES)
     extent = f"{args.top}, whole die, {shapes['M2']} M2 and {shapes['M3']} M3 shapes (hierarchical)"
     if total == 0:
-        print(f"PASS metal space: no M2 or M3 gap under 18 nm ({extent})")
+        print(f"PASS metal space: no M2 or M3 gap under 18 nm and no wire ends under 31 nm ({extent})")
         return
-    print(f"FAIL metal space: {total} gaps under 18 nm: {summary} ({extent})")
+    print(f"FAIL metal space: {total} markers: {summary} ({extent})")
     for rule in RULES:
         places = sorted(found[rule], key=lambda p: (p[0], p[1]))
         for x, y, gap in places[:args.places]:
