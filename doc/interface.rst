@@ -301,14 +301,16 @@ cycles, with both clocks running. A port opens again at most 8 cycles of its
 clock after its reset pin rises. Register contents are reset by ``rst_n``
 only; the read data register is not reset.
 
-A register request that has been acknowledged ends when ``reg_req`` falls,
-also while the core is in reset, and is not repeated. A request that is
-still high when the core comes out of reset is carried out again, and
-``reg_ack`` rises once more for it. So is one that had not been acknowledged
-when ``rst_n`` fell. The repeated access is the one latched when the request
-started, even if ``reg_addr``, ``reg_we`` or ``reg_wdata`` have changed since
-``reg_ack`` first rose. ``reg_ack`` rises only while ``reg_req`` is high. A
-request held high through ``reg_rst_n`` starts anew after that reset, with
+A request that has been acknowledged ends at the first ``reg_clk`` edge
+that sees ``reg_req`` low. It is not repeated if that edge comes while
+``rst_n`` is low, and it may be repeated if that edge is the first one
+after ``rst_n`` rises. A request that is still high at the first
+``reg_clk`` edge after ``rst_n`` rises is carried out again, and ``reg_ack``
+rises once more for it while ``reg_req`` is high. So is one that had not
+been acknowledged when ``rst_n`` fell. The repeated access is the one
+latched when the request started, even if ``reg_addr``, ``reg_we`` or
+``reg_wdata`` have changed since ``reg_ack`` first rose. ``reg_ack`` rises
+only while ``reg_req`` is high. A request held high through ``reg_rst_n`` starts anew after that reset, with
 the values then on the pins.
 
 Tile ports (``msd_tile``)
@@ -371,8 +373,8 @@ port              dir  width  use
 ================  ===  =====  ==============================================
 
 A command moves in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both
-high. ``cmd_ready`` is high while at least one of the tile's four command
-entries is free. It is low from the second ``clk`` edge of a reset, and
+high. ``cmd_ready`` is high while at least one of the tile's command entries
+(four, or six at ``HFILT_LANES`` = 4) is free. It is low from the second ``clk`` edge of a reset, and
 after reset it falls only at the edge that ends a cycle in which the tile
 took a command, because only a command fills an entry. The top relies on
 this and raises ``cmd_valid`` only for a command that the tile will take in

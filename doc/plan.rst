@@ -617,8 +617,8 @@ of 4), a six-tap one 36, and bi-prediction doubles either.
 ``HFILT_LANES``    eight-tap uni   six-tap uni
 =================  ==============  ====================================
 2                  22 cycles       18 cycles
-3                  15 cycles       (44 + L) / 4 cycles, 12.5 at L = 6
-                                   and 13 at L = 8
+3                  15 cycles       12 cycles up to L = 4, (44 + L) / 4
+                                   beyond (12.5 at L = 6, 13 at L = 8)
 4                  11 cycles       9 cycles up to L = 7, L + 2 beyond
 =================  ==============  ====================================
 
@@ -626,7 +626,7 @@ The figures are those a tile keeps with commands back to back, where L is
 the number of cycles from a request to its first row on the lanes (6 to 8
 from the top's fetch). The filter alone would take a six-tap subblock every
 12 cycles at three lanes and 9 at four. At three lanes the tile's four
-command entries hold it back ("Tile pipeline"). At four lanes the next
+command entries hold it back once L exceeds 4 ("Tile pipeline"). At four lanes the next
 request reaches the fetch L + 2 cycles after the previous one was taken,
 which exceeds a 9-row patch once L passes 7.
 
