@@ -145,42 +145,63 @@ and ``reg_ack`` from the third ``reg_clk`` edge on.
 Metal spacing at every edge
 ---------------------------
 
-The kit's M2.S.1 and M3.S.1 allow no gap under 18 nm between two edges of
-the layer, and its rules for shorter edges ask for more, so any gap under
-18 nm on M2 or M3 breaks the kit's rules. The flow's KLayout deck, which the
-sign-off command runs, drops from its 18 nm checks every marker that touches
-an edge of 36 nm or less: a wire's 18 nm end facing another wire, or two
-wire ends on one track, are not reported there. On a die larger than 36
-windows of 10 um the sign-off command also reads only some of the windows.
+The kit states its M2 and M3 spacing in two sources. The flow's KLayout
+deck, which the sign-off command runs, has S.1 (18 nm between edges over
+36 nm), S.2 (25 nm where one edge is over 36 nm), S.3 (27 nm between edges
+of 24 to 36 nm), S.4-5 (31 nm between two edges of 24 nm or less) and S.6
+(20 nm corner to corner) for each layer. The technology LEF, which the
+router keeps, has a spacing of 18 nm, an end of line under 25 nm that keeps
+18 nm, two facing ends that keep 31 nm (``ENDTOEND 0.031``) and 20 nm
+corner to corner. Any gap under 18 nm therefore breaks both, and every end
+of an 18 nm wire is an edge of S.4-5.
 
-``scripts/checks/metal_space.drc`` measures every M2 and M3 gap under 18 nm
-on the merged layers, at any edge length, corner to corner as well
-(Euclidean), and inside a polygon as well as between polygons, in
-KLayout's deep (hierarchical) mode over the whole die.
-``scripts/checks/metal_space.py`` runs it and prints ``PASS`` or ``FAIL``
-with the count of each rule and the first places (the middle of each marker
-in um, with its gap). A missing GDS, a KLayout error, a report that cannot
-be read, a deck that did not reach its end, or a layer without shapes is a
-``FAIL``. ``make tile-metal-space`` and ``make top-metal-space`` run it on
-each level's ``6_final.gds``, and ``tile-signoff`` and ``top-signoff`` need
-it to pass. The sign-off configurations also list the same deck under
-``decks.own``, so that sign-off's drc reports its markers as
-``own/metal_space/M2.S.1`` and ``own/metal_space/M3.S.1`` in the windows it
-reads.
+The flow's deck keeps from each rule only the markers that touch no edge
+of other lengths than those the rule names (from S.2, only those that touch
+no edge over 36 nm). A marker between a wire's end and another wire touches
+that end, so its S.1 misses it; a marker between two wire ends touches the
+wires' sides, so its S.4-5 misses every pair of ends. On a die larger than 36 windows
+of 10 um the sign-off command also reads only some of the windows.
+
+``scripts/checks/metal_space.drc`` measures, on the merged layers in
+KLayout's deep (hierarchical) mode over the whole die:
+
+- M2.S.1 and M3.S.1: every gap under 18 nm at any edge length, corner to
+  corner as well (Euclidean), inside a polygon as well as between polygons;
+- M2.S.4-5 and M3.S.4-5: every two facing edges of 24 nm or less under
+  31 nm apart, where their projections overlap.
+
+It leaves S.2, S.3 and S.6 of both layers to the router and the flow's
+deck. S.2 and S.3 ask for 25 and 27 nm in the deck's text, where the LEF
+gives the router 18 nm at an end of line, so the two sources differ there;
+the flow's deck reports only the markers that its filters keep.
+
+``scripts/checks/metal_space.py`` runs the deck and prints ``PASS`` or
+``FAIL`` with the count of each rule and the first places (the middle of
+each marker in um, with its gap). A missing GDS, a KLayout error, a report
+that cannot be read or lacks a rule, a deck that did not reach its end, or
+a layer without shapes is a ``FAIL``. ``make tile-metal-space`` and ``make
+top-metal-space`` run it on each level's ``6_final.gds``, and
+``tile-signoff`` and ``top-signoff`` need it to pass. The sign-off
+configurations also list the same deck under ``decks.own``, so that
+sign-off's drc reports its markers as ``own/metal_space/M2.S.1``,
+``own/metal_space/M3.S.1``, ``own/metal_space/M2.S.4-5`` and
+``own/metal_space/M3.S.4-5`` over the whole die.
 
 ``make metal-space-cases`` (part of ``make ci``) writes the cases of
-``tests/cases/metal_space/make_cases.py`` and runs the check on them:
-``bad.gds`` holds one gap of each kind (a wire end 16 nm from the side of
-a long wire, two long wires 16 nm apart, a 16 nm notch, two corners 10 nm
-by 10 nm apart, two wire ends 16 nm apart on a track), and the check must
-report each at its place; ``good.gds`` holds the same shapes 18 nm apart
-(the corners 13 by 13 nm), and must pass; ``no_m3.gds`` has no M3, and the
-check must refuse it.
+``tests/cases/metal_space/make_cases.py`` and runs the check on them.
+``bad.gds`` holds one gap under 18 nm of each kind (a wire end 16 nm from
+the side of a long wire, two long wires 16 nm apart, a 16 nm notch, two
+corners 10 nm by 10 nm apart, two M3 wire ends 16 nm apart on a track) and
+four pairs of wire ends on a track (18 nm M2 wires 25 and 20 nm apart,
+18 nm M3 wires 25 nm apart, 24 nm M2 wires 30 nm apart); the check must
+report each at its place, and must not report a pair of 26 nm M2 wires
+28 nm apart. ``good.gds`` holds the same shapes with the gaps at 18 nm (the
+corners 13 by 13 nm) and the wire ends 31 nm apart, and must pass.
+``no_m3.gds`` has no M3, and the check must refuse it.
 
-On the tile's GDS built from commit eb05554 the check passes (259,689 M2
-and 241,418 M3 shapes, 37 s on four threads), and on a copy of it with one
-M2 stub 16 nm from a wire it reports that stub at its place. It has not run
-on a top GDS (``runs/2026-12-28-metal-space.rst``).
+On the tile's GDS of the current flow the check passes (259,689 M2 and
+241,418 M3 shapes, ``runs/2026-12-28-wire-ends.rst``). It has not run on a
+top GDS.
 
 Cases that must fail
 --------------------
@@ -203,9 +224,10 @@ target                       case                                          expec
 ``check-fourstate-bad``      ``fourstate_x/``, a top whose                 ``cand_ready`` unknown
                              ``cand_ready`` comes from a flop without
                              reset
-``metal-space-cases``        ``metal_space/make_cases.py``: one M2 or M3   6 gaps under 18 nm (3 on
-                             gap under 18 nm of each kind, and a layout    M2, 3 on M3); no M3
-                             without M3
+``metal-space-cases``        ``metal_space/make_cases.py``: one M2 or M3   11 markers (S.1: 3 on M2,
+                             gap under 18 nm of each kind, four pairs of   3 on M3; S.4-5: 3 on M2,
+                             wire ends under 31 nm, and a layout without   2 on M3); no M3
+                             M3
 ===========================  ============================================  ========================
 
 Results

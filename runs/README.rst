@@ -252,3 +252,6 @@ Records:
   routed top's GDS, the own check that measures them over the whole die,
   the tile built again and signed off with it, where the top's gaps lie,
   and the top's detailed route run until it is clean
+* ``2026-12-28-wire-ends.rst``, M2 and M3 wire ends under 31 nm added to
+  the own spacing check with its cases, the tile's GDS checked again and
+  its drc signed off, and the top's tree step from the saved placement
