@@ -626,9 +626,9 @@ The figures are those a tile keeps with commands back to back, where L is
 the number of cycles from a request to its first row on the lanes (6 to 8
 from the top's fetch). The filter alone would take a six-tap subblock every
 12 cycles at three lanes and 9 at four. At three lanes the tile's four
-command entries hold it back once L exceeds 4 ("Tile pipeline"). At four lanes the next
-request reaches the fetch L + 2 cycles after the previous one was taken,
-which exceeds a 9-row patch once L passes 7.
+command entries hold it back once L exceeds 4 ("Tile pipeline"). At four
+lanes the next request reaches the fetch L + 2 cycles after the previous
+one was taken, which exceeds a 9-row patch once L passes 7.
 
 At 3 lanes the twelve tiles evaluate 12/15 = 0.8 eight-tap subblocks a cycle
 when no bank is contended. The workload run of the testbench is a stream of
