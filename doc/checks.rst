@@ -151,9 +151,11 @@ deck, which the sign-off command runs, has S.1 (18 nm between edges over
 of 24 to 36 nm), S.4-5 (31 nm between two edges of 24 nm or less) and S.6
 (20 nm corner to corner) for each layer. The technology LEF, which the
 router keeps, has a spacing of 18 nm, an end of line under 25 nm that keeps
-18 nm, two facing ends that keep 31 nm (``ENDTOEND 0.031``) and 20 nm
-corner to corner. Any gap under 18 nm therefore breaks both, and every end
-of an 18 nm wire is an edge of S.4-5.
+18 nm and two facing ends that keep 31 nm (``ENDTOEND 0.031``), both only
+where a parallel edge lies within 25 nm beside the end (``PARALLELEDGE``),
+and 20 nm corner to corner. Any gap under 18 nm therefore breaks both, and
+every end of an 18 nm wire is an edge of S.4-5, which the deck states with
+no such condition.
 
 The flow's deck keeps from each rule only the markers that touch no edge
 of other lengths than those the rule names (from S.2, only those that touch

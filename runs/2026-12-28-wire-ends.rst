@@ -15,10 +15,12 @@ The flow's KLayout deck writes its end-to-end rules as::
 
 and M3.S.4-5 likewise. A marker between two facing wire ends touches the
 wires' sides, which are longer than 24 nm, so every such marker is dropped.
-The technology LEF gives the router the same rule as ``ENDTOEND 0.031`` in
-the ``LEF58_SPACING`` of M2 and of M3, so a clean route keeps it; the drc
-of the GDS is the only check of the merged layout, after the ECOs and where
-the top's wires meet those of the tiles and the macros.
+The technology LEF gives the router the same 31 nm as ``ENDTOEND 0.031``
+in the ``LEF58_SPACING`` of M2 and of M3, but only where a parallel edge
+lies within 25 nm beside the end (``PARALLELEDGE 0.025 WITHIN 0.02``), so
+a clean route keeps it there and need not keep it elsewhere. The drc of
+the GDS is the only check of the rest, and of the merged layout after the
+ECOs and where the top's wires meet those of the tiles and the macros.
 
 The rule added
 --------------

@@ -8,14 +8,16 @@
 # and between polygons, on the merged layer (M2.S.1, M3.S.1).
 #
 # The kit's M2.S.4-5 and M3.S.4-5 ask for 31 nm between two facing edges
-# of 24 nm or less, which is the technology LEF's ENDTOEND 0.031 for two
-# wire ends; every end of an 18 nm wire is such an edge. Edges of 24 nm or
-# less are measured against each other where their projections overlap
-# (M2.S.4-5, M3.S.4-5).
+# of 24 nm or less: the technology LEF's ENDTOEND 0.031 for two wire ends,
+# which the LEF asks only beside a parallel edge. Every end of an 18 nm
+# wire is such an edge. Edges of 24 nm or less are measured against each
+# other where their projections overlap (M2.S.4-5, M3.S.4-5).
 #
-# The flow's deck drops from each of these rules every marker that touches
-# an edge of the lengths the rule is about; this deck keeps them. It leaves
-# M2.S.2, S.3, S.6 and M3.S.2, S.3, S.6 to the flow's deck and the router.
+# The flow's deck keeps from each of these rules only the markers that
+# touch no edge of other lengths, which drops a wire's end facing another
+# wire from S.1 and every pair of wire ends from S.4-5; this deck keeps
+# them. It leaves M2.S.2, S.3, S.6 and M3.S.2, S.3, S.6 to the flow's deck
+# and the router.
 #
 # It runs on the whole die, in deep (hierarchical) mode:
 #   klayout -b -r scripts/checks/metal_space.drc -rd input=GDS -rd top_cell=TOP \
