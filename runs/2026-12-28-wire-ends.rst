@@ -90,10 +90,28 @@ by hand. ``make -n --debug`` then showed the top's stages up to placement
 current.
 
 The top's tree step was started from the saved placement with ``make
-top-route -o top-place`` (flow of 43bff40, four threads), which leaves the
-tile's stages and the top's placement as they are, and its global route
-after it. The figures of these stages
-and of the detailed route are not part of this record.
+top-route -o top-place`` (flow of 43bff40, RTL of 9b785bc), which leaves
+the tile's stages and the top's placement as they are.
+
+* Tree step, four threads, 1 h 46 min: after the repair in
+  ``cts_post.tcl``, setup -178.3 ps (TNS -2,662.1 ps over 37 endpoints,
+  worst at ``u_dispatch.occupancy[5]``), with ``RSZ-0062``; hold
+  -183.2 ps after 3,468 hold buffers (``RSZ-0064``, worst at the lanes
+  into trunk copy 0).
+* Global route, twelve threads, 1 h 05 min, peak 8.7 GB: overflow 52
+  (M2 8, M4 18, M6 26), the same count and layers as the route of
+  9b785bc; 107,304 nets, 5,021,784 um. The 25 boxes left lie in the strip
+  and at the foot of the SRAM band: at x 370 um (the edge of copy 0's
+  region, lane-tap nets of tile 0), x 597 to 608 um (y 135 to 167 um,
+  ``cmd_src`` nets), x 854 and 889 um, and x 975 um. None lies at x 1,000
+  to 1,100 um, where the detailed route of 9b785bc left most of its
+  violations.
+
+Its detailed route was started after the global route, on twelve
+threads, and stopped with the session, since a route of this top takes
+longer than the time that was left (``runs/2026-12-27-routed-top.rst``:
+eleven passes in 2 h 59 min, 606 violations left). ``5_1_grt.odb`` is the
+stage that the next run starts from.
 
 Not run
 -------

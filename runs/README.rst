@@ -164,6 +164,8 @@ top, B, routed          routed ECO      -479.4      -122,659.7     -229.3       
                                                                                             router
 tile, built again from  sign-off        +12.7       0              +10.2         0          0       7,924        60,169     eb05554
 eb05554, own deck
+top, flow of 43bff40    clock tree      -178.3      -2,662.1       -183.2        not run    none    not taken    not taken  9b785bc
+top, flow of 43bff40    global route    not taken   not taken      not taken     52         none    not taken    not taken  9b785bc
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
