@@ -32,7 +32,7 @@ TILE = $(MAKE) -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) WORK_HOME=$(WORK) \
 .NOTPARALLEL:
 
 .PHONY: ci design-checks tile-lanes-bench tile-rate-bench tile-synth tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-views tile-scan top-scan tile-signoff top-synth top-place top-route-trial top-picture top-cts top-route top-eco top-final top-views views top-signoff top-flat-timing signoff early floorplan-check floorplan-bad top-floorplan-check top-floorplan-bad clean \
-        metal-space-cases tile-metal-space top-metal-space
+        metal-space-cases tile-metal-space top-metal-space top-route-metal-space
 
 # CI stops at placement, so its early run reads tile views of the placed tile
 ci: design-checks metal-space-cases tile-place floorplan-check floorplan-bad
@@ -358,6 +358,27 @@ tile-metal-space: tile-final
 top-metal-space: top-final
 	python3 scripts/checks/metal_space.py --gds $(TOP_OUT)/6_final.gds --top msd_top \
 	  --out $(METAL_SPACE)/msd_top --threads $(TOP_ROUTE_CORES)
+
+# The same check on a GDS streamed from the routed top before its ECO and
+# final stage, which add or move no M2 or M3 shape (the ECO swaps threshold
+# voltage twins, which share their layout). It gives the route's count
+# before the final GDS exists; it does not replace top-metal-space. The
+# DEF goes next to the results, because the layer file finds its LEFs from
+# the DEF's folder.
+ROUTE_GDS := $(METAL_SPACE)/msd_top_route
+TOP_GDS_IN = $(shell MAKEFLAGS= $(TOP) -s --no-print-directory --eval='gds-in: ; @echo $$(GDSOAS_FILES) $$(WRAPPED_GDSOAS)' gds-in)
+top-route-metal-space:
+	test -f $(TOP_OUT)/5_route.odb
+	mkdir -p $(ROUTE_GDS)
+	MSD_ODB=$(TOP_OUT)/5_route.odb MSD_DEF=$(TOP_OUT)/5_route_stream.def \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/write_def.tcl
+	$(TOP) do-klayout_tech do-klayout
+	klayout -zz -rd design_name=msd_top -rd in_def=$(TOP_OUT)/5_route_stream.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(ROUTE_GDS)/5_route.gds -rd tech_file=$(WORK)/objects/asap7/msd_top/base/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	python3 scripts/checks/metal_space.py --gds $(ROUTE_GDS)/5_route.gds --top msd_top \
+	  --out $(ROUTE_GDS)/check --threads $(TOP_ROUTE_CORES)
 
 # Own target checks, for the targets that the sign-off command does not
 # measure. They read the placed databases by default; point the CHECK_
