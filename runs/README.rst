@@ -166,6 +166,8 @@ tile, built again from  sign-off        +12.7       0              +10.2        
 eb05554, own deck
 top, flow of 43bff40    clock tree      -178.3      -2,662.1       -183.2        not run    none    not taken    not taken  9b785bc
 top, flow of 43bff40    global route    not taken   not taken      not taken     52         none    not taken    not taken  9b785bc
+top, flow of 43bff40    detailed route  not taken   not taken      not taken     52         3       not taken    not taken  9b785bc
+                        (stopped)                                                           router
 ======================  ==============  ==========  =============  ============  =========  ======  ===========  =========  =========
 
 Synthesized area of the top leaves out the 14 SRAMs (19,263 um2 in their Liberty). Cells are
@@ -257,3 +259,6 @@ Records:
 * ``2026-12-28-wire-ends.rst``, M2 and M3 wire ends under 31 nm added to
   the own spacing check with its cases, the tile's GDS checked again and
   its drc signed off, and the top's tree step from the saved placement
+* ``2026-12-28-top-route.rst``, the top's detailed route run to pass 43,
+  where it had kept 3 violations since pass 32, the route capped at 33
+  passes, and a spacing check on the GDS of the routed database

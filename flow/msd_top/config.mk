@@ -106,10 +106,11 @@ export MSD_TILE_LEF = $(TILE_RESULTS)/msd_tile.lef
 # can insert nothing. With overflow left it dropped every route, and the
 # stage then stopped at its parasitics estimate (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed route runs until the router finds no violation, or for the
-# flow's 64 passes at most. Stopped after eleven passes, the route of
-# 9b785bc kept 606 violations, and its GDS breaks M2.S.1 and M3.S.1 in the
-# strip above the tiles (runs/2026-12-28-metal-space.rst).
+# Detailed route: 33 passes (0 to 32). On twelve threads the route reached
+# 3 violations at pass 32; passes 33 to 42 left the same 3, and pass 43
+# alone ran longer than those together (runs/2026-12-28-top-route.rst).
+# The passes repeat exactly at a fixed thread count (TOP_ROUTE_CORES).
+export DETAILED_ROUTE_END_ITERATION = 33
 # Layer assignment by resistance, and the most critical nets first: the
 # trunk lanes, estimated on M4 for placement, reached slews of 0.7 to 1.1 ns
 # between their repeaters on the plain global route (setup -831.7 ps). With
