@@ -38,7 +38,7 @@ pass  violations   time        pass  violations   time
 18    27           1 min 11    40    3            33 s
 19    27           53 s        41    3            1 min 44
 20    27           1 min 07    42    3            58 s
-21    7            9 min 28    43    3            over 18 min
+21    7            9 min 28    43    3            41 min 58
 ====  ===========  ==========  ====  ===========  ==========
 
 Passes 0 to 10 gave the same counts as the route of 9b785bc on eleven
@@ -67,31 +67,35 @@ database was not read to tell which. The report after pass 30 had three
 more, each between VSS and a signal net on M3 or M4, at x 868, 1,051 and
 1,068 um; pass 32 cleared them.
 
-The run did not end in this session: pass 43 was still running after
-18 minutes, and a route that ends after its 64th pass leaves no time for
-the ECO, the final stage and the checks before the session's landing.
-It was stopped with the session, so no routed database of this run is
-kept.
+The run was stopped during pass 44, 5 h 28 min after it started, since
+it had made no progress after pass 32 and its remaining 20 passes, the
+ECO, the final stage and the checks could not end before the session's
+landing. The router writes its database only at the end, so no routed
+database of this run is kept.
 
 Change taken from it
 --------------------
 
 The top's detailed route now stops after 33 passes (0 to 32,
 ``DETAILED_ROUTE_END_ITERATION`` in ``flow/msd_top/config.mk``). The
-passes repeat exactly at a fixed thread count, so the capped run ends with
+passes repeat exactly at a fixed thread count, so the capped run should end with
 the three violations above, about 4 h 25 min after it starts, instead of
-running the last 31 passes without progress. The setting reaches only the
+running passes 33 to 63, of which those run here (33 to 43) made no
+progress. The setting reaches only the
 detailed route, so the level's input hash in the build folder was renewed
 by hand, with its date kept, to keep the saved stages up to global route.
 
 ``make top-route-metal-space`` (new) streams ``5_route.odb`` with the
 flow's ``def2stream.py`` and runs the own M2 and M3 spacing check on that
-GDS. The ECO swaps only threshold-voltage twins, which share their layout,
-and the final stage adds no M2 or M3 shape, so this gives the route's
+GDS. The ECO swaps only threshold-voltage twins, which share their layout
+(its route repair is off), the route stage has already placed the filler
+cells, and the final stage's density fill is off (``USE_FILL`` 0), so the
+final GDS should hold the same M2 and M3 shapes. This gives the route's
 count about an hour before the final GDS exists. ``make top-metal-space``
-on the final GDS stays the check that gates ``top-signoff``. The stream
-step was tried on the tile's ``6_final.def``: it wrote a GDS in 10 s with
-every LEF cell matched to a GDS cell. It has not run on the top.
+on the final GDS stays the check that gates ``top-signoff``. The target's
+KLayout command, run by hand on the tile's ``6_final.def``, wrote a GDS in
+10 s with every LEF cell matched to a GDS cell. The target has not run on
+the top.
 
 Not run
 -------

@@ -259,6 +259,6 @@ Records:
 * ``2026-12-28-wire-ends.rst``, M2 and M3 wire ends under 31 nm added to
   the own spacing check with its cases, the tile's GDS checked again and
   its drc signed off, and the top's tree step from the saved placement
-* ``2026-12-28-top-route.rst``, the top's detailed route run to pass 43,
-  where it had kept 3 violations since pass 32, the route capped at 33
+* ``2026-12-28-top-route.rst``, the top's detailed route run into pass 44,
+  with 3 violations kept since pass 32, the route capped at 33
   passes, and a spacing check on the GDS of the routed database
